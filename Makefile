@@ -52,11 +52,13 @@ gds: $(RESULTS_DIR)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings
-# changes, so a checkout laid anew with fresh dates redoes no stage.
+# changes, so a checkout laid anew with fresh dates redoes no stage. Each
+# write goes through a temporary file of its own and a rename, so two makes
+# that meet on one stamp never share a file.
 define content_stamp
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS_DIR)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1); echo '$(2)'; } > $$new && \
+		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # $(call sourced_scripts,SCRIPT): the script and every flow script that it
@@ -169,35 +171,106 @@ include eco/rules.mk
 # The ECO revision laid on the closed top
 include flow/tiller_rlr_eco/rules.mk
 
+# Review runs of checks that the regular sign-off leaves out
+include flow/review.mk
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on both chip databases. The partition's run goes
-# beside the layouts of the closed top and the ECO, since both tops' levels
-# checks read it; the two tops' runs then go side by side. Outside CI; its
-# failures are the next work.
+# the project's own checks on both chip databases. Outside CI.
+#
+# Every layout stamp depends on FORCE, and the ECO's stages read the closed
+# top's database, so two makes on one level rewrite the same stamps. Two
+# such makes at once once raced on the same temporary stamp and lost the
+# ECO's sign-off. All databases are therefore built first, one make at a
+# time per level, and the sign-off runs then call the command directly on
+# files that nothing rewrites. The partition's run goes beside the tops'
+# layouts, which only read its views.
+#
+# A failed verdict or check does not stop the target: each step writes its
+# exit status under build/signoff/status, and the last step prints every
+# verdict and status and fails unless all three designs end SIGNOFF PASS and
+# every check passed. A missing log, report or status counts as a failure.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff
+SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
+SIGNOFF_DESIGNS := track_pair tiller_rlr tiller_rlr_eco
+SIGNOFF_CHECKS := flat-timing clock-report ir-total check-pads em scan-shift four-state \
+	eco-flat-timing eco-clock-report eco-ir-total eco-check-pads eco-em eco-scan-shift
 
-.PHONY: signoff signoff-pair-run signoff-layouts signoff-top-run signoff-eco-run eco-chip-checks
+SIGNOFF_COMMAND_track_pair := signoff run signoff/track_pair.toml -j 6 -D results=$(BUILD_ROOT)/track_pair
+SIGNOFF_COMMAND_tiller_rlr := signoff run signoff/tiller_rlr.toml -j 7 -D results=$(BUILD_ROOT)/tiller_rlr \
+	-D pair=$(BUILD_ROOT)/track_pair
+SIGNOFF_COMMAND_tiller_rlr_eco := signoff run signoff/tiller_rlr_eco.toml -j 7 -D results=$(BUILD_ROOT)/tiller_rlr_eco \
+	-D start=$(BUILD_ROOT)/tiller_rlr
+
+# $(1) step, $(2) command: the command's output goes to the step's log and
+# its exit status to the step's status file. Never run these targets under
+# make -n, which still runs the recursive makes and writes status files.
+signoff_step = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
+	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1); \
+	echo "$(1): exit $$(cat $(SIGNOFF_STATUS)/$(1))"; grep -v '^make\[' $(SIGNOFF_STATUS)/$(1).log | tail -n 1
+
+CHECK_ECO := LEVEL=tiller_rlr CHECK_DIR=$(BUILD_ROOT)/tiller_rlr_eco CHECK_LOGS=$(BUILD_ROOT)/tiller_rlr_eco/logs \
+	SIGNOFF_TOP_RUN=$(SIGNOFF_DIR)/tiller_rlr_eco_whole
+
+.PHONY: signoff signoff-clear signoff-pair-run signoff-layouts signoff-tops-run signoff-checks signoff-verdict \
+	eco-chip-checks
 
 signoff:
+	$(MAKE) signoff-clear
 	$(MAKE) LEVEL=track_pair THREADS=$(SIGNOFF_THREADS) final gds views check
 	$(MAKE) -j 2 signoff-pair-run signoff-layouts
-	$(MAKE) -j 2 signoff-top-run signoff-eco-run
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) chip-checks scan-shift four-state
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-chip-checks
+	$(MAKE) signoff-tops-run
+	$(MAKE) signoff-checks
+	$(MAKE) signoff-verdict
+
+# A verdict or status left from an earlier run must not stand for this one.
+signoff-clear:
+	rm -rf $(SIGNOFF_STATUS)
+	rm -f $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_DIR)/$(design)_whole.log)
 
 signoff-pair-run:
-	-$(MAKE) LEVEL=track_pair THREADS=$(SIGNOFF_THREADS) SIGNOFF_CORES=6 signoff-run
+	@$(call signoff_step,track_pair,$(SIGNOFF_COMMAND_track_pair) --out $(SIGNOFF_DIR)/track_pair_whole)
+	@cp $(SIGNOFF_STATUS)/track_pair.log $(SIGNOFF_DIR)/track_pair_whole.log
 
 signoff-layouts:
 	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) final chip check
 	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-layout eco-chip
 
-signoff-top-run:
-	-$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) SIGNOFF_CORES=7 signoff-run
+# Both tops side by side, on databases that are complete by now.
+signoff-tops-run:
+	@for design in tiller_rlr tiller_rlr_eco; do test -f $(BUILD_ROOT)/$$design/6_chip.gds \
+		|| { echo "no chip GDS of $$design"; exit 1; }; done
+	@( $(call signoff_step,tiller_rlr,$(SIGNOFF_COMMAND_tiller_rlr) --out $(SIGNOFF_DIR)/tiller_rlr_whole) ) & \
+	( $(call signoff_step,tiller_rlr_eco,$(SIGNOFF_COMMAND_tiller_rlr_eco) --out $(SIGNOFF_DIR)/tiller_rlr_eco_whole) ) & \
+	wait
+	@cp $(SIGNOFF_STATUS)/tiller_rlr.log $(SIGNOFF_DIR)/tiller_rlr_whole.log
+	@cp $(SIGNOFF_STATUS)/tiller_rlr_eco.log $(SIGNOFF_DIR)/tiller_rlr_eco_whole.log
 
-signoff-eco-run:
-	-$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) SIGNOFF_CORES=7 eco-signoff-run
+# The project's own checks, one make at a time, each with its status.
+signoff-checks:
+	@$(foreach check,flat-timing clock-report ir-total check-pads em scan-shift four-state,\
+		$(call signoff_step,$(check),$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) $(check));)
+	@$(foreach check,flat-timing clock-report ir-total check-pads em,\
+		$(call signoff_step,eco-$(check),$(MAKE) $(CHECK_ECO) THREADS=$(SIGNOFF_THREADS) $(check));)
+	@$(call signoff_step,eco-scan-shift,$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-scan-shift)
+
+signoff-verdict:
+	@status=0; \
+	for design in $(SIGNOFF_DESIGNS); do \
+		log=$(SIGNOFF_DIR)/$${design}_whole.log; report=$(SIGNOFF_DIR)/$${design}_whole/report.json; \
+		if [ ! -f $$log ]; then echo "$$design: FAIL, no sign-off log $$log"; status=1; continue; fi; \
+		if [ ! -f $$report ]; then echo "$$design: FAIL, no sign-off report $$report"; status=1; continue; fi; \
+		verdict=$$(tail -n 1 $$log); echo "$$design: $$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		if [ ! -f $(SIGNOFF_STATUS)/$$check ]; then echo "$$check: FAIL, not run"; status=1; \
+		elif [ "$$(cat $(SIGNOFF_STATUS)/$$check)" != 0 ]; then echo "$$check: FAIL, exit $$(cat $(SIGNOFF_STATUS)/$$check)"; status=1; \
+		else echo "$$check: pass"; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS"; \
+	else echo "SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: FAIL"; fi; exit $$status
 
 # RELEASE
 # The sign-off command with its release bars, in folders of their own, on
@@ -226,8 +299,7 @@ release:
 
 # The chip checks on the ECO's database with its own sign-off run
 eco-chip-checks:
-	$(MAKE) LEVEL=tiller_rlr CHECK_DIR=$(BUILD_ROOT)/tiller_rlr_eco CHECK_LOGS=$(BUILD_ROOT)/tiller_rlr_eco/logs \
-		SIGNOFF_TOP_RUN=$(BUILD_ROOT)/signoff/tiller_rlr_eco_whole chip-checks
+	$(MAKE) $(CHECK_ECO) chip-checks
 	$(MAKE) LEVEL=tiller_rlr eco-scan-shift
 
 # CONTINUOUS INTEGRATION

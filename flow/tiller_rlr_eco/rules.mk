@@ -22,8 +22,8 @@ ECO_COMMON_INPUTS = constraints/tiller_rlr.sdc $(KIT_FILES) $(BLOCK_VIEWS_tiller
 
 define eco_stamp
 	@mkdir -p $(@D) $(ECO_REPORTS) $(ECO_LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1); echo '$(2)'; } > $$new && \
+		if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # SYNTHESIS
