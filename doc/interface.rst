@@ -134,6 +134,26 @@ the sign and bit 0 the magnitude. Samples are taken only while the receiver is a
 high) and the sample domain is out of reset. The first sample taken after the sample domain's reset
 ends is the one on the third rising ``smp_clk`` edge after its cause has gone.
 
+The samples cross into the core through a FIFO of eight entries, from which the core takes one
+sample in every ``clk`` cycle. It fills only when ``clk`` runs slower than ``smp_clk`` or stops
+while samples arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - FIFO full
+     - outcome
+   * - samples that arrive while it is full
+     - Dropped. The eight samples already held are kept.
+   * - ``clk`` runs again
+     - The eight held samples reach the channels in order, one per cycle. The first two
+       ``smp_clk`` edges after the core's first read still drop their samples, because the write
+       side sees that read through its two-stage synchronizer.
+   * - what shows it
+     - No register. Every NCO stays behind by the samples dropped, and the test feed loses the
+       same symbols.
+
 Reset
 -----
 
@@ -761,7 +781,13 @@ second time exactly 250 symbols after the first. The first part decoded is the o
 pattern. Each good page is counted in PAGE_COUNT[15:0] and each bad one in PAGE_COUNT[31:16], and a
 message is complete after four good pages from a page with the start bit set, or eight for a long
 message in the ECO revision. Symbols must be at
-least four core cycles apart, which any ``smp_clk`` at or below 16.368 MHz meets. The
+least four core cycles apart, which any ``smp_clk`` at or below 16.368 MHz meets.
+
+Symbols that come closer, from an ``smp_clk`` above the specification's rate, can end a page part
+while the decoder still works on the part before, for 370 cycles after that part's last symbol.
+Such a part is not decoded and gets no report of its own, and the page check then takes it as
+missing. After a lost odd part the next even part finds an even part held, and after a lost even
+part the next odd part finds none, so each reports PAGE_BAD. The
 `symbol path specification <units/symbol_path.rst>`_ gives the page format, the code and the CRC in
 detail.
 

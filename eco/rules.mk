@@ -38,3 +38,26 @@ $(ECO_DESIGN): $(ECO_SOURCES) $(ECO_PATCHES) eco/rules.mk
 # The function checks of the ECO revision, in a folder of their own.
 eco-function: $(ECO_DESIGN)
 	signoff run signoff/tiller_rlr_eco.toml -j $(THREADS) --only lock,design,bench --out $(ECO_FUNCTION_OUT)
+
+# EXTRACTOR MUTANTS
+# A draw of mutants from the ECO revision's extractor alone. The copy of the
+# sign-off configuration keeps every other module as written. A kept module
+# keeps its instances too, so the modules that hold the extractor are not
+# kept, and only the others that they instantiate are named. The copy stays
+# under build/ because the committed configurations draw over all modules.
+ECO_EXTRACTOR_CONFIG := $(ECO_DIR)/eco_extractor.toml
+ECO_EXTRACTOR_OUT ?= build/eco_extractor_mutants
+
+.PHONY: eco-extractor-mutants
+
+eco-extractor-mutants: $(ECO_DESIGN)
+	python3 -c 'import json, re, sys; \
+		design = json.load(open(sys.argv[2])); \
+		texts = {name: text for path in design["files"] for text in [open(path).read()] for name in re.findall(r"^module\s+(\w+)", text, re.M)}; \
+		uses = {name: set(re.findall(r"\w+", text)) & set(texts) - {name} for name, text in texts.items()}; \
+		above = {"rlm_extractor"}; \
+		[above.update(name for name in texts if uses[name] & above) for _ in texts]; \
+		keeps = [f"\n[[mutants.keep]]\nmodule = \"{name}\"\nreason = \"review draw of the extractor alone\"\n" for name in texts if name not in above and any(name in uses[parent] for parent in above)]; \
+		sys.stdout.write(open(sys.argv[1]).read() + "".join(keeps))' \
+		signoff/tiller_rlr_eco.toml $(ECO_DESIGN) > $(ECO_EXTRACTOR_CONFIG)
+	signoff run $(ECO_EXTRACTOR_CONFIG) --only mutants -j $(THREADS) --out $(ECO_EXTRACTOR_OUT)

@@ -3,6 +3,7 @@
     int      errors       = 0;
     int      checks       = 0;
     real     core_period  = 7.142;
+    bit      core_held    = 1'b0;          // holds clk low
     longint  core_cycles  = 0;
     longint  random_state = 64'h9E37_79B9_7F4A_7C15;
     localparam int ERROR_PRINT_LIMIT = 30;
@@ -15,7 +16,10 @@
             core_period = ignored;
         end
         forever begin
-            #(core_period / 2.0) clk = ~clk;
+            #(core_period / 2.0);
+            if (!core_held || clk) begin
+                clk = ~clk;
+            end
         end
     end
 

@@ -76,21 +76,23 @@
 
     initial begin : front_end_clock
         real half;
+        real data_delay;
 
         wait (bench_ready);
         #(0.001 * real'(random_below(61000)));
         forever begin
             half = smp_period * (1.0 + smp_ppm * 1.0e-6) / 2.0;
+            data_delay = SAMPLE_DATA_DELAY < half / 2.0 ? SAMPLE_DATA_DELAY : half / 2.0;
             if (fe_running && !stream_held()) begin
                 smp_clk = 1'b1;
                 fe_edges++;
                 if (smp_source == SOURCE_STREAM) begin
                     edge_tick[stream_next] = smp_ticks;
                 end
-                #(SAMPLE_DATA_DELAY);
+                #(data_delay);
                 stream_next++;
                 present_sample();
-                #(half - SAMPLE_DATA_DELAY);
+                #(half - data_delay);
                 smp_clk = 1'b0;
             end else begin
                 #(half);

@@ -37,6 +37,7 @@
     // PAGES THROUGH THE TEST FEED
     task automatic test_pages();
         run_page_case("pages");
+        busy_decoder();
     endtask
 
     // The sample clock runs below its nominal rate here, so that the first symbols of a part are

@@ -171,6 +171,7 @@
 
         soft_reset_first_frame();
         soft_reset_in_traffic();
+        fifo_overflow();
     endtask
 
     // SPI FRAMES

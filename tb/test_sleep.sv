@@ -383,6 +383,8 @@
         #(10000.0);
         wake_with_access();
         check_wake(1'b0, 1'b1);
+
+        wake_late_front_end();
     endtask
 
     // BUMP JUMPS ACROSS A SLEEP

@@ -56,6 +56,7 @@ module tiller_tb;
     `include "test_resets.sv"
     `include "test_sleep.sv"
     `include "test_channels.sv"
+    `include "test_directed.sv"
 
     // POWER-ON
     // rst_n falls 2 ns in. While it is low, a frame of two edges is cut short and the front end
