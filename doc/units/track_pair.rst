@@ -209,6 +209,22 @@ same cycle is dropped and the word is requested again.
 After reset the window holds zeros for words 127, 0 and 1. It takes the code
 memory contents with the first write to CODE_CHIP.
 
+The ``prev`` word that a channel fetches after a backward move is never used
+for a replica. Only a second backward move would take it, and that needs the
+chip to fall from position 31 to position 0 of its word with no forward move
+and no CODE_CHIP write in between. Each epoch step falls by at most half a
+chip, and the first flags left in the delay line give at most eight more
+epochs, because a new flag needs a forward wrap, which is a forward move. The
+fetch still occupies the code port, so it can delay the other channel and a
+bus access.
+
+A response can reach a channel after its window has moved on only when two
+window changes fall within three cycles, for example a forward move, a
+CODE_CHIP write and a second forward move. That needs samples at most two
+cycles apart. In the chip the sample FIFO passes one sample per ``smp_clk``
+period, at least seven core cycles apart, so a channel never sees such a
+response there.
+
 Clock gates
 -----------
 
