@@ -15,30 +15,31 @@ CELL_MARGIN = 1.2               # AFil.c, GFil.d: 1.1 um from a cell's Activ, Ga
 # layer: (square, spacing, gap to drawn metal) in um, then the same for
 # smaller squares in what the first leave. The core has to reach a quarter
 # on every layer in any window of 800 um, and between the pairs' routes only
-# the smallest squares at the least gap (MFil.c) fit.
+# the smallest squares at the least gap (MFil.c) fit. Metal2, which the pad
+# ring lacks, reaches it over the pairs only with every gap at its least.
 METAL_FILL = {
     8: [(2.0, 1.0, 0.8), (1.0, 0.8, 0.6)],                      # Metal1
-    10: [(4.0, 0.8, 0.8), (2.0, 0.6, 0.6), (1.0, 0.6, 0.42)],   # Metal2, which the pad ring lacks
+    10: [(4.0, 0.42, 0.42), (2.0, 0.42, 0.42), (1.0, 0.42, 0.42)],   # Metal2: M2Fil.h over the pairs
     30: [(2.0, 0.8, 0.8), (1.0, 0.6, 0.42)],                    # Metal3
     50: [(2.0, 1.0, 0.8), (1.0, 0.6, 0.42)],                    # Metal4
     67: [(2.0, 1.0, 0.8), (1.0, 0.6, 0.42)],                    # Metal5
-    126: [(8.0, 3.0, 3.0), (4.0, 3.0, 3.0)],                    # TopMetal1: TM1Fil.c, at most 10 um wide
-    134: [(8.0, 3.0, 3.0), (4.0, 3.0, 3.0)],                    # TopMetal2: TM2Fil.c
+    126: [(8.0, 3.0, 3.0), (5.0, 3.0, 3.0)],                    # TopMetal1: TM1Fil.a and .c, 5 to 10 um wide
+    134: [(8.0, 3.0, 3.0), (5.0, 3.0, 3.0)],                    # TopMetal2: TM2Fil.a and .c
 }
 # Last come strips along each routing layer's direction, which fit between
-# the pairs' wires where no square does: (direction, long side, short side,
-# spacing), the last at the layer's least width in a gap of two free tracks.
-# Metal fill follows each free piece's own grid, which fits such narrow
-# channels far better than one grid for the die.
+# the pairs' wires where no square does. Metal fill is at least 1 um wide
+# (MxFil.a1), so a strip takes a gap of three free tracks. Metal fill
+# follows each free piece's own grid, which fits such narrow channels far
+# better than one grid for the die.
 STRIPS = {
-    10: [("upright", 2.5, 0.5, 0.6), ("upright", 2.0, 0.2, 0.42)],     # Metal2
-    30: [("across", 2.5, 0.5, 0.6), ("across", 2.0, 0.2, 0.42)],       # Metal3
-    50: [("upright", 2.5, 0.5, 0.6), ("upright", 2.0, 0.2, 0.42)],     # Metal4
+    10: [("upright", 2.5, 1.0, 0.42)],      # Metal2
+    30: [("across", 2.5, 1.0, 0.42)],       # Metal3
+    50: [("upright", 2.5, 1.0, 0.42)],      # Metal4
 }
 ACTIV = 1
 GATPOLY = 5
 ACTIV_FILL = (3.4, 1.6)         # the kit's own pattern
-GATPOLY_FILL = (5.0, 1.4, 1.1, 1.1)   # width, height, spacing across and upward
+GATPOLY_CAP = 0.2               # GFil.j: GatPoly fill covers each Activ square with 0.18 um to spare
 
 # The kit's macros and pads are final, so metal fill keeps out of them on
 # every layer that they use. The I/O fillers and corners draw no Metal2.
@@ -132,13 +133,18 @@ area = die.area()
 report = []
 
 # ACTIV AND GATPOLY
-device_room = inside.sized(-um(SEAL_MARGIN)) - cells.sized(um(CELL_MARGIN))
+# Each Activ square gets a GatPoly square over it, wider on every side by
+# the end cap, so GatPoly fill never ends across Activ fill. The Activ
+# squares keep the cap further from the cells, which keeps the GatPoly
+# squares at the cell margin.
+device_room = inside.sized(-um(SEAL_MARGIN)) - cells.sized(um(CELL_MARGIN + GATPOLY_CAP))
 size, space = ACTIV_FILL
-added = fill(device_room, size, size, size + space, size + space, layout.layer(ACTIV, FILLER))
+activ = layout.layer(ACTIV, FILLER)
+added = fill(device_room, size, size, size + space, size + space, activ)
 report.append(("Activ", added))
-width, height, across, upward = GATPOLY_FILL
-added = fill(device_room, width, height, width + across, height + upward, layout.layer(GATPOLY, FILLER))
-report.append(("GatPoly", added))
+gatpoly = db.Region(top.shapes(activ)).sized(um(GATPOLY_CAP))
+top.shapes(layout.layer(GATPOLY, FILLER)).insert(gatpoly)
+report.append(("GatPoly", gatpoly.area()))
 
 # METALS
 for number, passes in METAL_FILL.items():
