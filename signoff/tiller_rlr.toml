@@ -191,6 +191,7 @@ reason = "the board's 10 pF lies beyond the output pads' Liberty limit but insid
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the
-# whole run.
+# whole run. They ran on both chips' GDS with make extra-drc, recorded in
+# runs/2026-12-21-extra-drc-and-antenna.rst.
 [decks]
 extra_rules = false
