@@ -23,7 +23,7 @@ define extra_drc_run
 	@grep -q '^extra_rules = true' $(REVIEW_DIR)/extra_drc/$(1).toml || { echo "no extra_rules setting in signoff/$(1).toml"; exit 1; }
 	{ /usr/bin/time -f 'elapsed %e s' signoff run $(REVIEW_DIR)/extra_drc/$(1).toml -j $(REVIEW_CORES) $(2) --only drc \
 		--out $(REVIEW_DIR)/extra_drc/$(1) ; } > $(REVIEW_DIR)/extra_drc/$(1).log 2>&1; \
-		status=$$$$?; tail -n 2 $(REVIEW_DIR)/extra_drc/$(1).log; exit $$$$status
+		status=$$?; tail -n 2 $(REVIEW_DIR)/extra_drc/$(1).log; exit $$status
 endef
 
 extra-drc: extra-drc-tiller_rlr extra-drc-tiller_rlr_eco
