@@ -327,9 +327,11 @@ patched RTL only, not on its netlists.
        the first access after the reset, and each break (failed page, start page, other flag) at
        page 2 or 4 and again at pages 5 and 8 of a long message.
      - ECO function checks, and the mutants of the ECO's sign-off run.
-     - passed: ``+test=long_messages`` in ``make eco-function`` with every listed case, and 28 of
-       30 mutants caught, 18 of 20 in control. A draw from the extractor alone leaves four
-       survivors that no sequence at the pins was found to show
+     - passed: ``+test=long_messages`` in ``make eco-function`` with every listed case, and 29 of
+       30 mutants caught, 20 of 20 in control. A draw from the extractor alone
+       (``make eco-extractor-mutants``) leaves three survivors: one proved equal, one that differs
+       only in the cycle that a reset starts, and an odd SYM_SHIFT that no run uses
+       (``runs/2026-12-21-mutant-survivors.rst``)
    * - DR-27
      - minor
      - The 163 new registers join the extractor's clock-gate leaf, but the change has no clock

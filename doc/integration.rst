@@ -16,7 +16,12 @@ The die is 2,456 um square around a square core of 1,784.16 um. It carries 48 pa
 side at a pitch of 156.3 um, with a 70 um bond pad outside every pad cell, 40 um inside the die
 edge. The seal ring lies in that margin, its metal 30 to 34 um from the edge, and the chip GDS has
 its fill. The pinout is that of the previous receiver part's 48-pin QFN. In the closing runs the
-die has no DRC marker, LVS is clean and the router reports no violation.
+die has no DRC marker, LVS is clean and the router reports no violation. The kit's extra rules,
+which sign-off leaves out at this size, were run once on both chips
+(``runs/2026-12-21-extra-drc-and-antenna.rst``). They pass but for the recommended 25 um from a
+pad opening to the seal ring (Pad.dR): every opening stands 7.7 um from the ring, above the
+7.5 um that Pad.d requires, which serves wire bonding. A package that needs the recommended space
+needs the pads 17.3 um further in.
 
 Pads
 ~~~~

@@ -118,3 +118,43 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 588,212 / 3,183,227
      - 2026-12-21-clean-signoff.rst
+   * - clean sign-off of release 1.0, reviewed
+     - all three
+     - GDS and sign-off; the ECO's run lost to a stamp race
+     - pair +0.553, top +0.150 (func), ECO +0.103 (func)
+     - 0
+     - pair +0.045, top +0.087, ECO +0.091
+     - 0
+     - 0
+     - 588,212 / 3,183,227
+     - 2026-12-21-release-review.rst
+   * - surviving mutants
+     - all three
+     - function checks and unit proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-21-mutant-survivors.rst
+   * - extra DRC rules and strict antennas
+     - both chips, partition
+     - review runs on the chip GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Pad.dR (48, recommended)
+     - n/a
+     - 2026-12-21-extra-drc-and-antenna.rst
+   * - clean sign-off, release 1.0.1
+     - all three
+     - GDS and sign-off from a clean checkout, SIGNOFF PASS on each, verdict step passed
+     - pair +0.553, top +0.150 (func), ECO +0.103 (func)
+     - 0
+     - pair +0.045, top +0.087, ECO +0.091
+     - 0
+     - 0
+     - 588,212 / 3,183,227
+     - 2026-12-21-release-1.0.1.rst
