@@ -49,16 +49,16 @@ and `make extra-drc` ran them separately. Since release 1.0 (commit 7e619a1,
 - The chip fill meets the kit's extra filler rules, which ran once on both chips, and a strict
   antenna deck found no gate over the limit ([record](runs/2026-12-21-extra-drc-and-antenna.rst)).
 
-The layouts are the same cell for cell as release 1.0's, so every timing, clock, drop and size
-figure is unchanged.
+No layout script changed, and the layouts give release 1.0's cell counts, wire length and
+slack to the picosecond; every timing, clock, drop and size figure is unchanged.
 
 ## Targets and measured results
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
 one `make signoff` in a clean checkout of commit 1b73ebf
-([its record](runs/2026-12-21-release-1.0.1.rst)); the commits after it change documents and
-records only. The run records are in [runs/](runs/runs.rst).
+([its record](runs/2026-12-21-release-1.0.1.rst)); the commits after it change documents,
+records and the exit status of the `extra-drc` review target only. The run records are in [runs/](runs/runs.rst).
 
 | target | requirement | `track_pair` | closed chip `tiller_rlr` | ECO `tiller_rlr_eco` |
 |---|---|---|---|---|
