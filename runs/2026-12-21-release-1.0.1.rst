@@ -31,7 +31,7 @@ The lock check had nothing to compare in a bare clone, so it is not applicable h
 design counts one check fewer than in release 1.0. The record check passed on all three against
 ``runs/signoff.csv``, whose figures did not change.
 
-Since release 1.0 no layout script changed, and the layouts give the same cell counts, wire
+Since release 1.0 no placement or routing script changed, and the layouts give the same cell counts, wire
 length and slack to the picosecond; only the fill of the chip GDS changed
 (``runs/2026-12-21-extra-drc-and-antenna.rst``), and the regular DRC with the density rules is
 clean on both chips with it. Every timing, clock, drop, electromigration, scan and size figure

@@ -49,7 +49,7 @@ and `make extra-drc` ran them separately. Since release 1.0 (commit 7e619a1,
 - The chip fill meets the kit's extra filler rules, which ran once on both chips, and a strict
   antenna deck found no gate over the limit ([record](runs/2026-12-21-extra-drc-and-antenna.rst)).
 
-No layout script changed, and the layouts give release 1.0's cell counts, wire length and
+No placement or routing script changed, and the layouts give release 1.0's cell counts, wire length and
 slack to the picosecond; every timing, clock, drop and size figure is unchanged.
 
 ## Targets and measured results
