@@ -19,7 +19,10 @@ set diodes 0
 
 proc add_diode {net x y} {
     set diode [odb::dbInst_create $::block $::diode_master boundary_diode_[incr ::diodes]]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation [expr {int($x)}] [expr {int($y)}]
     $diode setPlacementStatus PLACED
 }
@@ -89,7 +92,12 @@ check_placement
 
 # ANTENNAS
 # Diodes on the global routes, with a margin under the kit's ratios for the
-# detours that detailed routing adds.
+# detours that detailed routing adds. The reset trees are freed for them.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![string match clock_trunk_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 set antenna_margin 20
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 global_connect

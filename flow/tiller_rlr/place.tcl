@@ -78,6 +78,76 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 2
 repair_design
 
+# RESET TREES
+# The synchronized resets reach nearly every register, and repair strings
+# their buffers into chains that cross the die twice. Each reset net with
+# more than reset_tree_sinks register pins is rebuilt as a balanced tree by
+# the clock tree builder, under a clock that exists only for the build.
+# Leaves take six pins, so that the diodes and repairs that come later stay
+# under the fanout limit of eight. The tree's nets are kept as built until
+# the antenna repair on the global routes: left free, repair strung slew
+# buffers between the tree's levels to shield them from their neighbours.
+set reset_tree_sinks 16
+set reset_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+proc buffer_cone {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_buffer]} {
+            lappend found $inst {*}[buffer_cone [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc reset_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+set reset_counts [dict create]
+foreach inst [$block getInsts] {
+    set term [$inst findITerm RESET_B]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set root [reset_root [$term getNet]]
+    if {$root eq "NULL" || [string match *tie* [[[$root getInst] getMaster] getName]]} continue
+    dict incr reset_counts "[[$root getInst] getName] [[$root getMTerm] getName]"
+}
+dict for {root count} $reset_counts {
+    if {$count <= $reset_tree_sinks} continue
+    lassign $root name pin
+    set driver [[$block findInst $name] findITerm $pin]
+    set buffers [lmap inst [buffer_cone [$driver getNet]] { $inst getName }]
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    set net [$driver getNet]
+    create_clock -name reset_tree -period 10 [get_pins $name/$pin]
+    clock_tree_synthesis -clk_nets [$net getName] -root_buf sg13g2_buf_16 -buf_list $reset_buffers \
+        -sink_clustering_size 6 -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+    delete_clock [get_clocks reset_tree]
+    set tree_buffers [buffer_cone $net]
+    set tree [concat $net [lmap inst $tree_buffers { [$inst findITerm X] getNet }]]
+    foreach tree_net $tree {
+        $tree_net setSigType SIGNAL
+        $tree_net setDoNotTouch 1
+    }
+    puts [format "3_place: reset tree from %s, %d register pins, %d buffers in place of %d" \
+        $name $count [expr {[llength $tree] - 1}] [llength $buffers]]
+}
+# The builder leaves every clock propagated, and the core clock has no tree yet.
+unset_propagated_clock [all_clocks]
+
 # SETUP
 # Clocks are still ideal here.
 repair_timing -setup -setup_margin $setup_margin

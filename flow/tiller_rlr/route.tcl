@@ -30,7 +30,7 @@ route_and_mend_antennas
 # HOLD AFTER THE DETAILED ROUTE
 # The routed clock wires move the memories' input hold against the global
 # routes, so hold gets one more repair and the new buffers are routed.
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement

@@ -32,10 +32,12 @@ set row_height 3.78
 set core_step 30.24
 
 # Die edge to core: seal ring clearance, bond pad, I/O cell, core ring.
-set seal_clearance 40.0
+# The pads stand 17.5 um further in than the seal ring needs, so that each
+# bond pad opening keeps the kit's recommended 25 um from it (Pad.dR).
+set seal_clearance 57.5
 set bond_pad_size 70.0
 set io_length 180.0
-set ring_space 45.0
+set ring_space 27.5
 set io_offset [expr {$seal_clearance + $bond_pad_size}]
 set io_inner [expr {$io_offset + $io_length}]
 
@@ -74,10 +76,10 @@ set pin_room 30.0
 set place_density 0.62
 
 # POWER GRID
-# The ring fits in the 45 um between the core and the pads. The top metal
-# straps repeat every 75.6 um, twenty rows, and the Metal5 straps over the
-# memories every 15 um.
-set ring_width 10.0
+# The ring fits in the 27.5 um between the core and the pads, 2.5 um clear
+# of the pad cells. The top metal straps repeat every 75.6 um, twenty rows,
+# and the Metal5 straps over the memories every 15 um.
+set ring_width 8.0
 set ring_spacing 5.0
 set ring_offset 4.0
 set strap_width 4.0
@@ -88,13 +90,13 @@ set memory_strap_pitch 15.0
 set memory_strap_offset 5.0
 
 # CLOCK TREE AND REPAIR
-# The hold margin covers the SRAMs' input hold at the fast corner.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
+set memory_advance 0.85
 
 # PAD QUERIES
 # A signal pad is found by the port on its pad pin; the net on its core
