@@ -400,8 +400,9 @@ foreach term $memory_clock_pins {
 
 # A pair's own tree is the longest branch, so every pair hangs from the tap
 # or a tree net beside it, the one that brings its registers nearest the
-# median. Nets further out would put a long wire on the branch.
-set pair_latency [lindex [view_insertion [lindex [pair_libs slow] 0]] 1]
+# median. Nets further out would put a long wire on the branch. The pin
+# buffer gives a sharp edge, so the view's insertion at its least slew counts.
+set pair_latency [pair_insertion_sharp [lindex [pair_libs slow] 0]]
 lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
 set centre_nets {}
 foreach net $tree_nets {

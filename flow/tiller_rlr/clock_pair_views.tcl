@@ -22,6 +22,17 @@ proc view_insertion {lib} {
     return $insertion
 }
 
+# Late insertion at the least slew of the view's table
+proc pair_insertion_sharp {lib} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\)\s*.\s*values\("([^"]*)"\)} $text -> values]} {
+        error "$lib has no max_clock_tree_path arc on clk"
+    }
+    return [lindex [split [string map {" " ""} $values] ,] 0]
+}
+
 # Clock-to-output and hold move later by the insertion and setup earlier,
 # as they would behind the pair's own tree.
 proc write_clocked_view {lib out insertion} {
