@@ -197,14 +197,13 @@ reason = "the board's 10 pF lies beyond the output pads' Liberty limit but insid
 # FROZEN
 # The ECO is a change to the closed routed top: the outline, the ports, the
 # pins and their order and the place of every closed cell, macros and pads
-# among them, stay. New cells may be added anywhere; the closed cells that
-# the change takes out are listed by name:
-# - the extractor's logic and the repair buffers on its paths (30),
-# - the register bank's read path behind rd_data, whose OR terms take the
-#   new words (59),
-# - ten cells of the core's reset logic ahead of the reset synchronizers,
-#   which the netlist update rebuilt from the new synthesis in another but
-#   equal form, with their hold and load buffers.
+# among them, stay. New cells may be added anywhere. The closed cells that
+# the change takes out, and the moved-cell goal below, are written by
+# make eco-frozen from the ECO's change report (scripts/eco_frozen.py): the
+# extractor's logic and the repair buffers on its paths, the register bank's
+# read path behind rd_data, whose OR terms take the new words, and the few
+# cells of the core's reset logic that the netlist update rebuilt from the
+# new synthesis in another but equal form.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -9,7 +9,7 @@ ECO_HOOKS := tools/eco_hooks.tcl
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_LOGS := $(ECO_RESULTS)/logs
 
-.PHONY: eco-synth eco-layout eco-chip eco-signoff-run eco-scan-shift eco-clock-report
+.PHONY: eco-synth eco-layout eco-chip eco-signoff-run eco-scan-shift eco-clock-report eco-frozen
 
 # The recursive call below synthesizes into the ECO folder with the Makefile's
 # own rule, so these rules stay out of it.
@@ -128,4 +128,12 @@ eco-clock-report: $(ECO_RESULTS)/6_final.odb
 		$(call LAYOUT,scripts/clock_report.tcl,$(ECO_LOGS)/clock_report.log) || { tail -n 12 $(ECO_LOGS)/clock_report.log; exit 1; }
 	@tail -n 9 $(ECO_LOGS)/clock_report.log
 
+
+# FROZEN LIST
+# The closed cells that the ECO removed, and the moved-cell goal, are written
+# into the ECO's configuration from the change report; commit the result.
+eco-frozen: $(ECO_RESULTS)/5_2_repair.odb
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/5_2_repair.changes.txt $(ECO_START)/6_final.def signoff/tiller_rlr_eco.toml
+
 endif
+
