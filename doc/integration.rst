@@ -13,7 +13,7 @@ The die
 -------
 
 The die is 2,456 um square around a square core of 1,784.16 um. It carries 48 pads, twelve on each
-side at a pitch of 156.3 um, with a 70 um bond pad outside every pad cell, 40 um inside the die
+side at a pitch of 153.4 um, with a 70 um bond pad outside every pad cell, 57.5 um inside the die
 edge. The seal ring lies in that margin, its metal 30 to 34 um from the edge, and the chip GDS has
 its fill. The pinout is that of the previous receiver part's 48-pin QFN. In the closing runs the
 die has no DRC marker, LVS is clean and the router reports no violation. The kit's extra rules,
@@ -223,8 +223,8 @@ Supplies
 
 The four supplies run unbroken around the pad ring through every pad, filler and corner cell. The
 I/O pairs are all on the west and south sides, and the ring carries their supply to the east and
-north outputs, which switch at 25 MHz or less. A ring on both top metals in the 45 um between the
-core and the pads joins the core supply pads.
+north outputs, which switch at 25 MHz or less. A ring on both top metals in the 27.5 um between
+the core and the pads joins the core supply pads.
 
 The core draws 45.0 mW on the sustained workload at the typical corner, each pair counted with the
 6.6 mW of its own run (closing runs). The static IR drop is 0.522% on VDD and 0.283% on VSS, both

@@ -43,16 +43,17 @@ Ring
      - ``bondpad_70x70``
      - 70 um square, one outside every pad cell, 48 in all
 
-The I/O cells are 180 um deep and sit about 45 um outside the core, which leaves room for the core
-ring. The bond pads lie outside the cells, 40 um inside the die edge, so every side of the die
-adds 45 + 180 + 70 + 40 = 335 um to the core. The seal ring lies between the bond pads and the
-edge, with its metal 30 to 34 um from the edge. The 1,784.16 um core thus gives a die of
+The I/O cells are 180 um deep and sit 27.5 um outside the core, which leaves room for the core
+ring. The bond pads lie outside the cells, 57.5 um inside the die edge, so every side of the die
+adds 27.5 + 180 + 70 + 57.5 = 335 um to the core. The seal ring lies between the bond pads and the
+edge, with its metal 30 to 34 um from the edge, so every bond pad opening stands 25.2 um from it,
+as the kit recommends (Pad.dR). The 1,784.16 um core thus gives a die of
 2,454.16 um, which the top's floorplan (``make floorplan``) rounds up to 2,456 um with the core's
 origin on the row grid.
 
-A side's row between the two corner cells is the die side less 2 x (40 + 70 + 180) um, 1,876 um.
-Its twelve pads take 12 x 80 = 960 um. The pads are spread at an even pitch of 1,876 / 12 =
-156.3 um, each pad in the middle of its slot on a whole micrometre, so that every gap is a whole
+A side's row between the two corner cells is the die side less 2 x (57.5 + 70 + 180) um,
+1,841 um. Its twelve pads take 12 x 80 = 960 um. The pads are spread at an even pitch of
+1,841 / 12 = 153.4 um, each pad in the middle of its slot on a whole micrometre, so that every gap is a whole
 number of micrometres. Every gap is filled with fillers, the widest first, so the four ring
 supplies (``vdd``, ``vss``, ``iovdd``, ``iovss``) run unbroken through every pad, filler and
 corner cell. No two pads abut. Two neighbouring supply pads in particular always have fillers

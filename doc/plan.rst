@@ -723,8 +723,8 @@ running on these samples, which does no harm.
 Pads and output timing
 ----------------------
 
-The chip has twelve pads on each side, 28 signals and 20 supplies, at a pitch of 156.3 um along
-each side's 1,876 um row. The `pad list <pads.rst>`_ gives every pad in order with its cell and
+The chip has twelve pads on each side, 28 signals and 20 supplies, at a pitch of 153.4 um along
+each side's 1,841 um row. The `pad list <pads.rst>`_ gives every pad in order with its cell and
 instance name.
 
 .. list-table::
@@ -797,10 +797,15 @@ those of the first floorplan, which gave 52.9%. The routed netlists have 25,980 
 and 63,339 in all levels, buffers and ties aside, and the top's synthesis 27,124 with its buffers
 (Size and channel count).
 Of the seven SRAMs, the three code memories sit in the pairs and the state, survivor and two
-deinterleaver memories in the top. The die adds, on each side, 45 um for the core ring, 180 um of
-I/O cell, 70 um of bond pad and 40 um from the bond pad to the die edge, 335 um in all. The seal
-ring lies in that last margin, with its metal 30 to 34 um from the edge, which keeps the 5 um that
-TopMetal2 needs beside the bond pads. The sign-off command's own utilization figure counts the
+deinterleaver memories in the top. The die adds, on each side, 27.5 um for the core ring, 180 um
+of I/O cell, 70 um of bond pad and 57.5 um from the bond pad to the die edge, 335 um in all. The
+seal ring lies in that last margin, with its metal 30 to 34 um from the edge. Each bond pad
+opening then stands 25.2 um from the seal ring, above the kit's recommended 25 um (Pad.dR). Release
+1.0 had 45 um for the ring and 40 um outside the bond pads, which left 7.7 um there. The 17.5 um
+came from the core ring's space: the ring on both top metals is 4 + 8 + 5 + 8 = 25 um wide (core
+offset, VDD, spacing, VSS), 2.5 um clear of the pad cells, where release 1.0 had two 10 um
+rings in 29 um. Even a ring segment that carried the whole 37 mA of the workload would take
+4.6 mA per um of width, against the 15 mA per um allowed on TopMetal1. The sign-off command's own utilization figure counts the
 placed cells with their repair buffers, and at the top each pair's whole outline as a macro, so it
 reads higher, 81.5% at the top and 58.7% of the partition's core in the closing runs. We record
 it, but it is not the target.
@@ -925,111 +930,121 @@ Clock tree
 ----------
 
 The ``clk`` pad is at the south-west corner, about 3.4 mm in Manhattan distance from the
-north-east memories. A buffered trunk on Metal4 and Metal5, with double width and double spacing
-and repeaters at least 400 um apart, runs from the pad to the centre of the pair cluster. The tree
-below it is built with bounded skew. Each pair's clock pin is a leaf whose latency is the
-partition's own insertion delay, taken from its timing view.
+north-east memories. One tree serves ``clk_core`` in ``func`` and ``clk_scan`` in ``shift``, and
+the sample and SPI domains hang from it behind their clock multiplexers in ``shift``. It has five
+parts, built in this order by ``flow/tiller_rlr/clock.tcl``.
+
+- **Trunk.** Repeaters (``sg13g2_buf_16``) at most 600 um apart carry the clock from the pad north
+  along the strip west of the cluster and east through the pair channel to the cluster centre, on
+  Metal4 and Metal5 with double width and double spacing. Its last net is the tap.
+- **Register tree.** The tree builder hangs every flop and latch from the tap, leaves of at most
+  eight sinks (the kit's fanout limit), with the branches behind clock gates and multiplexers
+  built first and hung early by their own latency. Every tree net that drives no register keeps
+  to Metal4 and Metal5, since on the lower layers the longer ones detoured round the memories and
+  the pair channel and came out up to twice the builder's estimate.
+- **Pairs.** Each pair's ``clk`` pin stays off the tree while it is built. It then hangs from the
+  tap, or a tree net within 300 um of the tap, through a branch of two ``sg13g2_buf_8``: one
+  beside the net, so that the long wire never loads the tree, and one at the pin for a sharp
+  edge. The net is the one whose arrival brings the pair's registers nearest the median of the
+  top's registers, the pair's insertion being that of its slow view at the least slew.
+- **Memories.** Each SRAM's ``A_CLK`` also stays off the tree and hangs through such a branch,
+  from a net above the leaf of its read registers or within 500 um of its pin. The net is the one
+  that gives its inputs the most hold slack at either corner. The memories are thereby clocked
+  ahead of the registers on purpose (see below).
+- **Resets.** Every reset net with more than 16 register pins is rebuilt as a balanced tree by
+  the tree builder at placement, leaves of six pins, and kept as built until the antenna repair on
+  the global routes. Left to repair, the core reset became a chain of 30 to 40 buffers that crossed
+  the die twice and set the worst setup path.
+
+Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. In ``shift`` the scan
+clock takes the same pad, trunk and tree, so the two modes share one insertion.
+
+Where hold is met
+~~~~~~~~~~~~~~~~~
+
+- Between registers, by the tree's balance: the spread of the register arrivals is the skew
+  that short paths must cover.
+- At the memories' inputs, by the memories' lead. An SRAM's input hold at the slow corner is
+  0.85 ns (address) to 1.04 ns (data) with sharp edges, from the kit's Liberty, against 0.35 to
+  0.37 ns from the input register's clock to its output. A memory clocked with its registers
+  would need about 0.7 ns of delay on every input at the slow corner, which hold repair added in
+  release 1.0 (up to 0.57 ns, measured at the fast corner, on the state memory). At the fast corner
+  the hold is 0.34 to 0.44 ns against about 0.15 ns, and a branch's wire delay barely shrinks
+  there, so the lead that counts is the fast corner's. The branch is therefore chosen by the hold
+  slack that it gives at both corners, and the pin buffer keeps the clock edge at the memory
+  sharp, which lowers its hold by up to 0.06 ns. The read path, 5.2 to 5.4 ns from the clock,
+  gains the same lead.
+- At the inputs that the tester drives at the clock edge (``scan_en``, ``scan_in``, and in
+  ``shift`` the sample and SPI inputs), by delay cells at the pad, ahead of each input's buffers,
+  until the input's worst hold slack is at least 0.35 ns at both corners. One chain serves all of
+  an input's loads, where repair had padded every branch.
+- What is left, by hold repair on the global routes (margin 0.05 ns) and after the detailed
+  route (margin 0.08 ns). No hold repair runs at the tree stage, where the estimated wires put the
+  clock arrivals 0.1 to 0.3 ns away from the routed ones.
+
+``test_mode`` is held by case analysis in both signed-off modes, so the flow's own constraints,
+which leave it free, take it out of hold repair. Padded for hold, its reset paths took 1 ns of
+delay and repair then restrung the reset tree behind them.
+
+Budget
+~~~~~~
+
+The insertion is counted at the slow corner with the late derate (1.05), from the ``clk`` pad.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 16 16 16
 
    * - segment
-     - top leaf (ns)
-     - partition leaf (ns)
-   * - pad cell
-     - 0.35
-     - 0.35
-   * - trunk and branches
-     - 1.2
-     - 1.2
-   * - top gates and local tree
-     - 1.4
+     - top register (ns)
+     - pair register (ns)
+     - memory (ns)
+   * - pad cell and trunk to the tap
+     - 1.15
+     - 1.15
+     - 1.15
+   * - register tree, seven to eight levels of about 0.2 ns
+     - 1.6
      -
-   * - top branch to the pair pin
      -
-     - 0.2
-   * - inside the partition (gates and four levels of fanout 8)
+   * - branch of two buffers and its wire
      -
-     - 0.8
-   * - insertion delay
-     - 2.95
-     - 2.55
+     - 0.3
+     - 0.4 to 0.9
+   * - inside the partition
+     -
+     - up to 1.15
+     -
+   * - insertion
+     - 2.75
+     - 2.6
+     - 1.55 to 2.05
 
-In this budget the longest insertion is 2.95 ns against the limit of 3.5 ns, a margin of 0.55 ns.
-Skew across both levels must stay within 0.6 ns, so the top tree is balanced against the
-partitions' latency (2.95 - 2.55 = 0.4 ns apart before balancing). Clock gates are
-``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
-
-On the routed top the flat clock report (``make clock-report``) times every sink of the core clock
-tree in both levels at the slow corner, the pairs' sinks through their own routed trees (closing
-runs, ``runs/2026-12-20-closing-top.rst``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - sinks
-     - count
-     - earliest (ns)
-     - latest (ns)
-     - nominal (ns)
-   * - flops in the top
-     - 4,090
-     - 2.371
-     - 3.133
-     - 2.524 to 2.958
-   * - lockup latches on the core tree
-     - 2
-     - 2.424
-     - 2.737
-     - 2.581
-   * - SRAMs in the top
-     - 4
-     - 2.456
-     - 2.901
-     - 2.614 to 2.737
-   * - pair clock pins
-     - 3
-     - 1.552
-     - 1.803
-     - 1.662 to 1.691
-   * - pair sinks, through the pair's tree
-     - 3 x 2,642
-     - 2.511
-     - 2.936
-     - 2.672 to 2.770
-
-The insertion is 3.133 ns (late, with the 5% derate) against the limit of 3.5 ns, and the skew
-0.588 ns against 0.6 ns, the latest late arrival less the earliest early one, without the derates'
-spread on the shared trunk. At nominal delays the skew is 0.434 ns. The measured insertion is
-0.18 ns above the budget of 2.95 ns, and the skew leaves 12 ps to the limit, which any new clock
-sink must respect. Inside the partition the tree has 1.048 ns of latency and 0.069 ns of skew (the
-partition's whole sign-off in the closing runs), 0.25 ns above its budget of 0.8 ns. The top's
-tree is balanced against it, so the pairs' sinks fall inside the spread of the top's flops.
-
-Inside a partition each channel's registers hang below the channel's leaf gate, and its dump
-registers below a second gate (``u_dump_gate``) under that leaf. The dump branch therefore passes
-two gates, the channel leaf and then the dump gate, and the partition's 0.8 ns must cover both.
-The partition views made at placement carry no internal clock latency. The views of the routed
-partition replace them with its measured insertion delay.
-
-In shift mode the ``clk_smp`` and ``clk_spi`` branches hang behind their clock multiplexers on the
-``clk`` pad. We had estimated them about 2 ns shorter than the core tree. In the closing run of
-the top, at the slow corner and nominal delays, they reach their rising-edge registers at 2.22 to
-2.29 ns (SPI) and 2.58 to 2.59 ns (sample) and the SPI shift register, which takes the falling
-edge, at 3.58 to 3.60 ns, while the core tree reaches its flops at 2.52 to 2.96 ns. A scan chain
-still passes from one tree or clock edge to another only through a lockup latch, and with these
-latches hold in ``shift`` is met at every corner: at the top by +0.180 ns (slow) and +0.087 ns
-(fast), in the partition by +0.276 ns and +0.045 ns. The scan inputs need hold delay against the
-roughly 3 ns of clock insertion.
+- **Insertion.** The latest register is about 3.1 ns (late), inside the target of 3.2 ns and the
+  limit of 3.5 ns. The tree below the tap cannot be much shallower: leaves of eight and the
+  gated branches make seven to eight levels across the 1,784 um core.
+- **The partition's latency.** A pair hangs from the tap through at least one branch of about
+  0.3 ns, and its registers must meet the top's median, about 2.75 ns, so its own latency may be
+  at most 2.75 - 1.15 - 0.3 = 1.3 ns. It needs at least its own tree's depth: 2,642 sinks in
+  leaves of eight need four levels, each channel's registers sit behind a channel gate and the
+  dump registers behind a second one, and the tree starts at one pin on a 767 um edge, which
+  makes six to seven stages of 0.12 to 0.16 ns at the slow corner, 0.85 to 1.1 ns. The
+  partition's budget is 1.15 ns, late at the least slew of its view. Release 1.0's budget of
+  0.8 ns counted four levels without the gates.
+- **Skew.** Skew is the latest late arrival less the earliest early arrival, the derates' spread
+  on the shared trunk taken back. Below the tap the derates add about 0.16 ns over some 1.6 ns of
+  tree, so a skew of 0.45 ns leaves 0.29 ns for the nominal spread of the registers and the pairs'
+  registers. The memories lead the registers by 0.7 to 1.2 ns by design, and their hold is met by
+  that lead, so the skew target is held over the registers and the pairs' registers. The flat
+  clock report lists the memories as a group of their own, and its skew with them counted is
+  recorded beside the target.
 
 Power grid
 ----------
 
 In the grid as built at both levels, Metal1 carries the cell rails, which reach vertical TopMetal1
 straps through via stacks of one via on every cut layer from Via1 to TopVia1. TopMetal2 runs
-horizontal straps across them, and a ring on both top metals in the 45 um between the core and
+horizontal straps across them, and a ring on both top metals in the 27.5 um between the core and
 the pads joins the core supply pads.
 Over every SRAM, horizontal Metal5 straps cross the macro's vertical Metal4 supply pins and carry
 the supply up to TopMetal1. These straps cover the SRAMs only and do not run across the core, so
