@@ -27,7 +27,7 @@ BLACKBOXES_tiller_rlr := track_pair
 BLOCK_LIBS_tiller_rlr := $(wildcard $(PAIR_RESULTS_DIR)/track_pair_slow.lib)
 BLOCK_LEFS_tiller_rlr := $(wildcard $(PAIR_RESULTS_DIR)/track_pair.lef)
 BLOCK_VIEWS_tiller_rlr := $(wildcard $(PAIR_RESULTS_DIR)/track_pair.lef $(PAIR_RESULTS_DIR)/track_pair_*.lib)
-BLOCK_GDS_tiller_rlr := $(PAIR_RESULTS_DIR)/6_final.gds
+BLOCK_GDS_tiller_rlr := $(PAIR_RESULTS_DIR)/6_fill.gds
 BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
@@ -416,7 +416,7 @@ handoff-$(1):
 	@ls $(HANDOFF_DIR)/$(1)
 endef
 
-$(eval $(call handoff_design,track_pair,track_pair,$(BUILD_ROOT)/track_pair,$(BUILD_ROOT)/track_pair/6_final.gds))
+$(eval $(call handoff_design,track_pair,track_pair,$(BUILD_ROOT)/track_pair,$(BUILD_ROOT)/track_pair/6_fill.gds))
 $(eval $(call handoff_design,tiller_rlr,tiller_rlr,$(BUILD_ROOT)/tiller_rlr,$(BUILD_ROOT)/tiller_rlr/6_chip.gds))
 $(eval $(call handoff_design,tiller_rlr_eco,tiller_rlr,$(BUILD_ROOT)/tiller_rlr_eco,$(BUILD_ROOT)/tiller_rlr_eco/6_chip.gds))
 

@@ -15,13 +15,14 @@ The die
 The die is 2,456 um square around a square core of 1,784.16 um. It carries 48 pads, twelve on each
 side at a pitch of 153.4 um, with a 70 um bond pad outside every pad cell, 57.5 um inside the die
 edge. The seal ring lies in that margin, its metal 30 to 34 um from the edge, and the chip GDS has
-its fill. The pinout is that of the previous receiver part's 48-pin QFN. In the closing runs the
-die has no DRC marker, LVS is clean and the router reports no violation. The kit's extra rules,
-which sign-off leaves out at this size, were run once on both chips
-(``runs/2026-12-21-extra-drc-and-antenna.rst``). They pass but for the recommended 25 um from a
-pad opening to the seal ring (Pad.dR): every opening stands 7.7 um from the ring, above the
-7.5 um that Pad.d requires, which serves wire bonding. A package that needs the recommended space
-needs the pads 17.3 um further in.
+its fill. Each partition carries its own fill in its GDS, checked by its own DRC run, and the top's
+fill keeps out of the partitions' outlines. The pinout is that of the previous receiver part's
+48-pin QFN. In the closing runs the die has no DRC marker, LVS is clean and the router reports no
+violation. The kit's extra rules, which sign-off leaves out at this size, were run once on both
+chips (``runs/2026-12-21-extra-drc-and-antenna.rst``). They pass but for the recommended 25 um from
+a pad opening to the seal ring (Pad.dR): every opening stands 7.7 um from the ring, above the 7.5 um
+that Pad.d requires, which serves wire bonding. A package that needs the recommended space needs the
+pads 17.3 um further in.
 
 Pads
 ~~~~
@@ -472,8 +473,8 @@ from the checkout.
      - ``tiller_rlr``
    * - GDS
      - ``<design>.gds``
-     - partition layout, merged with the SRAM and cell GDS
-     - full die with pad ring, seal ring and fill, the partitions merged in
+     - partition layout with its own fill, merged with the SRAM and cell GDS
+     - full die with pad ring, seal ring and fill, the filled partitions merged in
    * - LEF
      - ``<design>.lef``
      - abstract with pins, Metal1 to Metal5 obstructions and TopMetal1 supply pins

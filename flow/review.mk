@@ -50,7 +50,7 @@ ANTENNA_LIMIT := $(shell python3 -c 'import json, sys; print(json.load(open(sys.
 	$(ANTENNA_DECK_DIR)/sg13g2_tech_default.json)
 ANTENNA_FLOOR := $(shell python3 -c 'import sys; print(float(sys.argv[1]) / 2)' $(ANTENNA_LIMIT))
 STRICT_DECK := $(REVIEW_DIR)/antenna/strict.drc
-STRICT_ANTENNA_GDS := track_pair:$(BUILD_ROOT)/track_pair/6_final.gds \
+STRICT_ANTENNA_GDS := track_pair:$(BUILD_ROOT)/track_pair/6_fill.gds \
 	tiller_rlr:$(BUILD_ROOT)/tiller_rlr/6_chip.gds tiller_rlr_eco:$(BUILD_ROOT)/tiller_rlr_eco/6_chip.gds
 antenna_report = python3 scripts/antenna_report.py --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR)
 

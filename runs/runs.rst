@@ -158,3 +158,14 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 588,212 / 3,183,227
      - 2026-12-21-release-1.0.1.rst
+   * - fill of the partitions in their own GDS
+     - partition, closed chip
+     - pair fill, top streamed again, chip fill; DRC and LVS of the pair, DRC of the chip with
+       and without the extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0; Pad.dR (48, recommended) with the extra rules
+     - 588,212 / 3,183,227
+     - 2026-12-21-partition-fill.rst

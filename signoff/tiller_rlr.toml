@@ -44,7 +44,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "track_pair"
 lef = "$pair/track_pair.lef"
-gds = "$pair/6_final.gds"
+gds = "$pair/6_fill.gds"           # with the pair's own fill
 lib = { slow = "$pair/track_pair_slow.lib", typical = "$pair/track_pair_typ.lib", fast = "$pair/track_pair_fast.lib" }
 report = "build/signoff/track_pair_whole/report.json"
 

@@ -7,7 +7,7 @@ results = "build/track_pair"
 [files]
 synth = "$results/1_synth.v"
 def = "$results/6_final.def"
-gds = "$results/6_final.gds"
+gds = "$results/6_fill.gds"          # the final layout with its fill
 
 # CORNERS
 # The kit's three. The bench runs the whole chip, so the pads' views stand

@@ -3,80 +3,14 @@ import sys
 
 import klayout.db as db
 
-# SETTINGS
-# Fill goes on each layer's filler datatype, as plain shapes in the top
-# cell. Squares keep at least the kit's spacing to drawn shapes,
-# and stay inside the seal ring. Activ and GatPoly fill stay clear of every
-# cell, so no device layer lies over one.
-FILLER = 22
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import fill  # noqa: E402
+
+# The chip's fill is drawn as plain shapes in the top cell, inside the seal
+# ring. Each hardened block (blocks, by cell name) carries its own fill,
+# which its own sign-off checks, so the top's fill keeps out of every
+# block's outline on every layer.
 SEAL_MARGIN = 5.0               # Seal.b: Activ at least 4.9 um from the seal ring
-CELL_MARGIN = 1.2               # AFil.c, GFil.d: 1.1 um from a cell's Activ, GatPoly and wells
-
-# layer: (square, spacing, gap to drawn metal) in um, then the same for
-# smaller squares in what the first leave. The core has to reach a quarter
-# on every layer in any window of 800 um, and between the pairs' routes only
-# the smallest squares at the least gap (MFil.c) fit. Metal2, which the pad
-# ring lacks, reaches it over the pairs only with every gap at its least.
-METAL_FILL = {
-    8: [(2.0, 1.0, 0.8), (1.0, 0.8, 0.6)],                      # Metal1
-    10: [(4.0, 0.42, 0.42), (2.0, 0.42, 0.42), (1.0, 0.42, 0.42)],   # Metal2: M2Fil.h over the pairs
-    30: [(2.0, 0.8, 0.8), (1.0, 0.6, 0.42)],                    # Metal3
-    50: [(2.0, 1.0, 0.8), (1.0, 0.6, 0.42)],                    # Metal4
-    67: [(2.0, 1.0, 0.8), (1.0, 0.6, 0.42)],                    # Metal5
-    126: [(8.0, 3.0, 3.0), (5.0, 3.0, 3.0)],                    # TopMetal1: TM1Fil.a and .c, 5 to 10 um wide
-    134: [(8.0, 3.0, 3.0), (5.0, 3.0, 3.0)],                    # TopMetal2: TM2Fil.a and .c
-}
-# Last come strips along each routing layer's direction, which fit between
-# the pairs' wires where no square does. Metal fill is at least 1 um wide
-# (MxFil.a1), so a strip takes a gap of three free tracks. Metal fill
-# follows each free piece's own grid, which fits such narrow channels far
-# better than one grid for the die.
-STRIPS = {
-    10: [("upright", 2.5, 1.0, 0.42)],      # Metal2
-    30: [("across", 2.5, 1.0, 0.42)],       # Metal3
-    50: [("upright", 2.5, 1.0, 0.42)],      # Metal4
-}
-ACTIV = 1
-GATPOLY = 5
-ACTIV_FILL = (3.4, 1.6)         # the kit's own pattern
-GATPOLY_CAP = 0.2               # GFil.j: GatPoly fill covers each Activ square with 0.18 um to spare
-
-# The kit's macros and pads are final, so metal fill keeps out of them on
-# every layer that they use. The I/O fillers and corners draw no Metal2.
-CLOSED_CELLS = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
-
-
-def um(value):
-    return int(round(value / layout.dbu))
-
-
-def layer_region(number):
-    """Every drawn datatype of a layer, through the whole hierarchy, but fill."""
-    region = db.Region()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer == number and info.datatype != FILLER:
-            region.insert(top.begin_shapes_rec(index))
-    return region.merged()
-
-
-def fill(region, width, height, step_x, step_y, target, aligned=True):
-    """Shapes on a grid, each wholly inside region. The grid starts at the
-    die's corner, or where it fits each piece of the region best."""
-    holder = layout.create_cell("FILL_HOLDER")
-    pattern = layout.create_cell("FILL_SQUARE")
-    pattern.shapes(target).insert(db.Box(0, 0, um(width), um(height)))
-    box = db.Box(0, 0, um(step_x), um(step_y))
-    holder.fill_region(region, pattern.cell_index(), box, db.Point(0, 0) if aligned else None)
-    squares = db.Region(holder.begin_shapes_rec(target))
-    top.shapes(target).insert(squares)
-    added = squares.area()
-    pattern_index = pattern.cell_index()
-    layout.delete_cell_rec(holder.cell_index())
-    if layout.is_valid_cell_index(pattern_index):
-        layout.delete_cell(pattern_index)
-    return added
-
 
 # READ
 layout = db.Layout()
@@ -103,74 +37,54 @@ for polygon in (db.Region(ring.bbox()) - ring.merged()).each():
     if polygon.inside(centre):
         inside.insert(polygon)
 if inside.is_empty():
-    sys.exit("chip: no inside found in the seal ring")
+    raise RuntimeError("chip: no inside found in the seal ring")
+room = inside.sized(-fill.um(layout, SEAL_MARGIN))
 
-# CELL OUTLINES
+# CELL AND BLOCK OUTLINES
+# A block without fill of its own would leave its outline unfilled, so it
+# stops the chip. The script raises an error to stop, because a plain
+# exit ends the layout tool with status 0.
+block_names = set(blocks.split())
+fill_layers = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == fill.FILLER]
 cells = db.Region()
-closed_instances = []
+outlines = db.Region()
+unfilled = set()
 for instance in top.each_inst():
     cells.insert(instance.bbox())
-    if instance.cell.name.startswith(CLOSED_CELLS):
-        closed_instances.append(instance)
+    if instance.cell.name in block_names:
+        outlines.insert(instance.bbox())
+        if all(instance.cell.bbox_per_layer(index).empty() for index in fill_layers):
+            unfilled.add(instance.cell.name)
 cells.merge()
+outlines.merge()
+if unfilled:
+    raise RuntimeError("chip: blocks without fill of their own: " + " ".join(sorted(unfilled)))
+if block_names and outlines.is_empty():
+    raise RuntimeError("chip: no instance of the blocks " + " ".join(sorted(block_names)))
 
+# ACTIV, GATPOLY AND METALS
+activ, gatpoly = fill.fill_devices(layout, top, room, cells)
+metals = fill.fill_metals(layout, top, room, outlines, list(fill.METAL_FILL))
 
-def closed_on(number):
-    """Outlines of the closed cells that draw on this layer."""
-    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
-    uses = {}
-    region = db.Region()
-    for instance in closed_instances:
-        cell = instance.cell_index
-        if cell not in uses:
-            uses[cell] = any(not layout.cell(cell).bbox_per_layer(index).empty() for index in indexes)
-        if uses[cell]:
-            region.insert(instance.bbox())
-    return region.merged()
-
-
+# The report counts the blocks' own fill with the top's.
+block_fill = {}
+for instance in top.each_inst():
+    if instance.cell.name in block_names:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.datatype == fill.FILLER:
+                shapes = db.Region(instance.cell.begin_shapes_rec(index))
+                block_fill[info.layer] = block_fill.get(info.layer, 0) + shapes.area()
 area = die.area()
-report = []
-
-# ACTIV AND GATPOLY
-# Each Activ square gets a GatPoly square over it, wider on every side by
-# the end cap, so GatPoly fill never ends across Activ fill. The Activ
-# squares keep the cap further from the cells, which keeps the GatPoly
-# squares at the cell margin.
-device_room = inside.sized(-um(SEAL_MARGIN)) - cells.sized(um(CELL_MARGIN + GATPOLY_CAP))
-size, space = ACTIV_FILL
-activ = layout.layer(ACTIV, FILLER)
-added = fill(device_room, size, size, size + space, size + space, activ)
-report.append(("Activ", added))
-gatpoly = db.Region(top.shapes(activ)).sized(um(GATPOLY_CAP))
-top.shapes(layout.layer(GATPOLY, FILLER)).insert(gatpoly)
-report.append(("GatPoly", gatpoly.area()))
-
-# METALS
-for number, passes in METAL_FILL.items():
-    drawn = layer_region(number)
-    closed = closed_on(number)
-    target = layout.layer(number, FILLER)
-    added = 0
-    for size, space, gap in passes:
-        placed = db.Region(top.shapes(target))
-        room = inside.sized(-um(SEAL_MARGIN)) - drawn.sized(um(gap)) - closed.sized(um(gap)) - placed.sized(um(space))
-        added += fill(room, size, size, size + space, size + space, target, aligned=False)
-    for direction, long_side, short_side, space in STRIPS.get(number, []):
-        gap = passes[-1][2]
-        placed = db.Region(top.shapes(target))
-        room = inside.sized(-um(SEAL_MARGIN)) - drawn.sized(um(gap)) - closed.sized(um(gap)) - placed.sized(um(space))
-        width, height = (short_side, long_side) if direction == "upright" else (long_side, short_side)
-        added += fill(room, width, height, width + space, height + space, target, aligned=False)
-    report.append(("%d" % number, added + drawn.area()))
+report = [
+    ("Activ", fill.drawn(layout, top, fill.ACTIV).area() + activ + block_fill.get(fill.ACTIV, 0)),
+    ("GatPoly", fill.drawn(layout, top, fill.GATPOLY).area() + gatpoly + block_fill.get(fill.GATPOLY, 0)),
+]
+for number, metal, added in metals:
+    report.append(("%d" % number, metal + added + block_fill.get(number, 0)))
 
 # WRITE
-# Without time stamps the same input always gives the same file.
-save = db.SaveLayoutOptions()
-save.format = "GDS2"
-save.gds2_write_timestamps = False
-layout.write(gds_out + ".new", save)
-os.replace(gds_out + ".new", gds_out)
+fill.write(layout, gds_out)
 for name, value in report:
     print("chip: %-8s %5.1f%% of the die" % (name, 100.0 * value / area))
 print("chip: %s, top cell %s" % (gds_out, top.name))

@@ -81,9 +81,11 @@ $(RESULTS_DIR)/sealring.gds: $(RESULTS_DIR)/6_final.def flow/tiller_rlr/seal_rin
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/tiller_rlr/seal_ring.py \
 		$$size -rd output=$@ > $(LOGS_DIR)/sealring.log 2>&1 || { tail -n 5 $(LOGS_DIR)/sealring.log; exit 1; }
 
-$(CHIP_GDS): $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/sealring.gds flow/tiller_rlr/chip_gds.py
+# The pairs carry their own fill, and the top's keeps out of their outlines.
+$(CHIP_GDS): $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/sealring.gds flow/tiller_rlr/chip_gds.py flow/fill.py
 	klayout -zz -r flow/tiller_rlr/chip_gds.py -rd gds_in=$< -rd seal_ring=$(RESULTS_DIR)/sealring.gds \
-		-rd gds_out=$@ > $(LOGS_DIR)/6_chip_gds.log 2>&1 || { tail -n 5 $(LOGS_DIR)/6_chip_gds.log; exit 1; }
+		-rd blocks="$(BLACKBOXES_tiller_rlr)" -rd gds_out=$@ > $(LOGS_DIR)/6_chip_gds.log 2>&1 \
+		|| { tail -n 5 $(LOGS_DIR)/6_chip_gds.log; exit 1; }
 	@grep '^chip:' $(LOGS_DIR)/6_chip_gds.log
 
 chip: $(CHIP_GDS)
@@ -97,7 +99,7 @@ signoff-run: $(CHIP_GDS)
 # that it must fail on. CHECK_DIR names the chip database, the closed top's
 # by default; the ECO's takes the same checks (eco-chip-checks).
 .PHONY: chip-checks flat-timing clock-report ir-total check-pads bad-inputs \
-	flat-timing-bad clock-report-bad ir-total-bad check-pads-bad
+	flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad
 
 # Flat timing and the drop read what the levels' whole sign-off runs wrote.
 CHECK_DIR ?= $(RESULTS_DIR)
@@ -144,11 +146,13 @@ check-pads: $(CHECK_DIR)/6_final.def
 # BAD INPUTS
 # Each check must fail on an input made bad on purpose: one pair left
 # without parasitics, a skew limit the tree cannot meet, a drop of 40 mV
-# written into one node of the top's grid, and two pads swapped in the DEF.
+# written into one node of the top's grid, two pads swapped in the DEF, and
+# a top streamed with the pair's unfilled GDS, which the chip's fill must
+# refuse.
 # The bad files are made from good ones and never kept.
 BAD_DIR := $(RESULTS_DIR)/bad_inputs
 
-bad-inputs: flat-timing-bad clock-report-bad ir-total-bad check-pads-bad
+bad-inputs: flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad
 
 flat-timing-bad:
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_PAIR_COPIES="0 1" FLAT_REPORT=/dev/null \
@@ -182,3 +186,13 @@ check-pads-bad: $(RESULTS_DIR)/6_final.def
 		echo "the pad check passed two swapped pads"; rm -f $(BAD_DIR)/swapped_pads.def; exit 1; fi
 	@grep FAIL $(LOGS_DIR)/check_pads.bad.log
 	@rm -f $(BAD_DIR)/swapped_pads.def
+
+chip-fill-bad: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/sealring.gds
+	@mkdir -p $(BAD_DIR)
+	GDS_FILES="$(filter-out $(BLOCK_GDS),$(GDS_FILES)) $(PAIR_RESULTS_DIR)/6_final.gds" \
+		klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$(BAD_DIR)/unfilled.gds > $(LOGS_DIR)/chip_fill.bad.log 2>&1
+	@if klayout -zz -r flow/tiller_rlr/chip_gds.py -rd gds_in=$(BAD_DIR)/unfilled.gds -rd seal_ring=$(RESULTS_DIR)/sealring.gds \
+		-rd blocks="$(BLACKBOXES_tiller_rlr)" -rd gds_out=$(BAD_DIR)/unfilled_chip.gds >> $(LOGS_DIR)/chip_fill.bad.log 2>&1; then \
+		echo "the chip fill passed a pair without fill of its own"; rm -f $(BAD_DIR)/unfilled*.gds; exit 1; fi
+	@grep 'without fill' $(LOGS_DIR)/chip_fill.bad.log
+	@rm -f $(BAD_DIR)/unfilled*.gds

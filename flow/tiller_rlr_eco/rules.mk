@@ -80,8 +80,8 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef:
 	@test -f $@
 
 # GDS AND CHIP
-# As the closed top: the final DEF streamed with the kit's views, then the
-# seal ring and the fill of every layer.
+# As the closed top: the final DEF streamed with the kit's views and the
+# filled pairs, then the seal ring and the fill of every layer.
 ECO_STREAM_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(IO_LEF) $(BOND_PAD_LEF) $(BLOCK_LEFS_tiller_rlr)
 ECO_GDS_FILES := $(CELL_GDS) $(SRAM_GDS) $(IO_GDS) $(BLOCK_GDS_tiller_rlr)
 
@@ -96,9 +96,10 @@ $(ECO_RESULTS)/sealring.gds: $(ECO_RESULTS)/6_final.def flow/tiller_rlr/seal_rin
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/tiller_rlr/seal_ring.py \
 		$$size -rd output=$@ > $(ECO_LOGS)/sealring.log 2>&1 || { tail -n 5 $(ECO_LOGS)/sealring.log; exit 1; }
 
-$(ECO_RESULTS)/6_chip.gds: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/sealring.gds flow/tiller_rlr/chip_gds.py
+$(ECO_RESULTS)/6_chip.gds: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/sealring.gds flow/tiller_rlr/chip_gds.py flow/fill.py
 	klayout -zz -r flow/tiller_rlr/chip_gds.py -rd gds_in=$< -rd seal_ring=$(ECO_RESULTS)/sealring.gds \
-		-rd gds_out=$@ > $(ECO_LOGS)/6_chip_gds.log 2>&1 || { tail -n 5 $(ECO_LOGS)/6_chip_gds.log; exit 1; }
+		-rd blocks="$(BLACKBOXES_tiller_rlr)" -rd gds_out=$@ > $(ECO_LOGS)/6_chip_gds.log 2>&1 \
+		|| { tail -n 5 $(ECO_LOGS)/6_chip_gds.log; exit 1; }
 	@grep '^chip:' $(ECO_LOGS)/6_chip_gds.log
 
 eco-layout: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \

@@ -33,6 +33,21 @@ $(RESULTS_DIR)/track_pair_%.lib: $(RESULTS_DIR)/views.stamp
 # A whole sign-off run also builds the hand-off views.
 signoff-run: views
 
+# FILL
+# The partition's own fill, drawn into a copy of its final GDS. Its
+# sign-off, its hand-off and the top's GDS merge read the copy.
+FILL_SCRIPTS := flow/track_pair/fill_gds.py flow/fill.py
+
+$(RESULTS_DIR)/6_fill.stamp: $(RESULTS_DIR)/6_final.gds FORCE
+	$(call content_stamp,$(RESULTS_DIR)/6_final.gds $(FILL_SCRIPTS),)
+
+$(RESULTS_DIR)/6_fill.gds: $(RESULTS_DIR)/6_fill.stamp
+	klayout -zz -r flow/track_pair/fill_gds.py -rd gds_in=$(RESULTS_DIR)/6_final.gds -rd gds_out=$@ \
+		> $(LOGS_DIR)/6_fill_gds.log 2>&1 || { tail -n 5 $(LOGS_DIR)/6_fill_gds.log; exit 1; }
+	@grep '^pair fill:' $(LOGS_DIR)/6_fill_gds.log
+
+final gds signoff-run: $(RESULTS_DIR)/6_fill.gds
+
 # BAD INPUT
 # The floorplan check must fail on a placed partition whose first signal pin
 # is moved onto the south edge, its shape kept. The bad DEF is made from the
