@@ -174,6 +174,9 @@ include flow/tiller_rlr_eco/rules.mk
 # Review runs of checks that the regular sign-off leaves out
 include flow/review.mk
 
+# Power breakdown of both chips from their sign-off runs
+include flow/power.mk
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks on both chip databases. Outside CI.
