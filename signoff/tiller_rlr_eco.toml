@@ -209,29 +209,27 @@ start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
     "_25197_", "_25198_", "_42628_", "_44062_", "_44064_", "_44068_", "_44271_", "_44272_",
-    "_44273_", "_44300_", "_44517_", "_44524_", "_44525_", "_44529_", "_44546_", "_44549_",
-    "_44553_", "_44562_", "_44565_", "_44571_", "_44572_", "_44573_", "_44578_", "_44580_",
-    "_44581_", "_44583_", "_44584_", "_44585_", "_44588_", "_44589_", "_44596_", "_44599_",
-    "_44604_", "_44605_", "_44607_", "_44608_", "_44609_", "_44621_", "_44622_", "_44623_",
-    "_44624_", "_44625_", "_44629_", "_44630_", "_44631_", "_44633_", "_44634_", "_44639_",
-    "_44640_", "_44641_", "_44649_", "_44650_", "_44664_", "_44667_", "_44668_", "_44690_",
+    "_44273_", "_44300_", "_44511_", "_44517_", "_44524_", "_44525_", "_44529_", "_44546_",
+    "_44549_", "_44553_", "_44562_", "_44596_", "_44599_", "_44604_", "_44605_", "_44607_",
+    "_44608_", "_44609_", "_44621_", "_44622_", "_44623_", "_44624_", "_44625_", "_44629_",
+    "_44630_", "_44631_", "_44633_", "_44634_", "_44639_", "_44640_", "_44641_", "_44649_",
+    "_44650_", "_44662_", "_44664_", "_44666_", "_44667_", "_44668_", "_44690_", "_44691_",
     "_44694_", "_44695_", "_44739_", "_44744_", "_44745_", "_44746_", "_44748_", "_44766_",
-    "_44767_", "_44768_", "_44775_", "_44814_", "_44815_", "_44817_", "_44818_", "_44842_",
-    "_44874_", "_44890_", "_44907_", "_44913_", "_45924_", "fanout6362", "load_slew7778",
-    "load_slew7824", "load_slew7835", "load_slew8436", "load_slew8438", "load_slew8612",
-    "load_slew8620", "rebuffer219", "rebuffer220", "rebuffer1997", "rebuffer1998", "rebuffer1999",
+    "_44767_", "_44768_", "_44775_", "_44804_", "_44805_", "_44807_", "_44808_", "_44814_",
+    "_44815_", "_44817_", "_44818_", "_44842_", "_44874_", "_44890_", "_44907_", "_44913_",
+    "_45924_", "fanout6362", "rebuffer220", "rebuffer1997", "rebuffer1998", "rebuffer1999",
     "rebuffer2001", "rebuffer2002", "rebuffer2005", "rebuffer2006", "rebuffer2007", "rebuffer2008",
     "rebuffer2009", "rebuffer2010", "rebuffer2011", "rebuffer2013", "rebuffer2014", "rebuffer2015",
     "rebuffer2018", "rebuffer2019", "rebuffer2021", "rebuffer6936", "rebuffer6937", "rebuffer6938",
-    "rebuffer6939", "rebuffer6940", "rebuffer6941", "remap7159",
+    "rebuffer6939", "rebuffer6940", "rebuffer6941",
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 
-# At most 3% of the closed top's 32,676 standard cells outside the changed
+# At most 3% of the closed top's 33,108 standard cells outside the changed
 # logic may move.
 [[goal]]
 figure = "cells_moved"
-max = 980
+max = 993
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the

@@ -6,22 +6,15 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set root_net [pad_core_net clk]
 
-# MEMORIES AND PAIRS OFF THE TREE
-# The tree builder would give the memories a tree of their own, and hung a
-# pair's clock pin behind a memory once, so both join the register tree by
-# hand once it is built.
+# MEMORIES OFF THE TREE
+# The tree builder would give the memories a tree of their own, clocked
+# early, so they join the register tree once it is built.
 set memory_clock_pins {}
-set pair_clock_pins {}
 set pairs {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "track_pair"} {
         lappend pairs $inst
-        set term [$inst findITerm clk]
-        if {[$term getNet] eq $root_net} {
-            $term disconnect
-            lappend pair_clock_pins $term
-        }
     } elseif {[string match RM_IHPSG13_* $master]} {
         set term [$inst findITerm A_CLK]
         if {[$term getNet] eq $root_net} {
@@ -170,17 +163,10 @@ set tree_options [list -root_buf $clock_root_buffer -buf_list $tree_buffers \
 clock_tree_synthesis -clk_nets $branch_nets {*}$tree_options
 clock_tree_synthesis -clk_nets $tap_net {*}$tree_options
 
-# SCHEDULED SINKS
-# A memory needs about 1 ns of input hold at the slow corner, against
-# 0.35 ns from its input registers' clock to output, so it is clocked
-# memory_advance ahead of the registers' median, and its read path gains
-# the same time. A pair's pin is clocked its own insertion ahead of the
-# median, so that its registers meet the top's.
-#
-# Each sink gets a branch of two buffers: one beside the tree net that it
-# hangs from, so that the long wire never loads the tree, and one at the
-# sink's pin for a sharp edge. Of the tree nets with room, the one whose
-# measured arrival at the pin comes nearest the aim is taken.
+# MEMORIES ON THE REGISTER TREE
+# Each memory's clock pin joins the leaf that clocks most of its read
+# registers, so that the read path shares the most of its clock with them.
+# Only ungated leaves with room under the fanout limit are taken.
 set max_fanout 8
 set read_depth 4
 
@@ -220,6 +206,7 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+# Registers within a few gates of the memory's read data
 proc read_registers {memory depth} {
     set nets {}
     foreach term [$memory getITerms] {
@@ -251,170 +238,24 @@ proc read_registers {memory depth} {
     return [lsort -unique $registers]
 }
 
-proc driver_input {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set inst [$term getInst]
-            set cell [library_cell $inst]
-            if {$cell eq "" || ![get_property $cell is_buffer]} {
-                return NULL
-            }
-            return [[$inst findITerm A] getNet]
-        }
-    }
-    return NULL
-}
-
-# Late arrival at the slow corner, both corners being loaded
-proc pin_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
-}
-
-set branch_buffer sg13g2_buf_8
-set branch_nets {}
-
-# A memory takes the net that gives its inputs the most hold slack at
-# either corner, and a pair the net whose slow arrival comes nearest the aim.
-proc input_hold {inst} {
-    set worst Inf
-    foreach corner $::corners {
-        set path [lindex [find_timing_paths -to [get_pins [$inst getName]/A_*] -path_delay min -corner $corner] 0]
-        if {$path ne ""} {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-    }
-    return $worst
-}
-
-proc hang_sink {term aim candidates} {
-    set block [ord::get_db_block]
-    set inst [$term getInst]
-    set name [string map {. _ \\ "" [ _ ] _} [$inst getName]]
-    set master [[ord::get_db] findMaster $::branch_buffer]
-    set buffer [odb::dbInst_create $block $master clkbuf_branch_$name]
-    set branch [odb::dbNet_create $block clknet_branch_$name]
-    set pin_buffer [odb::dbInst_create $block $master clkbuf_pin_$name]
-    set pin_net [odb::dbNet_create $block clknet_pin_$name]
-    foreach net [list $branch $pin_net] {
-        $net setSigType CLOCK
-    }
-    [$buffer findITerm X] connect $branch
-    [$pin_buffer findITerm A] connect $branch
-    [$pin_buffer findITerm X] connect $pin_net
-    $term connect $pin_net
-    lassign [$term getAvgXY] found x y
-    $pin_buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $pin_buffer setPlacementStatus PLACED
-    set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
-
-    set chosen NULL
-    set best Inf
-    foreach net $candidates {
-        if {[llength [loads_of $net]] >= $::max_fanout} continue
-        $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        if {$aim eq "hold"} {
-            set miss [expr {-[input_hold $inst]}]
-        } else {
-            set miss [expr {abs([pin_arrival $pin] - $aim)}]
-        }
-        if {$miss < $best} {
-            set chosen $net
-            set best $miss
-        }
-        [$buffer findITerm A] disconnect
-    }
-    if {$chosen eq "NULL"} {
-        error "no tree net has room for the clock of [$inst getName]"
-    }
-    $buffer setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
-    [$buffer findITerm A] connect $chosen
-    lappend ::branch_nets [$branch getName] [$pin_net getName]
-
-    estimate_parasitics -placement
-    if {$aim eq "hold"} {
-        puts [format "4_cts: %s from %s at %.3f ns, input hold %.3f ns" [get_full_name $pin] [$chosen getName] [pin_arrival $pin] [input_hold $inst]]
-    } else {
-        puts [format "4_cts: %s from %s at %.3f ns, aim %.3f ns" [get_full_name $pin] [$chosen getName] [pin_arrival $pin] $aim]
-    }
-}
-
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set tap [$block findNet $tap_net]
-set leaves [leaf_nets $tap]
-set arrivals {}
-foreach leaf $leaves {
-    foreach term [loads_of $leaf] {
-        lappend arrivals [pin_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
-    }
-}
-set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-puts [format "4_cts: median register arrival %.3f ns" $median]
-
-# Tree nets within reach of a memory's pin
-set reach [expr {500.0 * $dbu}]
-set centre_reach [expr {300.0 * $dbu}]
-set tree_nets [list $tap]
-for {set k 0} {$k < [llength $tree_nets]} {incr k} {
-    foreach term [loads_of [lindex $tree_nets $k]] {
-        set cell [library_cell [$term getInst]]
-        if {$cell ne "" && [get_property $cell is_buffer]} {
-            lappend tree_nets [[[$term getInst] findITerm X] getNet]
-        }
-    }
-}
-
-# Memories hang from a net above the leaf of their read registers or near
-# their clock pin.
+set leaves [leaf_nets [$block findNet $tap_net]]
 foreach term $memory_clock_pins {
     set memory [$term getInst]
     set counts [dict create]
     foreach register [read_registers $memory $read_depth] {
         set clock_net [[$register findITerm CLK] getNet]
-        if {$clock_net ne "NULL" && $clock_net in $leaves} {
+        if {$clock_net ne "NULL" && $clock_net in $leaves && [llength [loads_of $clock_net]] < $max_fanout} {
             dict incr counts [$clock_net getName]
         }
     }
     if {![dict size $counts]} {
-        error "no leaf clocks the read registers of [$memory getName]"
+        error "no leaf with room clocks the read registers of [$memory getName]"
     }
-    set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
-    set candidates {}
-    while {$net ne "NULL" && $net ne $tap} {
-        lappend candidates $net
-        set net [driver_input $net]
-    }
-    lassign [$term getAvgXY] found x y
-    foreach net $tree_nets {
-        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-        if {abs($dx - $x) + abs($dy - $y) <= $reach && $net ni $candidates} {
-            lappend candidates $net
-        }
-    }
-    hang_sink $term hold $candidates
+    set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    $term connect [$block findNet $chosen]
+    puts [format "%s/A_CLK on %s with %d of its read registers" [$memory getName] $chosen [dict get $counts $chosen]]
 }
-
-# A pair's own tree is the longest branch, so every pair hangs from the tap
-# or a tree net beside it, the one that brings its registers nearest the
-# median. Nets further out would put a long wire on the branch. The pin
-# buffer gives a sharp edge, so the view's insertion at its least slew counts.
-set pair_latency [pair_insertion_sharp [lindex [pair_libs slow] 0]]
-lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
-set centre_nets {}
-foreach net $tree_nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-    if {abs($dx - $tap_x) + abs($dy - $tap_y) <= $centre_reach} {
-        lappend centre_nets $net
-    }
-}
-foreach term $pair_clock_pins {
-    hang_sink $term [expr {$median - $pair_latency}] $centre_nets
-}
-global_connect
+detailed_placement
 
 # UPPER TREE LEVELS ON METAL4 AND METAL5
 # Routed on the lower layers, the longer tree nets detoured round the
@@ -436,7 +277,7 @@ foreach net [$block getNets] {
         lappend upper_nets [$net getName]
     }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets [concat $upper_nets $branch_nets]]
+set_net_routing -layers Metal4-Metal5 [get_nets $upper_nets]
 puts "4_cts: [llength $upper_nets] upper tree nets on Metal4 and Metal5"
 
 # TIMING REPAIR
@@ -483,6 +324,8 @@ foreach port $delayed_inputs {
     }
     puts [format "4_cts: %d delay cells on %s, worst hold from it %.3f ns" $delays $port [input_port_hold $port]]
 }
+# No hold repair here: the estimated wires put the clock arrivals 0.1 to
+# 0.3 ns from the routed ones, so hold is repaired on the global routes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -96,7 +96,6 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 400
 set setup_margin 0.05
 set hold_margin 0.05
-set memory_advance 0.85
 
 # PAD QUERIES
 # A signal pad is found by the port on its pad pin; the net on its core
