@@ -14,7 +14,10 @@ after the first synthesis (the dump clock gates, the start command's ``NEXT_VALI
 six-channel arrangement), again against the requirements and the plan alone. DR-24 to DR-29 come
 from a review of the long return-link message change of the ECO revision, made against the
 requirements and the specification of that change alone. They were fixed in that specification,
-DR-29 by a rule for software and not in the design.
+DR-29 by a rule for software and not in the design. DR-30 to DR-38 come from a review of the clock
+plan of release 1.1 (the sections Clock tree, Where hold is met and Budget of the plan), made
+against the requirements and the plan alone with the kit's Liberty figures, before its layout was
+signed off. Their status gives the figures of release 1.1 (run record "Release 1.1").
 
 The fifth column names the testbench run (``+test=NAME``), sign-off check or project script that
 covers each case, and the last column gives its result or what is still open. Results of the
@@ -379,6 +382,80 @@ patched RTL only, not on its netlists.
      - open: not fixed in the design, and the specification leaves it to software. The ECO
        model's page-gap check passes, joining messages across gaps of 500 and 1,000 symbols
        without the sync clear and accepting none with it
+   * - DR-30
+     - serious
+     - The skew budget does not add up. With the median top register at 2.75 ns, the latest at
+       3.1 ns and the pairs' registers at 2.6 ns with 0.85 to 1.1 ns of their own latency, the
+       earliest pair register is 2.24 ns early and the skew 3.1 - 2.24 = 0.86 ns, over the plan's
+       0.45 ns and the requirements' 0.6 ns.
+     - The pairs go back to the tree builder, which hangs each pin at its view's insertion, and
+       the budget gives the median and the latest register each and derives the spread that the
+       requirements' limit and the target leave.
+     - ``make clock-report`` on the routed top, flat across both levels.
+     - fixed for the requirements' 0.6 ns (0.541 ns); open against the target of 0.45 ns
+   * - DR-31
+     - serious
+     - The memories' lead was left out of the skew. Counted as the requirements count clock pins,
+       the skew is 3.1 - 1.51 = 1.59 ns against 0.6 ns.
+     - The lead is dropped: the memories join the leaf of their read registers again, and the
+       skew counts them. Built, the lead gave 1.2 to 1.6 ns of skew.
+     - ``make clock-report``.
+     - fixed: the memories lie inside the registers' spread
+   * - DR-32
+     - serious
+     - The lead does not meet the memories' hold on the long branches. At the fast corner the
+       branch's wire barely shrinks, so ``u_state`` and ``u_deint_a``, 1.4 to 1.5 mm from the
+       tap, lead by about 0.25 ns against 0.31 ns needed for data, and at the slow corner a
+       0.9 ns branch leaves the 256x64 data 0.22 ns short.
+     - With the lead dropped (DR-31), the memories' hold is met by delay cells, as in release 1.0.
+       The plan states the lead that each corner would need.
+     - The flat timing's memory table at the fast corner (``make chip-checks``).
+     - open: every top memory input keeps hold delay, up to 0.66 ns
+   * - DR-33
+     - moderate
+     - A memory's hold grows with the clock's slew at its pin, from 0.85 to 1.02 ns (address,
+       slow) between 0.01 and 0.2 ns of slew, and the plan quoted the fast corner's hold as
+       0.44 ns in one section and 0.64 ns in another.
+     - The plan gives the slew dependence and points the Memories section to the clock plan.
+     - Sign-off timing in both modes at both corners.
+     - fixed in the plan
+   * - DR-34
+     - moderate
+     - The insertion was not derived: the table gave 2.75 ns and the text 3.1 ns for the latest
+       register, with the difference unexplained.
+     - The table gives the median and the latest register, and the text names the far registers
+       and why the tree has seven to eight levels.
+     - ``make clock-report``.
+     - fixed: 3.114 ns against the target of 3.2 ns
+   * - DR-35
+     - moderate
+     - The lockup latch at the exit of the SPI domain opens at the rising edge at which the next
+       rising flop captures, so in ``shift`` the chain length depends on hold from the latch to
+       that flop, which skew can break.
+     - None in the design, which is frozen: hold in ``shift`` is timed at both corners and
+       repaired, and the scan shift through every chain checks each chain's length.
+     - Sign-off timing, ``shift`` at the fast corner; ``make scan-shift``.
+     - covered: hold in ``shift`` met at every corner and every chain shifts at its length
+   * - DR-36
+     - minor
+     - A pair's branch is chosen on its view's insertion at the least slew, while the pin's real
+       slew adds about 0.04 ns.
+     - The pairs go back to the tree builder, which reads the view's insertion at the pin's slew.
+     - ``make clock-report``.
+     - fixed
+   * - DR-37
+     - minor
+     - The plan gave no budget for the clock gates' enables or for reset recovery behind the
+       reset trees.
+     - Both are derived in the budget, 5.8 ns and 5.3 ns.
+     - Sign-off timing: gating and recovery checks in both modes.
+     - fixed in the plan
+   * - DR-38
+     - minor
+     - Six to seven stages of 0.12 to 0.16 ns give 0.72 to 1.12 ns, not 0.85 to 1.1 ns.
+     - Corrected.
+     - None needed.
+     - fixed in the plan
 
 Three points were suspected but not shown. The first synthesis settled one of them: a pair has
 12,455 cells against the 4,200 planned, and the outline, the floorplan and the channel count were

@@ -552,7 +552,8 @@ worst hold path, and the most and the mean delay those add (closing runs):
      - 0.383 ns
 
 Every input of the top's memories carries hold delay, up to 0.57 ns on ``u_state``, because their
-clock pins sit late in the tree against the registers that drive them. The pin registers beside
+clock pins sit late in the tree against the registers that drive them. Release 1.1 keeps this
+padding; the Clock tree section says why a lead of the memories' clock does not replace it. The pin registers beside
 the memories keep each padded path to one flop and one pin, which removed the write mask's setup
 miss of the first whole run (see Timing after routing). Inside a pair only 9 of the code memory's
 43 inputs need it. All these figures rest on the kit's Liberty models of the macros.
@@ -931,30 +932,26 @@ Clock tree
 
 The ``clk`` pad is at the south-west corner, about 3.4 mm in Manhattan distance from the
 north-east memories. One tree serves ``clk_core`` in ``func`` and ``clk_scan`` in ``shift``, and
-the sample and SPI domains hang from it behind their clock multiplexers in ``shift``. It has five
-parts, built in this order by ``flow/tiller_rlr/clock.tcl``.
+the sample and SPI domains hang from it behind their clock multiplexers in ``shift``. It is built
+in this order by ``flow/tiller_rlr/clock.tcl``.
 
 - **Trunk.** Repeaters (``sg13g2_buf_16``) at most 600 um apart carry the clock from the pad north
   along the strip west of the cluster and east through the pair channel to the cluster centre, on
   Metal4 and Metal5 with double width and double spacing. Its last net is the tap.
-- **Register tree.** The tree builder hangs every flop and latch from the tap, leaves of at most
-  eight sinks (the kit's fanout limit), with the branches behind clock gates and multiplexers
-  built first and hung early by their own latency. Every tree net that drives no register keeps
-  to Metal4 and Metal5, since on the lower layers the longer ones detoured round the memories and
-  the pair channel and came out up to twice the builder's estimate.
-- **Pairs.** Each pair's ``clk`` pin stays off the tree while it is built. It then hangs from the
-  tap, or a tree net within 300 um of the tap, through a branch of two ``sg13g2_buf_8``: one
-  beside the net, so that the long wire never loads the tree, and one at the pin for a sharp
-  edge. The net is the one whose arrival brings the pair's registers nearest the median of the
-  top's registers, the pair's insertion being that of its slow view at the least slew.
-- **Memories.** Each SRAM's ``A_CLK`` also stays off the tree and hangs through such a branch,
-  from a net above the leaf of its read registers or within 500 um of its pin. The net is the one
-  that gives its inputs the most hold slack at either corner. The memories are thereby clocked
-  ahead of the registers on purpose (see below).
+- **Register tree.** The tree builder hangs every flop, latch and pair clock pin from the tap, in
+  leaves of at most eight sinks (the kit's fanout limit). The branches behind clock gates and
+  multiplexers are built first and hung early by their own latency, and each pair's pin early by
+  its insertion, as its timing view gives it, so that its registers meet the top's. Every tree
+  net that drives no register and no block keeps to Metal4 and Metal5. On the lower layers the
+  longer ones detoured round the memories and the pair channel and came out up to twice the
+  builder's estimate.
+- **Memories.** Each SRAM's ``A_CLK`` stays off the tree while it is built, and then joins the
+  leaf that clocks most of its read registers, so that the read path shares most of its clock
+  with them.
 - **Resets.** Every reset net with more than 16 register pins is rebuilt as a balanced tree by
-  the tree builder at placement, leaves of six pins, and kept as built until the antenna repair on
-  the global routes. Left to repair, the core reset became a chain of 30 to 40 buffers that crossed
-  the die twice and set the worst setup path.
+  the tree builder at placement, in leaves of six pins, and kept as built until the antenna repair
+  on the global routes. Left to repair, the core reset became a chain of 30 to 40 buffers that
+  crossed the die twice and set the worst setup path.
 
 Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. In ``shift`` the scan
 clock takes the same pad, trunk and tree, so the two modes share one insertion.
@@ -964,16 +961,17 @@ Where hold is met
 
 - Between registers, by the tree's balance: the spread of the register arrivals is the skew
   that short paths must cover.
-- At the memories' inputs, by the memories' lead. An SRAM's input hold at the slow corner is
+- At the memories' inputs, by hold delay cells. An SRAM's input hold at the slow corner is
   0.85 ns (address) to 1.04 ns (data) with sharp edges, from the kit's Liberty, against 0.35 to
-  0.37 ns from the input register's clock to its output. A memory clocked with its registers
-  would need about 0.7 ns of delay on every input at the slow corner, which hold repair added in
-  release 1.0 (up to 0.57 ns, measured at the fast corner, on the state memory). At the fast corner
-  the hold is 0.34 to 0.44 ns against about 0.15 ns, and a branch's wire delay barely shrinks
-  there, so the lead that counts is the fast corner's. The branch is therefore chosen by the hold
-  slack that it gives at both corners, and the pin buffer keeps the clock edge at the memory
-  sharp, which lowers its hold by up to 0.06 ns. The read path, 5.2 to 5.4 ns from the clock,
-  gains the same lead.
+  0.37 ns from the input register's clock to its output, and it grows with the clock's slew at
+  the pin (1.02 ns for the address at 0.2 ns of slew). Clocked with its registers, a memory needs
+  about 0.7 ns of delay on every input at the slow corner, and 0.3 to 0.6 ns at the fast corner
+  where the delay cells are measured. Clocking the memories ahead instead needs a lead of at least
+  0.6 ns (address) to 0.8 ns (data of the 256x64 memories) at the slow corner and 0.25 to
+  0.31 ns at the fast corner. The requirements' skew of 0.6 ns counts the memories' clock pins,
+  and the registers alone spread over 0.35 to 0.45 ns, so a lead of more than about 0.1 ns breaks
+  it. The lead was built and is recorded (run record "Clock trials of release 1.1"); it is not
+  used.
 - At the inputs that the tester drives at the clock edge (``scan_en``, ``scan_in``, and in
   ``shift`` the sample and SPI inputs), by delay cells at the pad, ahead of each input's buffers,
   until the input's worst hold slack is at least 0.35 ns at both corners. One chain serves all of
@@ -984,7 +982,7 @@ Where hold is met
 
 ``test_mode`` is held by case analysis in both signed-off modes, so the flow's own constraints,
 which leave it free, take it out of hold repair. Padded for hold, its reset paths took 1 ns of
-delay and repair then restrung the reset tree behind them.
+delay and repair then restrung the reset trees behind them.
 
 Budget
 ~~~~~~
@@ -993,51 +991,61 @@ The insertion is counted at the slow corner with the late derate (1.05), from th
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 15 15 15 15
 
    * - segment
-     - top register (ns)
+     - median top register (ns)
+     - latest top register (ns)
      - pair register (ns)
      - memory (ns)
    * - pad cell and trunk to the tap
-     - 1.15
-     - 1.15
-     - 1.15
-   * - register tree, seven to eight levels of about 0.2 ns
+     - 1.2
+     - 1.2
+     - 1.2
+     - 1.2
+   * - register tree, seven to eight levels
      - 1.6
-     -
-     -
-   * - branch of two buffers and its wire
-     -
-     - 0.3
-     - 0.4 to 0.9
+     - 1.9
+     - 0.65
+     - 1.6 to 1.8
    * - inside the partition
+     -
      -
      - up to 1.15
      -
    * - insertion
-     - 2.75
-     - 2.6
-     - 1.55 to 2.05
+     - 2.8
+     - 3.1
+     - 2.8 to 3.0
+     - 2.8 to 3.0
 
-- **Insertion.** The latest register is about 3.1 ns (late), inside the target of 3.2 ns and the
-  limit of 3.5 ns. The tree below the tap cannot be much shallower: leaves of eight and the
-  gated branches make seven to eight levels across the 1,784 um core.
-- **The partition's latency.** A pair hangs from the tap through at least one branch of about
-  0.3 ns, and its registers must meet the top's median, about 2.75 ns, so its own latency may be
-  at most 2.75 - 1.15 - 0.3 = 1.3 ns. It needs at least its own tree's depth: 2,642 sinks in
-  leaves of eight need four levels, each channel's registers sit behind a channel gate and the
-  dump registers behind a second one, and the tree starts at one pin on a 767 um edge, which
-  makes six to seven stages of 0.12 to 0.16 ns at the slow corner, 0.85 to 1.1 ns. The
-  partition's budget is 1.15 ns, late at the least slew of its view. Release 1.0's budget of
-  0.8 ns counted four levels without the gates.
-- **Skew.** Skew is the latest late arrival less the earliest early arrival, the derates' spread
-  on the shared trunk taken back. Below the tap the derates add about 0.16 ns over some 1.6 ns of
-  tree, so a skew of 0.45 ns leaves 0.29 ns for the nominal spread of the registers and the pairs'
-  registers. The memories lead the registers by 0.7 to 1.2 ns by design, and their hold is met by
-  that lead, so the skew target is held over the registers and the pairs' registers. The flat
-  clock report lists the memories as a group of their own, and its skew with them counted is
-  recorded beside the target.
+- **Insertion.** Seven levels of about 0.2 ns give the median register. The latest registers are
+  those furthest from the tap along the routes, the state memory's pin registers in the
+  north-west corner and the registers on a gated branch whose sinks the placement spread from the
+  west edge to the cluster centre. They come about 0.3 ns after the median, so the latest
+  insertion is about 3.1 ns, under the target of 3.2 ns and the limit of 3.5 ns. Leaves of eight
+  for about 4,270 sinks need only five levels, but the builder's clusters follow the placement,
+  and the gated branches and the buffers that repeat the long nets add two to three.
+- **The partition's latency.** A pair's pin hangs some 0.45 ns below the tap, two to three levels
+  of the top's tree, and its registers must meet the top's median, about 2.8 ns, so its own
+  latency may be at most 2.8 - 1.2 - 0.45 = 1.15 ns. It needs at least its own tree's depth:
+  2,642 sinks in leaves of eight need four levels, each channel's registers sit behind a channel
+  gate and the dump registers behind a second one, and the tree starts at one pin on a 767 um
+  edge, which makes six to seven stages of 0.12 to 0.16 ns at the slow corner, 0.72 to 1.12 ns.
+  The partition's budget is 1.15 ns, late, at the slew of its pin. Release 1.0's budget of 0.8 ns
+  counted four levels without the gates.
+- **Clock gates and resets.** The gated branches hang early by their own latency, about 0.6 ns,
+  so a gate's enable, launched at the median, has 7.142 - 0.2 - 0.6 - 0.38 - 0.2 = 5.8 ns less
+  its logic. A reset synchronizer's output passes one OR gate and a reset tree of about 1.2 ns to
+  the registers, and recovery allows some 5.3 ns for that and the pair's own reset buffers.
+- **Skew.** Skew is the latest late arrival less the earliest early arrival, over flops, latches,
+  memories and the pairs' registers, the derates' spread on the shared trunk taken back. Below
+  the tap the derates add about 0.16 ns over some 1.6 ns of tree. The requirements' 0.6 ns
+  therefore leaves 0.44 ns for the nominal spread, and release 1.1's target of 0.45 ns leaves
+  0.29 ns. The latest registers alone come 0.3 ns after the median and the earliest 0.15 ns
+  before it, so this tree meets the requirements' limit but not the target. Meeting the target
+  would need the far branches shortened, for example by holding the spread gated branch's
+  registers together in placement, which is left for a later release.
 
 Power grid
 ----------

@@ -169,3 +169,13 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0; Pad.dR (48, recommended) with the extra rules
      - 588,212 / 3,183,227
      - 2026-12-21-partition-fill.rst
+   * - clock trials of release 1.1
+     - tiller_rlr
+     - final
+     - +0.189
+     - 0
+     - +0.059
+     - 0
+     - not run
+     - 3,183,227
+     - 2026-12-21-clock-trials.rst
