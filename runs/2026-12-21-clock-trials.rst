@@ -120,17 +120,54 @@ Trials
      - 0.638
      - 
      - dropped
+   * - as the release, each clock gate of 16 or more registers moved to their middle
+     - +0.224
+     - -0.009
+     - 3.397
+     - 0.517
+     - 
+     - dropped
+   * - as the release, the flow's own 0.6 ns slew limit on data nets
+     - -0.934
+     - +0.018
+     - 3.048
+     - 0.611
+     - 
+     - dropped
 
 The last trial put a repeater on each load that a routed clock net reached more than 0.15 ns
 after its driver. The one long net, on the page sync history's gated branch, kept 0.5 ns of wire
 ahead of the repeater, whose sinks the placement had spread from the west edge to the cluster
 centre, and the skew grew to 0.638 ns.
 
+The sixth trial moved each clock gate that clocks 16 registers or more to the median place of its
+registers before the tree was built, so that the page sync history's gated branch would start
+beside its 259 registers. The skew fell to 0.517 ns, but the insertion rose to 3.397 ns (the
+trunk's end moved from 1.22 to 1.56 ns at the slow corner, as the tree builder balanced the
+rest to the longer gated branches), and one address input of the state memory missed hold by
+0.009 ns at the fast corner.
+
+The seventh trial went after the cause of the worst setup path, which starts at the loop
+sequencer's ``state[3]`` and runs through minimum-size inverters and an ``and2_1`` with about
+1 ns of slew on 160 to 205 fF. The kit's cells allow 2.5 ns, so the repair left them once the
+path met its margin. With a flow-only slew limit of 0.6 ns on every data net of the core clock,
+the placement's repair resized 550 cells and inserted 1,572 buffers (88 and 667 before), but
+the pairs' read data outputs, which the partition's budget drives at the edge with slews above
+the limit, got buffer chains into the arbiter (setup -0.934 ns), and the moved placement gave a
+skew of 0.611 ns, over the requirements' 0.6 ns. It was dropped; a limit that leaves the
+partitions' and memories' outputs out was not tried.
+
+Both ran on the partition of the release build, at 8 threads, and were judged as above.
+
 Left open
 ---------
 
-The skew target of 0.45 ns is missed by 0.09 ns. The latest registers are 17 flops of the page
-sync history behind a gated branch whose 259 sinks the placement spread over 1 mm, and the
-earliest the decoder's branch registers at the east edge. The hold cell target and the memory
-input target are missed because the memories' hold is met by delay cells. All three stand in
-``signoff/pending`` with their figures.
+The skew target of 0.45 ns is missed by 0.09 ns after three attempts at it (upper tree nets on
+Metal4 and Metal5, repeaters on long routed clock wires, clock gates at their registers). The
+latest registers are 17 flops of the page sync history behind a gated branch whose 259 sinks the
+placement spread over 1 mm, and the earliest the decoder's branch registers at the east edge.
+The hold cell target and the memory input target are missed because the memories' hold is met
+by delay cells; the three ways of clocking the memories ahead broke the requirements' skew. All
+three stand in ``signoff/pending`` with their figures. The worst setup path keeps its slow
+minimum-size drivers: its slack of +0.189 ns meets the +0.10 ns target, and the one attempt at
+its cause was dropped.
