@@ -1,32 +1,32 @@
 name,figure,value
 tiller_rlr,bench_samples_per_kcycle,116.91
-tiller_rlr,cell_area_um2,545430
+tiller_rlr,cell_area_um2,542012
 tiller_rlr,core_area_um2,3.18323e+06
 tiller_rlr,die_area_um2,6.03194e+06
 tiller_rlr,excepted_endpoints,231
 tiller_rlr,exceptions,18
-tiller_rlr,hold_slack_ns,0.087009
+tiller_rlr,hold_slack_ns,0.058798
 tiller_rlr,max_delays_ns,17.142
 tiller_rlr,period_ns,7.142
-tiller_rlr,power_mw,45.0266
-tiller_rlr,setup_slack_ns,0.150433
+tiller_rlr,power_mw,45.037
+tiller_rlr,setup_slack_ns,0.189417
 tiller_rlr,synth_cells,27124
-tiller_rlr,timed_endpoints,26414
-tiller_rlr,wire_length_um,2.31635e+06
+tiller_rlr,timed_endpoints,26412
+tiller_rlr,wire_length_um,2.31546e+06
 tiller_rlr_eco,bench_samples_per_kcycle,116.91
-tiller_rlr_eco,cell_area_um2,564003
+tiller_rlr_eco,cell_area_um2,561680
 tiller_rlr_eco,core_area_um2,3.18323e+06
 tiller_rlr_eco,die_area_um2,6.03194e+06
 tiller_rlr_eco,excepted_endpoints,231
 tiller_rlr_eco,exceptions,18
-tiller_rlr_eco,hold_slack_ns,0.091343
+tiller_rlr_eco,hold_slack_ns,0.058725
 tiller_rlr_eco,max_delays_ns,17.142
 tiller_rlr_eco,period_ns,7.142
-tiller_rlr_eco,power_mw,45.0453
-tiller_rlr_eco,setup_slack_ns,0.102673
+tiller_rlr_eco,power_mw,45.0604
+tiller_rlr_eco,setup_slack_ns,0.189415
 tiller_rlr_eco,synth_cells,28292
-tiller_rlr_eco,timed_endpoints,27398
-tiller_rlr_eco,wire_length_um,2.4375e+06
+tiller_rlr_eco,timed_endpoints,27396
+tiller_rlr_eco,wire_length_um,2.44052e+06
 track_pair,bench_samples_per_kcycle,116.91
 track_pair,cell_area_um2,285020
 track_pair,core_area_um2,569400
