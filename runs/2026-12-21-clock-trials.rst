@@ -134,6 +134,13 @@ Trials
      - 0.611
      - 
      - dropped
+   * - as above, the partitions' and memories' output nets held out of that repair
+     - +0.056
+     - +0.061
+     - 3.440
+     - 0.783
+     - 
+     - dropped, 6 threads
 
 The last trial put a repeater on each load that a routed clock net reached more than 0.15 ns
 after its driver. The one long net, on the page sync history's gated branch, kept 0.5 ns of wire
@@ -154,8 +161,10 @@ path met its margin. With a flow-only slew limit of 0.6 ns on every data net of 
 the placement's repair resized 550 cells and inserted 1,572 buffers (88 and 667 before), but
 the pairs' read data outputs, which the partition's budget drives at the edge with slews above
 the limit, got buffer chains into the arbiter (setup -0.934 ns), and the moved placement gave a
-skew of 0.611 ns, over the requirements' 0.6 ns. It was dropped; a limit that leaves the
-partitions' and memories' outputs out was not tried.
+skew of 0.611 ns, over the requirements' 0.6 ns. An eighth trial held the partitions' and
+memories' output nets out of that repair: the read paths stayed whole, but the placement moved
+further, setup fell to +0.056 ns, two electrical items failed, the insertion rose to 3.440 ns and
+the skew to 0.783 ns. It ran at 6 threads beside the release's review runs, and was dropped.
 
 Both ran on the partition of the release build, at 8 threads, and were judged as above.
 
@@ -169,5 +178,5 @@ placement spread over 1 mm, and the earliest the decoder's branch registers at t
 The hold cell target and the memory input target are missed because the memories' hold is met
 by delay cells; the three ways of clocking the memories ahead broke the requirements' skew. All
 three stand in ``signoff/pending`` with their figures. The worst setup path keeps its slow
-minimum-size drivers: its slack of +0.189 ns meets the +0.10 ns target, and the one attempt at
-its cause was dropped.
+minimum-size drivers: its slack of +0.189 ns meets the +0.10 ns target, and both attempts at its
+cause (a flow-only slew limit, with and without the blocks' outputs) were dropped.
