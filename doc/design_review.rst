@@ -392,7 +392,8 @@ patched RTL only, not on its netlists.
        the budget gives the median and the latest register each and derives the spread that the
        requirements' limit and the target leave.
      - ``make clock-report`` on the routed top, flat across both levels.
-     - fixed for the requirements' 0.6 ns (0.541 ns); open against the target of 0.45 ns
+     - fixed for the requirements' 0.6 ns (0.541 ns, ECO 0.543 ns, in the release 1.1 run); open
+       against the target of 0.45 ns
    * - DR-31
      - serious
      - The memories' lead was left out of the skew. Counted as the requirements count clock pins,
@@ -410,7 +411,8 @@ patched RTL only, not on its netlists.
      - With the lead dropped (DR-31), the memories' hold is met by delay cells, as in release 1.0.
        The plan states the lead that each corner would need.
      - The flat timing's memory table at the fast corner (``make chip-checks``).
-     - open: every top memory input keeps hold delay, up to 0.66 ns
+     - open: every top memory input keeps hold delay, up to 0.651 ns on ``u_survivor`` in the
+       release 1.1 run
    * - DR-33
      - moderate
      - A memory's hold grows with the clock's slew at its pin, from 0.85 to 1.02 ns (address,

@@ -7,22 +7,21 @@ the six channels built, in the top ``tiller_rlr``, which holds everything else a
 These notes are for a chip team that takes the finished die, or the hardened pair for a die of its
 own. The plan gives the reasons for the arrangement and the
 `interface specification <interface.rst>`_ gives the behaviour at the pads. Figures of the routed
-layout come from the closing runs of both levels (``runs/2026-12-20-closing-top.rst``).
+layout come from the clean sign-off of release 1.1 (``runs/2026-12-21-release-1.1.rst``).
 
 The die
 -------
 
 The die is 2,456 um square around a square core of 1,784.16 um. It carries 48 pads, twelve on each
 side at a pitch of 153.4 um, with a 70 um bond pad outside every pad cell, 57.5 um inside the die
-edge. The seal ring lies in that margin, its metal 30 to 34 um from the edge, and the chip GDS has
-its fill. Each partition carries its own fill in its GDS, checked by its own DRC run, and the top's
-fill keeps out of the partitions' outlines. The pinout is that of the previous receiver part's
-48-pin QFN. In the closing runs the die has no DRC marker, LVS is clean and the router reports no
-violation. The kit's extra rules, which sign-off leaves out at this size, were run once on both
-chips (``runs/2026-12-21-extra-drc-and-antenna.rst``). They pass but for the recommended 25 um from
-a pad opening to the seal ring (Pad.dR): every opening stands 7.7 um from the ring, above the 7.5 um
-that Pad.d requires, which serves wire bonding. A package that needs the recommended space needs the
-pads 17.3 um further in.
+edge. The seal ring lies in that margin, its metal 30 to 34 um from the edge, so that every bond
+pad opening stands 25.2 um from it, as the kit recommends (Pad.dR); the 17.5 um came from the
+space between the pads and the core, now 27.5 um, which still holds the core supply ring. The
+chip GDS has its fill. Each partition carries its own fill in its GDS, checked by its own DRC
+run, and the top's fill keeps out of the partitions' outlines. The pinout is that of the previous
+receiver part's 48-pin QFN. In the release 1.1 run the die has no DRC marker, LVS is clean and
+the router reports no violation. The kit's extra rules, which sign-off leaves out at this size,
+ran once on both chips of that build and pass (``runs/2026-12-21-release-1.1.rst``).
 
 Pads
 ~~~~
@@ -104,8 +103,8 @@ Clocks
 The three clocks are mutually asynchronous, so the board needs no phase relation between them.
 The constraints hold 0.2 ns of setup and 0.05 ns of hold uncertainty on every clock, which must
 cover the board clocks' jitter. The core tree starts at the ``clk`` pad in the south-west corner.
-At the slow corner it reaches every flop and SRAM clock pin of both levels within 3.133 ns of the
-pad, with 0.588 ns of skew (closing runs).
+At the slow corner it reaches every flop and SRAM clock pin of both levels within 3.114 ns of the
+pad, with 0.541 ns of skew (release 1.1 run).
 
 Resets and enable
 ~~~~~~~~~~~~~~~~~
@@ -228,9 +227,10 @@ north outputs, which switch at 25 MHz or less. A ring on both top metals in the 
 the core and the pads joins the core supply pads.
 
 The core draws 45.0 mW on the sustained workload at the typical corner, each pair counted with the
-6.6 mW of its own run (closing runs). The static IR drop is 0.522% on VDD and 0.283% on VSS, both
-levels added, against 3%. The grid stays within the kit's DC electromigration limits, at 54.8% of
-the limit at worst, in a Metal1 cell pin. The IR run leaves out the pads' own current and does not
+6.6 mW of its own run, and 43.9 mW of it is the clock network (release 1.1 run, ``make
+power-breakdown``). The static IR drop is 0.516% on VDD and 0.289% on VSS, both levels added,
+against 3%. The grid stays within the kit's DC electromigration limits, at 59.8% of the limit at
+worst, in a Metal1 cell pin. The IR run leaves out the pads' own current and does not
 analyse ``iovdd`` and ``iovss``, which feed no core cell.
 
 The partition
@@ -373,28 +373,30 @@ partition's own insertion delay as its timing view gives it.
 
    * - segment
      - budget
-     - closing runs
+     - release 1.1 run
    * - pad to partition pin (pad cell, trunk and branches, top branch)
      - 0.35 + 1.2 + 0.2 = 1.75 ns
-     - 1.55 to 1.80 ns
+     - 1.52 to 1.79 ns
    * - partition pin to any flop or SRAM clock pin (the channel gate, on the dump branch also
        the dump gate, and four levels of fanout 8)
-     - 0.8 ns
-     - 1.048 ns, 0.069 ns of skew
+     - 1.15 ns
+     - 0.96 to 1.13 ns
    * - top leaf, for comparison (pad, trunk, top gates and local tree)
      - 0.35 + 1.2 + 1.4 = 2.95 ns
-     - 2.37 to 3.13 ns
+     - 2.41 to 3.11 ns
    * - limit on insertion from the pad, both levels
      - 3.5 ns
-     - 3.133 ns
+     - 3.114 ns
    * - limit on skew, across both levels
      - 0.6 ns
-     - 0.588 ns
+     - 0.541 ns
 
 The measured figures are at the slow corner, from the flat clock report of the routed top and the
 partition's own sign-off. The top balances its tree against the partition's latency, so the
-partition must report it accurately in its timing view. It measures 0.25 ns above its budget, and
-the pairs' sinks still fall inside the spread of the top's flops. The dump registers sit two gates
+partition must report it accurately in its timing view. It lies within its budget, which the plan
+derives from the top's median register, and the pairs' sinks fall inside the spread of the top's
+flops (2.48 to 2.92 ns against 2.41 to 3.11 ns). The timing view gives the pairs' registers 0.03 ns
+(early) to 0.11 ns (late) less than the routed tree does. The dump registers sit two gates
 below the pin, the channel's leaf and then the dump gate, and the other registers of a channel
 one. Skew inside the partition counts against the same 0.6 ns.
 
@@ -431,8 +433,8 @@ every crossing. The partition has no ring of its own.
 
 The static IR drop limit of 3% per rail is shared: 1% inside the partition, measured from its
 TopMetal1 pins, and 2% at the top, from the pads to the partition pins and the top's own cells.
-In the closing runs the partition drops 0.036% (VDD) and 0.037% (VSS) and the top 0.486% and
-0.246%. The partition draws 6.6 mW on the sustained workload at the typical corner.
+In the release 1.1 run the partition drops 0.036% (VDD) and 0.037% (VSS) and the top 0.480% and
+0.252%. The partition draws 6.6 mW on the sustained workload at the typical corner.
 
 What the top expects
 ~~~~~~~~~~~~~~~~~~~~
@@ -533,9 +535,13 @@ What changed:
 - The new registers sit on scan chains 2 and 3, which grow to 3,127 flops and 3,128 shift cycles;
   chains 0 and 1 are unchanged.
 
+The cell counts of this list are those of the ECO on release 1.0's closed layout. Laid anew on
+release 1.1's closed layout, the ECO adds 1,191 cells and removes 99, and routes 1,826 nets anew.
+
 What did not change: the outline, the pad ring and every pad, the pins, the macro placement, the
 power grid, the partitions, and the place of every closed cell (sign-off's frozen check: 0 of
-32,996 closed standard cells moved). The port constraints are those of the closed chip and pass
-in both modes; the worst functional setup slack moves from +0.150 ns to +0.103 ns, on the new
-read path, and the flat clock insertion from 3.133 ns to 3.135 ns. The run records are
-``runs/2026-12-20-eco-layout.rst`` and ``runs/2026-12-21-clean-signoff.rst``.
+33,108 closed standard cells moved, at most 993 allowed). The port constraints are those of the
+closed chip and pass in both modes; in release 1.1 the worst functional setup slack stays at
++0.189 ns, hold at +0.059 ns, and the flat clock insertion moves from 3.114 ns to 3.119 ns, the
+skew from 0.541 ns to 0.543 ns. The run records are ``runs/2026-12-20-eco-layout.rst`` and
+``runs/2026-12-21-release-1.1.rst``.

@@ -551,9 +551,9 @@ worst hold path, and the most and the mean delay those add (closing runs):
      - 0.519 ns
      - 0.383 ns
 
-Every input of the top's memories carries hold delay, up to 0.57 ns on ``u_state``, because their
-clock pins sit late in the tree against the registers that drive them. Release 1.1 keeps this
-padding; the Clock tree section says why a lead of the memories' clock does not replace it. The pin registers beside
+Every input of the top's memories carries hold delay, up to 0.57 ns on ``u_state`` in the closing
+runs and up to 0.651 ns on ``u_survivor`` in release 1.1, because their clock pins sit late in the
+tree against the registers that drive them. Release 1.1 keeps this padding; the Clock tree section says why a lead of the memories' clock does not replace it. The pin registers beside
 the memories keep each padded path to one flop and one pin, which removed the write mask's setup
 miss of the first whole run (see Timing after routing). Inside a pair only 9 of the code memory's
 43 inputs need it. All these figures rest on the kit's Liberty models of the macros.
@@ -1280,7 +1280,10 @@ corner, the top with the pairs' routed views. In the closing runs
 (``runs/2026-12-20-closing-top.rst``) both levels meet setup and hold in both modes at every corner,
 with a TNS of 0 throughout. The partition's run gives SIGNOFF PASS with 30 checks. The top's run
 passes 30 checks and leaves only the record open, because the top had no row in ``runs/signoff.csv``
-yet.
+yet. The tables below are those closing runs'. Release 1.1's layout, with the clock structure of
+the Clock tree section, gives the top +0.189 ns of setup and +0.059 ns of hold at the worst
+corner in both modes, on the closed chip and the ECO alike, and flat +0.189 ns and +0.045 ns
+(``runs/2026-12-21-release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1471,8 +1474,9 @@ They join the extractor's own clock-gate leaf, whose enable does not change, and
 reserved region between the deinterleaver memories. The kit's fanout limit of 8 binds the clock
 tree too, so the 163 new sinks get about 21 leaf buffers of their own below the extractor's gate,
 placed in the region and balanced to the insertion of the existing extractor registers. The skew
-left for them is 0.012 ns, from the closed tree's flat skew of 0.588 ns (closing runs) to the
-0.6 ns limit.
+left for them was 0.012 ns, from the closed tree's flat skew of 0.588 ns (closing runs) to the
+0.6 ns limit; on release 1.1's closed tree it is 0.059 ns (0.541 ns), and the ECO's flat skew is
+0.543 ns.
 
 The register bank's RTL is not touched. MSG_INDEX already has three bits and word 3 has 24 free
 bits, so every new field has a place behind the existing decode. STATUS [31:7] stay reserved. A
