@@ -179,3 +179,23 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - not run
      - 3,183,227
      - 2026-12-21-clock-trials.rst
+   * - clock trials of release 1.1, gates at their registers and two slew limits
+     - tiller_rlr
+     - final
+     - +0.224 / -0.934 / +0.056
+     - 0 / -2.376 / 0
+     - -0.009 / +0.018 / +0.061
+     - 0
+     - not run
+     - 3,183,227
+     - 2026-12-21-clock-trials.rst
+   * - clean sign-off, release 1.1
+     - all three
+     - GDS and sign-off from a clean checkout, SIGNOFF PASS on each, verdict step passed
+     - pair +0.553, top +0.189 (func), ECO +0.189 (func)
+     - 0
+     - pair +0.045, top +0.059, ECO +0.059
+     - 0
+     - 0
+     - 588,212 / 3,183,227
+     - 2026-12-21-release-1.1.rst

@@ -21,65 +21,106 @@ The routed closed chip (`make chip-picture LEVEL=tiller_rlr`). The ECO's new cel
 extractor's region between the two deinterleaver memories on the east side
 ([picture of that region](doc/images/tiller_rlr_eco_region.png), `make eco-picture LEVEL=tiller_rlr`).
 
-## Release 1.0.1
+## Release 1.1
 
-This is release 1.0.1. Its figures come from commit 1b73ebf, where one `make signoff` in a fresh
+This is release 1.1. Its figures come from commit b539607, where one `make signoff` in a fresh
 clone with an empty `build/` built all three designs, gave SIGNOFF PASS on each, passed every
 project check on both chip databases, and ended with its verdict step
-([record](runs/2026-12-21-release-1.0.1.rst)):
+([record](runs/2026-12-21-release-1.1.rst)):
 
     track_pair: SIGNOFF PASS track_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     tiller_rlr: SIGNOFF PASS tiller_rlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
     tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: lock, rebuilt, faults
     SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
 
-The lock check has nothing to compare in a bare clone. On the same build, `make release` (the
-sign-off command with its release bars) gave SIGNOFF PASS on all three, with the same counts; the
-two chips' runs note that the kit's extra rules are not run for a release of over 10,000 cells,
-and `make extra-drc` ran them separately. Since release 1.0 (commit 7e619a1,
-[record](runs/2026-12-21-clean-signoff.rst)):
+The lock check has nothing to compare in a bare clone. `make extra-drc`, `make strict-antenna`
+and `make handoff` then ran once on the same build. The commits after b539607 change documents,
+records, the pending list and the recorded figures in `runs/signoff.csv` only.
 
-- `make signoff` builds every database before any sign-off run and judges all three verdicts and
-  every project check in a last step; in a clean run of 1.0 two makes had raced on one stamp and
-  the ECO was never judged ([record](runs/2026-12-21-release-review.rst)).
-- The testbench has directed checks for a sample FIFO overflow, a page part that ends during a
-  traceback and a wake whose first sample comes late, and the interface specification states
-  what the ports and registers show in the first two
-  ([record](runs/2026-12-21-mutant-survivors.rst)).
-- The chip fill meets the kit's extra filler rules, which ran once on both chips, and a strict
-  antenna deck found no gate over the limit ([record](runs/2026-12-21-extra-drc-and-antenna.rst)).
+Release 1.1 is a layout release on the RTL, testbench and model of 1.0.1. Since then:
 
-No placement or routing script changed, and the layouts give release 1.0's cell counts, wire length and
-slack to the picosecond; every timing, clock, drop and size figure is unchanged.
+- The clock tree is rebuilt as the plan's clocking section describes: the trunk from the
+  south-west pad on Metal4 and Metal5, every tree net that drives no register kept on those
+  layers, the memories on their read registers' leaf, the pairs' pins balanced by the tree
+  builder to the routed partition's latency, and no hold repair before routing. Each reset net of
+  more than 16 register pins is a balanced tree, and the inputs that the tester drives at the
+  clock edge get one chain of delay cells at their pads instead of one in every branch
+  ([trials](runs/2026-12-21-clock-trials.rst)).
+- The pad ring stands 17.5 um further in, with the die and the core unchanged, so that every bond
+  pad opening is 25.2 um from the seal ring ([plan, floorplan](doc/plan.rst)).
+- Each partition carries its own fill in its GDS, checked by its own DRC run, and the top's fill
+  keeps out of the partitions' outlines, so every shape of the chip GDS lies where a counted DRC
+  run checks it ([record](runs/2026-12-21-partition-fill.rst)).
+- The ECO ran anew on the new closed layout, with its list of removed cells and its moved-cell
+  goal written by `make eco-frozen` from the ECO's own change list.
+- `make power-breakdown` splits each chip's power at the workload's activity into the clock
+  network and the hold cells.
+
+Before and after, closed chip (ECO in parentheses where it differs); 1.0.1 from commit 1b73ebf,
+1.1 from commit b539607, both from a clean `make signoff`, power from `make power-breakdown` on
+each build:
+
+| figure | target of 1.1 | 1.0.1 | 1.1 |
+|---|---|---|---|
+| flat core clock skew, slow corner (own script) | at most 0.45 ns (requirements 0.6) | 0.588 ns (0.588) | 0.541 ns (0.543), target missed |
+| insertion, pad to any flop or SRAM, slow corner | at most 3.2 ns (limit 3.5) | 3.133 ns (3.135) | 3.114 ns (3.119) |
+| hold cells at the top (named by hold repair) | at most 200 | 903 (899), 12,545 um2 | 729 (729), 10,315 um2, target missed |
+| hold cells in all levels | | 987 | 813 |
+| most added hold delay on a memory input, fast corner | at most 0.15 ns | state 0.567, deinterleavers 0.502 / 0.384, survivor 0.519, pair code 0.261 ns | state 0.526, deinterleavers 0.537 / 0.521, survivor 0.651, pair code 0.261 ns, target missed |
+| hold, both modes, every corner | slack >= 0 | top +0.087 (+0.091), flat +0.045 | top +0.059 (+0.059), flat +0.045 |
+| setup, every mode and corner | at least +0.10 ns | top +0.150 (+0.103) | top +0.189 (+0.189), flat +0.189 |
+| partition's clock latency (routed, slow corner) | within the plan's budget | 1.05 ns against 0.8 | 0.96 to 1.13 ns against 1.15 |
+| pairs' registers against the top's flops (flat, slow) | balanced | | pairs 2.48 to 2.92 ns inside the flops' 2.41 to 3.11 ns; the timing view gives 0.03 to 0.11 ns less than the routed tree |
+| power at the workload | before and after | 45.06 mW (45.08) | 45.07 mW (45.09) |
+| clock network: tree cells + register clock pins | | 43.91 mW: 12.99 + 30.92 | 43.88 mW: 12.96 + 30.92 |
+| clock tree cells, all levels | | 2,294, 40,510 um2 | 2,267, 39,075 um2 (ECO 2,291, 40,164 um2) |
+| hold cells' power | | 3.3 uW | 2.3 uW |
+| top's fill inside the pairs | checked by a counted DRC run | drawn by the top, not checked (black box) | none; each pair's own fill checked by its run, density included on the chips |
+| Pad.dR, bond pad opening to seal ring | at least 25 um | 7.7 um (48 markers) | 25.2 um by the plan's arithmetic; no marker on either chip |
+| logic cells, top / all levels | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 25,980 / 63,339 | 25,980 / 63,339 (ECO 27,032 / 64,391) |
+| cell area, top | | 545,430 um2 (564,003) | 542,012 um2 (561,680) |
+| ECO: cells added / removed / moved | moved at most 3% | 1,085 / 99 / 0 of 32,996 (limit 989) | 1,191 / 99 / 0 of 33,108 (limit 993) |
+
+Three well-founded attempts at each missed target are recorded in the
+[clock trials](runs/2026-12-21-clock-trials.rst), and each missed target stands in
+`signoff/pending` with its figure. The worst setup path of 1.0.1 started at the loop sequencer's
+`state[3]`; in 1.1 the worst path starts there too, through minimum-size inverters with about
+1 ns of slew, at +0.189 ns. A flow-only slew limit on data nets, tried at its cause twice (the
+second time with the partitions' and memories' outputs left out), moved the placement so far that
+the skew passed the requirements' 0.6 ns both times, and was dropped; that driver sizing stays
+open.
+
+Release 1.0.1 stays buildable from its commit 1b73ebf (`git checkout 1b73ebf`, then
+`make signoff`); its record is [here](runs/2026-12-21-release-1.0.1.rst).
 
 ## Targets and measured results
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-one `make signoff` in a clean checkout of commit 1b73ebf
-([its record](runs/2026-12-21-release-1.0.1.rst)); the commits after it change documents,
-records and the exit status of the `extra-drc` review target only. The run records are in [runs/](runs/runs.rst).
+one `make signoff` in a clean checkout of commit b539607
+([its record](runs/2026-12-21-release-1.1.rst)), and the review rows from the review runs on the
+same build. The run records are in [runs/](runs/runs.rst).
 
 | target | requirement | `track_pair` | closed chip `tiller_rlr` | ECO `tiller_rlr_eco` |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 | +0.553 ns | func +0.150 ns, shift +1.495 ns | func +0.103 ns, shift +1.511 ns |
-| setup, typical / fast corner | slack >= 0 | +0.798 / +0.947 ns | func +1.915 / +2.356 ns | func +1.909 / +2.351 ns |
-| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.045 ns | +0.087 ns | +0.091 ns |
-| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.150 ns, hold +0.045 ns | setup +0.103 ns, hold +0.045 ns |
-| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns | 1.05 ns inside | 3.133 ns | 3.135 ns |
-| clock skew (own script, flat) | at most 0.6 ns | 0.07 ns inside | 0.588 ns | 0.588 ns |
-| static IR drop | 3% per rail: 1% partition + 2% top | 0.04% | 0.49%; levels added 0.52% VDD, 0.28% VSS | 0.49%; added 0.52% VDD |
-| DC electromigration (own script, whole grid) | within the kit's DC limits | under 12% | worst 54.8% (Metal1 cell pin), rails 43.7%, every other layer under 5% | same as closed |
+| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 | +0.553 ns | func +0.189 ns, shift +1.683 ns | func +0.189 ns, shift +1.685 ns |
+| setup, typical / fast corner | slack >= 0 | +0.798 / +0.947 ns | func +1.973 / +2.391 ns | func +1.972 / +2.389 ns |
+| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.045 ns | +0.059 ns | +0.059 ns |
+| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.189 ns, hold +0.045 ns | setup +0.189 ns, hold +0.045 ns |
+| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (1.1 target 3.2 ns) | 0.96 to 1.13 ns inside | 3.114 ns | 3.119 ns |
+| clock skew (own script, flat) | at most 0.6 ns (1.1 target 0.45 ns) | | 0.541 ns | 0.543 ns |
+| static IR drop | 3% per rail: 1% partition + 2% top | 0.04% | 0.48%; levels added 0.52% VDD, 0.29% VSS | 0.48%; added 0.52% VDD, 0.29% VSS |
+| DC electromigration (own script, whole grid) | within the kit's DC limits | under 12% | worst 59.8% (Metal1 cell pin), rails 37.3% | same as closed |
 | DRC / LVS / router violations / antennas | clean | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 |
-| kit's extra DRC rules (review run) | clean | clean (in every run) | Pad.dR only (recommended, 48 pads) | Pad.dR only |
-| strict antenna ratio (review run) | under 200 | 194.4 | 199.4 | 199.4 |
+| kit's extra DRC rules (review run) | clean | clean (in every run) | clean | clean |
+| strict antenna ratio (review run) | under 200 | 194.4 | 199.5 | 199.5 |
 | outline | square core at 53%, fixed at RTL freeze | 766.56 x 767.34 um | core 1,784.16 um at 53.0% flat, die 2,456 um | unchanged |
 | size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 12,453 logic cells | 25,980 logic cells; 63,339 in all levels at 6 channels | 27,032; 64,391 in all levels |
-| late change | at most 3% of other cells moved | | | 1,085 cells added, 99 removed, 0 moved (limit 989); 1,706 nets routed anew |
+| late change | at most 3% of other cells moved | | | 1,191 cells added, 99 removed, 0 moved (limit 993); 1,826 nets routed anew |
 | scan | four chains within 5% | segments of 1,319 and 1,320 | 3,044 to 3,045 flops, shift passes | 3,044 to 3,127 flops (2.7%), shift passes |
 | throughput | at least 116 samples per thousand core cycles | | 116.91 | 116.91 |
-| power at the workload | | 6.6 mW | 45.0 mW | 45.0 mW |
+| power at the workload | | 6.6 mW | 45.0 mW | 45.1 mW |
 | mutants caught (all / control) | 85% / 70% | 27/30, 16/20 | 28/30, 20/20 | 29/30, 20/20 |
 | coverage (lines / branches) | 90% | 100% / 100% | 99.4% / 98.9% | 99.4% / 98.9% |
 
@@ -88,10 +129,12 @@ records and the exit status of the `extra-drc` review target only. The run recor
 Closed: the specification with the late change, the reference model, the full RTL at six
 channels, the testbench (eleven runs, and a twelfth for the long message on the ECO revision),
 the constraints of both modes, the partition, the closed chip and the ECO, each signed off with
-SIGNOFF PASS from one clean `make signoff`, and the project's own checks on both chip databases.
-The main figures of all three designs are recorded in `runs/signoff.csv`. `signoff/pending` holds
-one row of the project's own, the kit's recommended pad-to-seal-ring space, which no sign-off
-check runs. Every row of the review table but DR-29 is passed or fixed.
+SIGNOFF PASS from one clean `make signoff` of release 1.1, and the project's own checks on both
+chip databases. The main figures of all three designs are recorded in `runs/signoff.csv`.
+`signoff/pending` holds rows of the project's own only: the three clock and hold targets of
+release 1.1 that the layout misses, and the partition's density rule that only the top can
+meet. Every row of the review table is passed or fixed but DR-29 and DR-32, and DR-30 against
+the 0.45 ns target.
 
 The power grid as built: Metal1 rails reach vertical TopMetal1 straps through via stacks,
 TopMetal2 straps cross them, a ring on both top metals joins the core supply pads, and Metal5
@@ -100,25 +143,30 @@ Metal5 straps across the core were not added: with the grid as built the worst d
 levels added is 0.52% and every layer but Metal1 stays under 5% of its DC limit, and Metal5 stays
 free for signals ([plan, power grid](doc/plan.rst)).
 
-The late change was laid on the closed routed database: 1,085 cells added and 99 removed in the
-extractor's region and on the register bank's read path, no closed cell moved, 1,706 nets routed
+The late change was laid on the closed routed database: 1,191 cells added and 99 removed in the
+extractor's region and on the register bank's read path, no closed cell moved, 1,826 nets routed
 anew, with the outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
+- Release 1.1's clock and hold targets that the layout misses, each in `signoff/pending` with
+  its figure: the flat skew is 0.541 ns (ECO 0.543) against 0.45 ns, 59 ps under the
+  requirements' 0.6 ns; the top has 729 hold cells against 200; and every input of the top's
+  memories still carries hold delay, up to 0.651 ns on the survivor memory, against 0.15 ns,
+  because their clock pins sit on their read registers' leaf. Clocking them ahead broke the
+  requirements' skew (DR-32).
+- The worst setup path, from the loop sequencer's `state[3]`, keeps minimum-size drivers with
+  about 1 ns of slew; it meets the +0.10 ns target at +0.189 ns, and both attempts at its
+  cause were dropped.
 - DR-29: a whole page lost while the symbol stream stops (loops disabled for exactly 500 epochs)
   is not reported; the specification leaves it to software to clear page sync after such a stop,
   in both the closed design and the ECO.
-- The flat clock skew is 0.588 ns against the 0.6 ns limit on both chips, 12 ps to spare.
-- Every input of the top's memories still carries hold delay, up to 0.57 ns on the state memory,
-  because their clock pins sit late in the tree; hold passes at the fast corner.
-- The ECO's frozen table lists its 99 removed cells by gate name, which a rebuild of the closed
-  top repeats exactly at a fixed thread count; a changed closed layout needs the list taken anew.
+- The partition's own sign-off run checks no density, the command's default: with density on,
+  only TM2.c fails, since the partition has no TopMetal2 and the top owns that layer over it.
+  The chips' density runs count the partitions' shapes and pass.
+- The ECO's frozen table lists its 99 removed cells by gate name, written by `make eco-frozen`
+  from the ECO's change list; a rebuild of the closed top repeats them exactly at a fixed thread
+  count, and any changed closed layout needs the list written anew.
 - The ECO rebuilt ten cells of the core's reset logic in an equal form (listed under `[frozen]`).
-- The partition's clock latency is 1.05 ns against its 0.8 ns budget; the flat figures above
-  include it.
-- Pad.dR, a recommended rule of the kit's extra set: every bond pad opening stands 7.7 um from
-  the seal ring, against 25 um recommended and 7.5 um required (Pad.d). The pinout is a
-  wire-bonded QFN; the recommended space needs a new pad ring 17.3 um further in.
 - Mutant survivors: at the top, the extractor's `assembly` register without its reset (proof
   inconclusive); in the partition, seven mutants that only samples faster than the chip's FIFO
   gives, the first cycle of a reset, or unused memory reads can show, none of them proved; in a
@@ -126,10 +174,12 @@ Open, or weaker than it looks:
   difference ([record](runs/2026-12-21-mutant-survivors.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The ECO's twelve bench runs simulate 46.8 s together, over the 40 s that the sign-off command
-  asks for; its gate-level and mutant runs are slower for it.
-- The closed top's worst strict antenna ratio is 199.4 against the limit of 200, on a loop-engine
-  gate.
+- The bench runs simulate 47.9 s (partition), 48.9 s (closed chip) and 72.7 s (the ECO's twelve)
+  together in the release 1.1 run on this machine, over the 40 s that the sign-off command asks
+  for (36.3, 32.0 and 46.8 s in the release 1.0.1 run on another); the gate-level and mutant
+  runs are slower for it.
+- The closed top's and the ECO's worst strict antenna ratio is 199.5 against the limit of 200,
+  on a Metal4 gate in the north-east of the core; the partition's is 194.4.
 
 ## Building
 
