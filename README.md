@@ -205,8 +205,12 @@ ECO into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 are never committed. `make release` runs the sign-off command with its release bars on all three.
 Review runs outside sign-off: `make extra-drc` (the kit's extra DRC rules on both chips), `make
 strict-antenna` (a strict copy of the kit's antenna deck on the partition and both chips),
-`make eco-extractor-mutants` (a mutant draw from the ECO's extractor alone), and the mutant proofs
-in `tools/`.
+`make eco-extractor-mutants` (a mutant draw from the ECO's extractor alone), `make
+power-breakdown` (each chip's power split into the clock network and the hold cells, from the
+whole sign-off runs; `BUILD_ROOT` names another build), and the mutant proofs in `tools/`. After
+a change to the closed layout, `make LEVEL=tiller_rlr eco-layout` and then `make eco-frozen`
+write the ECO's list of removed cells and its moved-cell goal anew, and `make chip-fill-bad`
+shows the chip's GDS merge failing on a partition GDS without fill of its own.
 
 Other targets, per level (`LEVEL=track_pair` or `LEVEL=tiller_rlr`): `synth`, `floorplan`,
 `place`, `cts`, `route`, `final`, `views` (the partition), `chip`, `check`, `early`, `fit`,
