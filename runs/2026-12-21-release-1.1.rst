@@ -118,10 +118,10 @@ typical corner:
    hold cell area (um2)         10314.9   794.7  11109.6        10314.9   794.7  11109.6
    sign-off total 45.037 mW (closed), 45.060 mW (ECO); breakdown +0.07 %
 
-On the release 1.0.1 build (commit 1b73ebf) the same target gave 45.059 mW (ECO 45.078), a clock
-network of 43.911 mW (tree cells 12.989, register clock pins 30.922), 3.3 uW in hold cells,
-2,294 clock tree cells of 40,510 um2, and 987 hold cells in all levels, 903 of them at the top
-in 12,545 um2 (ECO 983).
+On a release 1.0.1 build (commit 1b73ebf, see below) the same target gave 45.059 mW (ECO
+45.078), a clock network of 43.911 mW (tree cells 12.989, register clock pins 30.922), 3.3 uW in
+hold cells, 2,294 clock tree cells of 40,510 um2 (ECO 2,318, 41,599 um2), and 987 hold cells in
+all levels, 903 of them at the top in 12,545 um2 (ECO 983, 899 at the top in 12,479 um2).
 
 Size, grid and the ECO
 ----------------------
@@ -164,6 +164,16 @@ Side by side after the verdict step, on the same build:
 The partition's fill, its own DRC with the extra rules and its LVS ran in its whole sign-off run
 above, on the filled GDS. The chips' regular DRC, with the density rules, passed in their whole
 runs.
+
+Release 1.0.1 rebuilt
+---------------------
+
+``make signoff`` in a fresh clone of commit 1b73ebf, with an empty ``build/``, on the same machine
+after the runs above (4,993 s, beside nothing heavier than the power breakdown): SIGNOFF PASS on
+all three designs with 29, 30 and 31 checks passed, every project check passed, and the verdict
+step passed. Its flat clock report (insertion 3.133 ns, skew 0.588 ns), flat timing (setup
++0.150 ns, hold +0.045 ns) and memory table (``u_state`` padded up to 0.567 ns) equal release
+1.0.1's record, so the before column of the README's table comes from this build.
 
 Continuous integration
 ----------------------

@@ -91,7 +91,10 @@ the skew passed the requirements' 0.6 ns both times, and was dropped; that drive
 open.
 
 Release 1.0.1 stays buildable from its commit 1b73ebf (`git checkout 1b73ebf`, then
-`make signoff`); its record is [here](runs/2026-12-21-release-1.0.1.rst).
+`make signoff`); its record is [here](runs/2026-12-21-release-1.0.1.rst). Rebuilt so in a fresh
+clone on the machine of the 1.1 run, it gave SIGNOFF PASS on all three designs, passed its
+verdict step and repeated its recorded insertion, skew, slack and memory figures exactly; the
+1.0.1 power and hold cell figures above come from that build.
 
 ## Targets and measured results
 
@@ -192,7 +195,7 @@ levels, the four-state simulation, the partition's flow through placement with i
 equal to the RTL, the top's placement, the floorplan and scan checks and the early constraint
 checks of both levels, and the ECO revision's function checks on its patched copy. CI builds
 under `build/ci`, but for the ECO revision's patched copy and its function checks, which go to
-`build/eco` and `build/signoff`. A clean-checkout run took about 25 minutes on 8 threads.
+`build/eco` and `build/signoff`. A clean-checkout run of release 1.1 took 22 minutes (1,309 s) on 8 threads.
 
 `make signoff` rebuilds everything from a clean checkout: the partition to GDS and its views, the
 closed chip and the ECO on it to chip GDS, the sign-off command's whole run on each of the three
