@@ -169,7 +169,7 @@ Release 1.0.1 rebuilt
 ---------------------
 
 ``make signoff`` in a fresh clone of commit 1b73ebf, with an empty ``build/``, on the same machine
-after the runs above (4,993 s, beside nothing heavier than the power breakdown): SIGNOFF PASS on
+after the runs above (4,993 s, with no other run beside it): SIGNOFF PASS on
 all three designs with 29, 30 and 31 checks passed, every project check passed, and the verdict
 step passed. Its flat clock report (insertion 3.133 ns, skew 0.588 ns), flat timing (setup
 +0.150 ns, hold +0.045 ns) and memory table (``u_state`` padded up to 0.567 ns) equal release
