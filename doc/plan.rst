@@ -947,7 +947,8 @@ in this order by ``flow/tiller_rlr/clock.tcl``.
   builder's estimate.
 - **Memories.** Each SRAM's ``A_CLK`` stays off the tree while it is built, and then joins the
   leaf that clocks most of its read registers, so that the read path shares most of its clock
-  with them.
+  with them. Where its read registers are gated, it joins the nearest free leaf, since a
+  memory's clock must run in every cycle.
 - **Resets.** Every reset net with more than 16 register pins is rebuilt as a balanced tree by
   the tree builder at placement, in leaves of six pins, and kept as built until the antenna repair
   on the global routes. Left to repair, the core reset became a chain of 30 to 40 buffers that
@@ -955,6 +956,41 @@ in this order by ``flow/tiller_rlr/clock.tcl``.
 
 Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. In ``shift`` the scan
 clock takes the same pad, trunk and tree, so the two modes share one insertion.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+Release 1.2 has about 120 clock gates at the top and about 40 in each pair (see Power). Each
+gate is a sink of the tree above it and the root of a branch of its own, which the tree builder
+builds first, as it already did for the channel and dump gates. Inside a pair, the group gates of
+a channel take the channel's gated clock, so their registers sit behind two gates.
+
+- **Position.** The placer pulls each gate towards its registers through its output net. Before
+  the tree is built, every gate that drives 16 registers or more is moved to the median place of
+  its registers and legalized there, so that its branch starts among them. The page sync
+  history, 259 registers that the placement spreads over about 1 mm, is split into four gates of
+  a quarter each, so that each gate serves a compact part of it.
+- **Insertion and skew.** A gate adds its own delay, 0.2 to 0.25 ns at the slow corner into
+  its first buffer, to its branch, and the branch under it is two to three levels for 16 to 340
+  registers. The builder hangs the gate early by that much, so a gated register meets the free
+  ones in the same budget as before (see Budget). What moves the skew is the spread inside the
+  largest gated branches, which placement at the median keeps within a leaf's diameter.
+- **Enable timing.** A gate's enable is captured at its latch when the gate's clock rises, and
+  the gate's clock arrives early by its branch's latency, about 0.5 to 0.8 ns. With the enable
+  launched at the median register, the logic before a gate has at the slow corner
+  7.142 - 0.2 (uncertainty) - 0.8 (gate early) - 0.38 (clock to output) - 0.3 (the latch's
+  setup) - 0.15 (derates on the clock paths) = 5.3 ns. Enables are therefore taken from
+  registers through a few gates. The deepest are each channel's window enables, which include
+  the code NCO's carry out of its 34-bit sum, about 2.5 ns. In the loop sequencer, the state is
+  decoded one cycle ahead into a register for each state, and the enables and operand selects use
+  those registers instead of a decode of the 5-bit state.
+- **Scan.** ``scan_en`` drives every gate's test enable, so every gate passes the clock in
+  ``shift`` and every register shifts. In capture, with ``scan_en`` low, each gate follows its
+  functional enable, and a group whose enable is low holds its value instead of capturing. The
+  scan shift simulation flushes every chain with ``scan_en`` high.
+- **Hold.** The enable is launched by a register whose clock arrives after the gate's, so the
+  latch's hold is met by the gate's lead plus the clock to output. Between a free register and
+  a gated one, hold is met by the tree's balance as between any two registers.
 
 Where hold is met
 ~~~~~~~~~~~~~~~~~
@@ -1034,9 +1070,8 @@ The insertion is counted at the slow corner with the late derate (1.05), from th
   edge, which makes six to seven stages of 0.12 to 0.16 ns at the slow corner, 0.72 to 1.12 ns.
   The partition's budget is 1.15 ns, late, at the slew of its pin. Release 1.0's budget of 0.8 ns
   counted four levels without the gates.
-- **Clock gates and resets.** The gated branches hang early by their own latency, about 0.6 ns,
-  so a gate's enable, launched at the median, has 7.142 - 0.2 - 0.6 - 0.38 - 0.2 = 5.8 ns less
-  its logic. A reset synchronizer's output passes one OR gate and a reset tree of about 1.2 ns to
+- **Clock gates and resets.** The gated branches hang early by their own latency, about 0.5 to
+  0.8 ns, so a gate's enable has about 5.3 ns for its logic (see Gated branches). A reset synchronizer's output passes one OR gate and a reset tree of about 1.2 ns to
   the registers, and recovery allows some 5.3 ns for that and the pair's own reset buffers.
 - **Skew.** Skew is the latest late arrival less the earliest early arrival, over flops, latches,
   memories and the pairs' registers, the derates' spread on the shared trunk taken back. Below
@@ -1046,6 +1081,325 @@ The insertion is counted at the slow corner with the late derate (1.05), from th
   before it, so this tree meets the requirements' limit but not the target. Meeting the target
   would need the far branches shortened, for example by holding the spread gated branch's
   registers together in placement, which is left for a later release.
+
+Power
+-----
+
+Release 1.1 draws 45.07 mW at the workload (``+test=workload``, 5 ms, typical corner), and
+43.88 mW of it is the clock network: 30.92 mW in the register clock pins and 12.96 mW in the
+tree's cells. Every other cell together takes about 1.2 mW. A register clocked in every cycle
+costs about 6.0 uW whether or not its value changes, while nearly every register of the chip
+changes far less than once per cycle. Samples arrive once in about 8.6 core cycles, the
+channels sleep about two thirds of the workload, the loop engine works about 1% of the cycles,
+and the symbol path and the extractor barely move within 5 ms. Release 1.2 therefore puts the
+registers of every unit behind clock gates, with the function unchanged. The targets are a
+total of at most 22 mW and at most 12 mW in the register clock pins, both chips, at the same
+activity and corner.
+
+Gated groups
+~~~~~~~~~~~~
+
+A gated group is a set of registers with one load condition. Its gate (``clock_gate``, an
+``sg13g2_slgcp_1``) takes that condition as its enable and ``scan_en`` as its test enable. The
+registers load on every edge that the gate passes, so the gate's enable is their only enable.
+Where a register loads under several conditions, the enable is their OR, and the register's
+next value selects among the loads with no hold branch. A fault in an enable is then a fault in
+function, which the testbench sees. The exceptions, registers that keep an enable of their own
+inside a gated group, are listed below, and each needs an equivalence proof of the mutant that
+ties its gate's enable high.
+
+Registers stay ungated where they change in most cycles, where they are one-cycle strobes that
+must fall back, where one to three bits have an enable each (a gate costs as much as it saves),
+and where a register is a synchronizer stage, a Gray pointer, the FIFO's capture register or
+sits in the sample or SPI clock domain.
+
+The table gives each unit's registers, the most that any of its bits changes per core cycle at
+the workload in release 1.1, the gates and their enables, and the register clock power. The
+power before is each unit's registers and gates in the sign-off power of release 1.1. The power
+after is the bits of each group times 6.0 uW times the fraction of cycles its gate opens, plus
+about 4 uW for each gate at the top (1.5 uW inside a channel, whose own gate opens in 36.5% of
+the cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 9 38 10 10 10
+
+   * - unit
+     - registers
+     - changes per cycle, most
+     - gates, enable, derived from
+     - gate opens
+     - before (mW)
+     - after (mW)
+   * - sample FIFO read side
+     - 69
+     - 0.034
+     - one gate on the read pointer, enable "not empty" from the Gray pointers; pointers,
+       synchronizers, capture and valid stay free
+     - 0.034
+     - 0.13
+     - 0.11
+   * - sample distribution
+     - 5
+     - 0.034
+     - one gate on the sample, enable ``fifo_valid`` (FIFO register)
+     - 0.034
+     - 0.03
+     - 0.01
+   * - carrier and code NCOs (each channel)
+     - 270
+     - 0.034
+     - phase, fraction and chip gates, enable "accepted sample or register write", from the
+       pair bus's sample and write registers; frequency, next-frequency, adjustment and epoch
+       step gates, enable "epoch with a staged value or register write"
+     - 0.034 and below
+     - 0.55
+     - 0.03
+   * - replica line (each channel)
+     - 40
+     - 0.025
+     - one gate, enable "accepted sample or clear", from the pair bus's registers
+     - 0.034
+     - 0.09
+     - 0.01
+   * - code window (each channel)
+     - 96
+     - 0.0003
+     - three gates on the previous, current and next word, enable "code chip write, a move out
+       of the word or the missing word's fetch", from the code NCO's carry and the port's tags
+     - 0.0006
+     - 0.18
+     - 0.01
+   * - taps: mix, products, accumulators, dumps (each channel)
+     - 442 + 352
+     - 0.068
+     - mix gate on the accepted sample, product and accumulator gates on new one-bit valid
+       registers of the stage ahead; the dump gate on the epoch or clear (existing), which now
+       also serves the epoch count
+     - 0.034, dump 0.00002
+     - 0.97
+     - 0.10
+   * - channel flags (each channel)
+     - 13 + 2
+     - low
+     - none: pipeline strobes and per-bit set and clear flags, on the channel's own gate
+     - 0.365
+     - 0.03
+     - 0.03
+   * - pair bus
+     - 163
+     - 0.068
+     - request, read data, and the two window load words, enables ``bus_req`` (the arbiter's
+       register), a register read, and each load's return strobe; the sample registers and
+       strobes stay free
+     - 0.0007
+     - 0.86
+     - 0.17
+   * - code port and its arbiter
+     - 51
+     - 0.0016
+     - capture, issued and returning gates, enables "read issued last cycle", "a channel
+       granted", ``issued_valid``; the arbiter itself holds no register
+     - 0.0017
+     - 0.26
+     - 0.03
+   * - loop scheduler
+     - 115
+     - 0.0001
+     - order, pending and start gates, enables "any epoch event", "any set or clear", "a start
+       command", from the channels' epoch strobes and the register bank
+     - 0.0001
+     - 0.69
+     - 0.04
+   * - loop sequencer
+     - 893 + 24
+     - 0.001
+     - 37 gates, one for each operand, stage, filter, discriminator and output group, enabled by
+       the state flags (one register per state, loaded from the decode of the next state) with
+       the step counters and registered acknowledges; the control group opens in working states
+       and on wake events
+     - 0.01 and below
+     - 4.91
+     - 0.20
+   * - multiplier
+     - 74 + 2
+     - 0.0001
+     - two gates, enable "operands loaded last cycle" and "partial products loaded last
+       cycle", from two new registers
+     - 0.0002
+     - 0.41
+     - 0.02
+   * - CORDIC
+     - 79
+     - 0.0017
+     - one gate, enable "start or busy", from the sequencer's start register and the index
+     - 0.0026
+     - 0.43
+     - 0.01
+   * - divider
+     - 105
+     - 0.0016
+     - one gate, enable "start or busy", from the sequencer's start register and the count
+     - 0.0016
+     - 0.63
+     - 0.01
+   * - sleep logic
+     - 145
+     - 1.0 (cycle counter)
+     - five gates (sample ticks, window, ratio, timer, lead); the cycle counter and six flags
+       stay free, since the counter counts in every cycle of a window or a sleep
+     - 0.034 and below
+     - 0.85
+     - 0.25
+   * - loop engine memory pins and read data
+     - 210
+     - 0.0005
+     - access, pin, read and symbol-channel gates, enable "memory access now" and "read
+       pending", from the sequencer's state flags
+     - 0.0012 and below
+     - 1.18
+     - 0.02
+   * - page sync
+     - 304
+     - 0.00001
+     - the history on four gates of a quarter each, enable ``symbol_valid`` (soft symbol
+       register); fill, position, column and write gates from the symbol strobe and sync
+     - once per symbol
+     - 0.27
+     - 0.07
+   * - soft symbols
+     - 59
+     - 0.068
+     - six gates on the engine, shift, feed, delayed feed, symbol and valid stages, each on the
+       stage ahead's valid register
+     - 0.034 (test feed) or once per symbol
+     - 0.34
+     - 0.03
+   * - deinterleaver
+     - 107
+     - 0.00001
+     - address, write and chip-select gates for each memory, enable "write or read of that
+       memory", from the page sync's write strobe and the decoder's tick; the read data of both
+       memories on a gate each, enable "read last cycle"
+     - part decodes only
+     - 0.64
+     - 0.05
+   * - Viterbi add-compare-select
+     - 576 + 284
+     - 0.00001
+     - metrics and decision word on the existing metric gate; branch metrics on a gate, enable
+       "part start or forward step"; word, tick and survivor address gates
+     - part decodes only
+     - 1.34
+     - 0.05
+   * - Viterbi traceback
+     - 92
+     - 0.00001
+     - address, select and state gates, enable "start or read request"; the decision word read
+       from the survivor memory on a gate, enable "read last cycle"
+     - part decodes only
+     - 0.55
+     - 0.03
+   * - CRC and page check
+     - 296
+     - 0.00001
+     - CRC, odd and even part buffers, count and failure gates, enables from the traceback's bit
+       strobe and the page check's state; the SAR field stays free, since the late change's
+       script finds it by its cell
+     - part decodes only
+     - 1.78
+     - 0.18
+   * - extractor
+     - 173
+     - 0
+     - the assembly on its own gate, enable "page taken"; the message and its count on the
+       existing gate with the exact enable "complete and identifier match"
+     - pages only
+     - 0.00
+     - 0.04
+   * - register bank
+     - 307
+     - 0.0028
+     - 19 gates, one for each register written over SPI (enable "SPI write to it"), the code
+       index, the command pulses, the pair-bus request, the page counters and the read data
+     - 0.0014 and below
+     - 1.74
+     - 0.15
+   * - SPI slave, core side
+     - 46 of 166
+     - 0.06
+     - one gate on the request, enable "new request", from the synchronized toggle; the
+       SPI-clock side stays as it is
+     - 0.0015
+     - 0.27
+     - 0.03
+   * - slow outputs
+     - 55
+     - 0.0015
+     - one gate for each output's hold counter, enable "level change or counting"; the six
+       levels stay free
+     - 0.0015
+     - 0.33
+     - 0.07
+   * - pair arbiter
+     - 128
+     - 0.0038
+     - engine request, bus access and read return gates, enables ``eng_req``, the grant and the
+       acknowledge, all registers
+     - 0.0019
+     - 0.65
+     - 0.06
+   * - clocks and resets
+     - 13
+     - 0
+     - none: reset logic and synchronizers
+     - 1
+     - 0.08
+     - 0.08
+
+With three pairs, the register clock pins come to about 1.7 mW in the pairs (0.57 mW each) and
+1.6 mW at the top, 3.3 mW in all, against 30.9 mW.
+
+The tree's cells follow their sinks. Below a gate they switch only when it opens, so what keeps
+switching is the trunk and the tree over the gates and the free registers, about 450 sinks at the
+top instead of 4,270 and about 80 in each pair instead of 2,642. In proportion to the sinks and
+with the trunk kept, the tree's cells come to about 1.2 mW at the top and 0.3 mW in each pair,
+2.1 mW in all, against 13.0 mW. With 1.2 mW of logic the total is about 7 mW, a third of the
+22 mW target. The estimate is coarse, since the gates' own tree nets and the logic's share of
+the saved enable multiplexers are not counted, but it leaves room for both.
+
+Memories
+~~~~~~~~
+
+The SRAMs' Liberty prices a clock edge at zero only while ``A_MEN``, ``A_WEN`` and ``A_REN``
+are all low, and at 26 to 63 pJ with ``A_MEN`` high. Every memory already drives all three from
+registers that are high only in a cycle that reads or writes it: the state memory from the loop
+engine's pin registers, the deinterleaver memories and the survivor memory from their own
+request registers, and each pair's code memory from its port's grants. Their clock pins stay
+ungated. A gate would save only the leaf's share of one pin (3.8 fF) and would put the memory's
+clock a gate later, where its inputs need 0.85 to 1.04 ns of hold already. Where a memory's read
+registers are gated, its clock pin joins the nearest free leaf instead of theirs.
+
+Registers with an own enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - unit
+     - registers
+     - own enable inside the gated group
+   * - loop scheduler
+     - ``older``, ``pending``, ``start_pending``
+     - each bit loads only for its own channels; the gate opens on any channel's event
+   * - loop sequencer
+     - the control group (``state``, ``step``, ``item``, counters and flags)
+     - the state machine's waits inside a working state; the gate opens in every working state
+       and on the wake events
+
+For each, the mutant that ties the gate's enable high is proved equal to the unit by the
+equivalence tool (``tools/``), and the proof's run is recorded.
 
 Power grid
 ----------
