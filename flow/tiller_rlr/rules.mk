@@ -76,10 +76,14 @@ check-turned: $(RESULTS_DIR)/3_place.def
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_GDS := $(RESULTS_DIR)/6_chip.gds
 
+SEAL_RING = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/tiller_rlr/seal_ring.py
+
+# The script's last line is required as well as its status, so a run that
+# KLayout ends early with status 0 still fails.
 $(RESULTS_DIR)/sealring.gds: $(RESULTS_DIR)/6_final.def flow/tiller_rlr/seal_ring.py
 	size=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "-rd width=%g -rd height=%g", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $<); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/tiller_rlr/seal_ring.py \
-		$$size -rd output=$@ > $(LOGS_DIR)/sealring.log 2>&1 || { tail -n 5 $(LOGS_DIR)/sealring.log; exit 1; }
+	$(SEAL_RING) $$size -rd output=$@ > $(LOGS_DIR)/sealring.log 2>&1 || { tail -n 5 $(LOGS_DIR)/sealring.log; exit 1; }
+	@grep '^seal ring:' $(LOGS_DIR)/sealring.log
 
 # The pairs carry their own fill, and the top's keeps out of their outlines.
 $(CHIP_GDS): $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/sealring.gds flow/tiller_rlr/chip_gds.py flow/fill.py
@@ -99,7 +103,7 @@ signoff-run: $(CHIP_GDS)
 # that it must fail on. CHECK_DIR names the chip database, the closed top's
 # by default; the ECO's takes the same checks (eco-chip-checks).
 .PHONY: chip-checks flat-timing clock-report ir-total check-pads bad-inputs \
-	flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad
+	flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad seal-ring-bad
 
 # Flat timing and the drop read what the levels' whole sign-off runs wrote.
 CHECK_DIR ?= $(RESULTS_DIR)
@@ -146,13 +150,13 @@ check-pads: $(CHECK_DIR)/6_final.def
 # BAD INPUTS
 # Each check must fail on an input made bad on purpose: one pair left
 # without parasitics, a skew limit the tree cannot meet, a drop of 40 mV
-# written into one node of the top's grid, two pads swapped in the DEF, and
-# a top streamed with the pair's unfilled GDS, which the chip's fill must
-# refuse.
+# written into one node of the top's grid, two pads swapped in the DEF, a
+# top streamed with the pair's unfilled GDS, which the chip's fill must
+# refuse, and a die too small for the seal ring.
 # The bad files are made from good ones and never kept.
 BAD_DIR := $(RESULTS_DIR)/bad_inputs
 
-bad-inputs: flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad
+bad-inputs: flat-timing-bad clock-report-bad ir-total-bad check-pads-bad chip-fill-bad seal-ring-bad
 
 flat-timing-bad:
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_PAIR_COPIES="0 1" FLAT_REPORT=/dev/null \
@@ -196,3 +200,10 @@ chip-fill-bad: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/sealring.gds
 		echo "the chip fill passed a pair without fill of its own"; rm -f $(BAD_DIR)/unfilled*.gds; exit 1; fi
 	@grep 'without fill' $(LOGS_DIR)/chip_fill.bad.log
 	@rm -f $(BAD_DIR)/unfilled*.gds
+
+seal-ring-bad:
+	@mkdir -p $(BAD_DIR) $(LOGS_DIR)
+	@if $(SEAL_RING) -rd width=100 -rd height=100 -rd output=$(BAD_DIR)/sealring.gds > $(LOGS_DIR)/sealring.bad.log 2>&1; then \
+		echo "the seal ring step passed a die of 100 x 100 um"; rm -f $(BAD_DIR)/sealring.gds; exit 1; fi
+	@grep 'cannot hold the ring' $(LOGS_DIR)/sealring.bad.log
+	@rm -f $(BAD_DIR)/sealring.gds
