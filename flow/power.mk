@@ -1,9 +1,10 @@
 # POWER BREAKDOWN
-# Total, clock network and hold cells of both chips at the workload's
-# activity, from the whole sign-off runs under BUILD_ROOT and the routed
-# DEFs beside them. The partition is broken down once from its own run, and
-# each chip counts every pair instance with those figures. A missing input
-# or a total more than 1% from the sign-off run's own fails the target.
+# Total, clock network with its clock gates, memories and hold cells of both
+# chips at the workload's activity, from the whole sign-off runs under
+# BUILD_ROOT and the routed DEFs beside them. The partition is broken down
+# once from its own run, and each chip counts every pair instance with those
+# figures. A missing input or figure, or a total more than 1% from the
+# sign-off run's own, fails the target.
 POWER_DIR ?= $(BUILD_ROOT)/power
 POWER_SIGNOFF := $(BUILD_ROOT)/signoff
 
@@ -41,5 +42,5 @@ power-breakdown:
 		$(call clock_ports,design.json),$(POWER_TOP_LIBS),$(POWER_TOP_LEFS))
 	@$(call power_run,tiller_rlr_eco,top,$(BUILD_ROOT)/tiller_rlr_eco/6_final.def,$(POWER_SIGNOFF)/tiller_rlr_eco_whole,\
 		$(call clock_ports,design.json),$(POWER_TOP_LIBS),$(POWER_TOP_LEFS))
-	@{ cat $(POWER_DIR)/tiller_rlr.txt; echo; cat $(POWER_DIR)/tiller_rlr_eco.txt; } > $(POWER_DIR)/breakdown.txt
+	@{ cat $(POWER_DIR)/tiller_rlr.txt && echo && cat $(POWER_DIR)/tiller_rlr_eco.txt; } > $(POWER_DIR)/breakdown.txt
 	@cat $(POWER_DIR)/breakdown.txt

@@ -76,9 +76,18 @@ foreach lib $libs {
         }
     }
 }
+if {![dict size $clock_gates]} {
+    error "no cell of $libs is marked as an integrated clock gate"
+}
 
+# The timer gives NULL for a cell without Liberty (the pad ring's corner
+# and fillers).
 proc liberty_cell {inst} {
-    return [get_property $inst liberty_cell]
+    set cell [get_property $inst liberty_cell]
+    if {$cell eq "NULL"} {
+        return ""
+    }
+    return $cell
 }
 
 proc master_of {inst} {
@@ -91,6 +100,11 @@ proc is_pad {inst} {
 
 proc is_clock_gate {inst} {
     return [dict exists $::clock_gates [get_property $inst ref_name]]
+}
+
+proc is_memory {inst} {
+    set cell [liberty_cell $inst]
+    return [expr {$cell ne "" && [get_property $cell is_memory]}]
 }
 
 proc is_register_clock {pin} {
@@ -197,6 +211,12 @@ set hold_count 0
 set hold_others 0
 set delay_count 0
 set delay_unnamed 0
+set gate_count 0
+set gate_power 0.0
+set gate_area 0.0
+set gates_off_tree {}
+set memory_count 0
+set memory_power 0.0
 set registers {}
 set pair_count 0
 foreach inst [sta::network_leaf_instances] {
@@ -210,6 +230,18 @@ foreach inst [sta::network_leaf_instances] {
     if {$on_tree} {
         set tree_power [expr {$tree_power + $power}]
         set tree_area [expr {$tree_area + [area_of $inst]}]
+    }
+    if {[is_clock_gate $inst]} {
+        incr gate_count
+        set gate_power [expr {$gate_power + $power}]
+        set gate_area [expr {$gate_area + [area_of $inst]}]
+        if {!$on_tree} {
+            lappend gates_off_tree $key
+        }
+    }
+    if {[is_memory $inst]} {
+        incr memory_count
+        set memory_power [expr {$memory_power + $power}]
     }
     if {[is_register $inst]} {
         lappend registers $inst
@@ -228,6 +260,13 @@ foreach inst [sta::network_leaf_instances] {
             incr delay_unnamed
         }
     }
+}
+
+# Each gate passes the clock on, so the trace takes it whole, latch and
+# enable included, into the tree cells, and the clock network counts it
+# there. Its own rows are a share of the tree cells, never added to them.
+if {[llength $gates_off_tree]} {
+    error "clock gates off the traced clock network: $gates_off_tree"
 }
 
 # REGISTER CLOCK PINS
@@ -267,16 +306,27 @@ if {![regexp {"power_mw":\s*([-+0-9.eE]+)} $text -> signoff_mw]} {
     error "no power_mw in $report"
 }
 set table_mw 0.0
+set table_rows 0
 set channel [open $signoff_table]
 gets $channel
 while {[gets $channel line] >= 0} {
-    set table_mw [expr {$table_mw + [lindex [split $line \t] 5] * 1e3}]
+    set watts [lindex [split $line \t] 5]
+    if {![string is double -strict $watts]} {
+        error "no total power in the line '$line' of $signoff_table"
+    }
+    set table_mw [expr {$table_mw + $watts * 1e3}]
+    incr table_rows
 }
 close $channel
+if {$table_rows == 0} {
+    error "no instance in $signoff_table"
+}
 
 set figures [dict create \
     total [expr {$total * 1e3}] tree [expr {$tree_power * 1e3}] clock_pins [expr {$clock_pin_power * 1e3}] \
     hold [expr {$hold_power * 1e3}] tree_count [dict size $tree] tree_area $tree_area \
+    gates [expr {$gate_power * 1e3}] gate_count $gate_count gate_area $gate_area \
+    memories [expr {$memory_power * 1e3}] memory_count $memory_count \
     hold_count $hold_count hold_area $hold_area delay_count $delay_count delay_unnamed $delay_unnamed \
     registers [llength $registers] sinks [dict size $sinks] untraced $untraced other_loads $other_loads \
     pads [dict size $pads] hold_others $hold_others table $table_mw signoff $signoff_mw]
@@ -300,6 +350,14 @@ if {$level eq "pair"} {
 set channel [open $pair_figures]
 set pair [read $channel]
 close $channel
+if {[catch {dict size $pair}]} {
+    error "$pair_figures is not a list of figures"
+}
+foreach key [dict keys $figures] {
+    if {![dict exists $pair $key] || ![string is double -strict [dict get $pair $key]]} {
+        error "$pair_figures has no figure $key"
+    }
+}
 if {$pair_count == 0} {
     error "no track_pair instance in $database"
 }
@@ -322,10 +380,15 @@ lappend lines [format "%-34s %10s %10s %10s" "" "top" "$pair_count pairs" "chip"
 lappend lines [row "total (mW)" total .3f]
 lappend lines [row "clock network (mW)" clock .3f]
 lappend lines [row "  tree cells (mW)" tree .3f]
+lappend lines [row "    of them clock gates (mW)" gates .4f]
 lappend lines [row "  register clock pins (mW)" clock_pins .3f]
+lappend lines [row "memories (mW)" memories .4f]
 lappend lines [row "hold cells (mW)" hold .4f]
 lappend lines [row "clock tree cells" tree_count .0f]
+lappend lines [row "  of them clock gates" gate_count .0f]
 lappend lines [row "clock tree cell area (um2)" tree_area .1f]
+lappend lines [row "  of them clock gates (um2)" gate_area .1f]
+lappend lines [row "memories (SRAM macros)" memory_count .0f]
 lappend lines [row "hold cells (named hold*)" hold_count .0f]
 lappend lines [row "hold cell area (um2)" hold_area .1f]
 lappend lines [row "  named hold* but no buffer" hold_others .0f]
