@@ -63,19 +63,21 @@ module track_channel (
     logic [31:0]        replica_line;
     logic [7:0]         first_line;
 
+    logic               mix_valid;         // an accepted sample or a clear slot is in the mix register
     logic               mix_epoch;
     logic               mix_clear;
     logic signed [4:0]  mix_i;
     logic signed [4:0]  mix_q;
     logic [7:0]         mix_taps;
 
+    logic               product_valid;     // a slot is in the product register
     logic               product_epoch;
     logic               product_clear;
     logic signed [4:0]  product_i [8];
     logic signed [4:0]  product_q [8];
 
     logic               clear_accumulators;
-    logic [7:0]         restart;           // one copy per tap, equal to product_epoch || clear_accumulators
+    logic [7:0]         restart;           // one copy per tap, the accumulators restart with this slot
     logic signed [20:0] accumulator_i [8];
     logic signed [20:0] accumulator_q [8];
     logic signed [20:0] dump_i [8];
@@ -152,30 +154,15 @@ module track_channel (
     // CARRIER NCO
     logic [31:0] carr_step;
 
-    always_comb begin
-        if (!smp_valid) begin
-            carr_step = '0;
-        end else if (epoch_sample && next_valid[0]) begin
-            carr_step = carr_freq_next;
-        end else begin
-            carr_step = carr_freq;
-        end
-    end
+    assign carr_step = (epoch_sample && next_valid[0]) ? carr_freq_next : carr_freq;
 
     // CODE NCO
-    // Without a sample both NCOs add zero, which holds them without a multiplexer.
+    // The step is added whatever smp_valid says, since the NCO registers are clocked only
+    // for a sample or a write. Every other user of the step qualifies it with smp_valid.
     logic [33:0] code_step;
     logic [33:0] code_sum;
 
-    always_comb begin
-        if (!smp_valid) begin
-            code_step = '0;
-        end else if (epoch_sample) begin
-            code_step = epoch_step;
-        end else begin
-            code_step = {2'b00, code_freq};
-        end
-    end
+    assign code_step = epoch_sample ? epoch_step : {2'b00, code_freq};
 
     assign code_sum = {2'b00, frac} + code_step;
 
@@ -240,10 +227,9 @@ module track_channel (
         endcase
     end
 
-    // NEXT STATE OF THE CONTROL REGISTERS
-    logic [31:0] carr_freq_d;
+    // NEXT STATE OF THE STEP REGISTERS
+    // The epoch step is added up from the values these registers take on the same edge.
     logic [31:0] code_freq_d;
-    logic [31:0] carr_freq_next_d;
     logic [31:0] code_freq_next_d;
     logic [31:0] code_adj_d;
     logic [2:0]  next_valid_d;
@@ -251,18 +237,13 @@ module track_channel (
     logic [33:0] epoch_adj_d;
 
     always_comb begin
-        carr_freq_d      = carr_freq;
         code_freq_d      = code_freq;
-        carr_freq_next_d = carr_freq_next;
         code_freq_next_d = code_freq_next;
         code_adj_d       = code_adj;
         next_valid_d     = next_valid;
 
         // Staged values taken on the epoch sample
         if (epoch_sample) begin
-            if (next_valid[0]) begin
-                carr_freq_d = carr_freq_next;
-            end
             if (next_valid[1]) begin
                 code_freq_d = code_freq_next;
             end
@@ -270,15 +251,11 @@ module track_channel (
         end
 
         // Writes win over the epoch
-        if (write_carr_freq) begin
-            carr_freq_d = write_data;
-        end
         if (write_code_freq) begin
             code_freq_d = write_data;
         end
         if (write_carr_freq_next) begin
-            carr_freq_next_d = write_data;
-            next_valid_d[0]  = 1'b1;
+            next_valid_d[0] = 1'b1;
         end
         if (write_code_freq_next) begin
             code_freq_next_d = write_data;
@@ -296,57 +273,216 @@ module track_channel (
     assign epoch_freq_d = next_valid_d[1] ? {2'b00, code_freq_next_d} : {2'b00, code_freq_d};
     assign epoch_adj_d  = next_valid_d[2] ? {{2{code_adj_d[31]}}, code_adj_d} : 34'd0;
 
+    // CONTROL FLAGS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enable         <= 1'b0;
-            carr_freq      <= '0;
-            code_freq      <= '0;
-            carr_freq_next <= '0;
-            code_freq_next <= '0;
-            code_adj       <= '0;
-            next_valid     <= '0;
-            epoch_step     <= '0;
+            enable     <= 1'b0;
+            next_valid <= '0;
         end else begin
             if (write_ctrl) begin
                 enable <= write_data[0];
             end
-            carr_freq      <= carr_freq_d;
-            code_freq      <= code_freq_d;
-            carr_freq_next <= carr_freq_next_d;
-            code_freq_next <= code_freq_next_d;
-            code_adj       <= code_adj_d;
-            next_valid     <= next_valid_d;
-            epoch_step     <= epoch_freq_d + epoch_adj_d;
+            next_valid <= next_valid_d;
         end
     end
 
-    // NCO STATE
-    always_ff @(posedge clk or negedge rst_n) begin
+    // CARRIER FREQUENCY
+    logic carr_freq_enable;
+    logic carr_freq_clk;
+
+    assign carr_freq_enable = (epoch_sample && next_valid[0]) || write_carr_freq;
+
+    clock_gate u_carr_freq_gate (
+        .clk         (clk),
+        .enable      (carr_freq_enable),
+        .test_enable (test_enable),
+        .gclk        (carr_freq_clk)
+    );
+
+    always_ff @(posedge carr_freq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carr_freq <= '0;
+        end else begin
+            carr_freq <= write_carr_freq ? write_data : carr_freq_next;
+        end
+    end
+
+    // CODE FREQUENCY
+    logic code_freq_enable;
+    logic code_freq_clk;
+
+    assign code_freq_enable = (epoch_sample && next_valid[1]) || write_code_freq;
+
+    clock_gate u_code_freq_gate (
+        .clk         (clk),
+        .enable      (code_freq_enable),
+        .test_enable (test_enable),
+        .gclk        (code_freq_clk)
+    );
+
+    always_ff @(posedge code_freq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_freq <= '0;
+        end else begin
+            code_freq <= write_code_freq ? write_data : code_freq_next;
+        end
+    end
+
+    // STAGED CARRIER FREQUENCY
+    logic carr_freq_next_enable;
+    logic carr_freq_next_clk;
+
+    assign carr_freq_next_enable = write_carr_freq_next;
+
+    clock_gate u_carr_freq_next_gate (
+        .clk         (clk),
+        .enable      (carr_freq_next_enable),
+        .test_enable (test_enable),
+        .gclk        (carr_freq_next_clk)
+    );
+
+    always_ff @(posedge carr_freq_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carr_freq_next <= '0;
+        end else begin
+            carr_freq_next <= write_data;
+        end
+    end
+
+    // STAGED CODE FREQUENCY
+    logic code_freq_next_enable;
+    logic code_freq_next_clk;
+
+    assign code_freq_next_enable = write_code_freq_next;
+
+    clock_gate u_code_freq_next_gate (
+        .clk         (clk),
+        .enable      (code_freq_next_enable),
+        .test_enable (test_enable),
+        .gclk        (code_freq_next_clk)
+    );
+
+    always_ff @(posedge code_freq_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_freq_next <= '0;
+        end else begin
+            code_freq_next <= write_data;
+        end
+    end
+
+    // STAGED CODE ADJUSTMENT
+    logic code_adj_enable;
+    logic code_adj_clk;
+
+    assign code_adj_enable = write_code_adj;
+
+    clock_gate u_code_adj_gate (
+        .clk         (clk),
+        .enable      (code_adj_enable),
+        .test_enable (test_enable),
+        .gclk        (code_adj_clk)
+    );
+
+    always_ff @(posedge code_adj_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_adj <= '0;
+        end else begin
+            code_adj <= write_data;
+        end
+    end
+
+    // EPOCH STEP
+    // Clocked on every load of the registers it is added up from.
+    logic epoch_step_enable;
+    logic epoch_step_clk;
+
+    assign epoch_step_enable = epoch_sample || write_code_freq || write_code_freq_next
+                            || write_code_adj || write_next_valid;
+
+    clock_gate u_epoch_step_gate (
+        .clk         (clk),
+        .enable      (epoch_step_enable),
+        .test_enable (test_enable),
+        .gclk        (epoch_step_clk)
+    );
+
+    always_ff @(posedge epoch_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_step <= '0;
+        end else begin
+            epoch_step <= epoch_freq_d + epoch_adj_d;
+        end
+    end
+
+    // CARRIER PHASE
+    logic carr_phase_enable;
+    logic carr_phase_clk;
+
+    assign carr_phase_enable = smp_valid || write_carr_phase;
+
+    clock_gate u_carr_phase_gate (
+        .clk         (clk),
+        .enable      (carr_phase_enable),
+        .test_enable (test_enable),
+        .gclk        (carr_phase_clk)
+    );
+
+    always_ff @(posedge carr_phase_clk or negedge rst_n) begin
         if (!rst_n) begin
             carr_phase <= '0;
-            frac       <= '0;
-            chip       <= '0;
-            first      <= 1'b0;
-            rewound    <= 1'b0;
         end else begin
-            if (write_carr_phase) begin
-                carr_phase <= write_data;
-            end else begin
-                carr_phase <= carr_phase + carr_step;
-            end
+            carr_phase <= write_carr_phase ? write_data : carr_phase + carr_step;
+        end
+    end
 
-            if (write_code_frac) begin
-                frac <= write_data;
-            end else begin
-                frac <= code_sum[31:0];
-            end
+    // CODE FRACTION
+    logic frac_enable;
+    logic frac_clk;
 
-            if (write_code_chip) begin
-                chip <= written_chip;
-            end else begin
-                chip <= stepped_chip;
-            end
+    assign frac_enable = smp_valid || write_code_frac;
 
+    clock_gate u_frac_gate (
+        .clk         (clk),
+        .enable      (frac_enable),
+        .test_enable (test_enable),
+        .gclk        (frac_clk)
+    );
+
+    always_ff @(posedge frac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frac <= '0;
+        end else begin
+            frac <= write_code_frac ? write_data : code_sum[31:0];
+        end
+    end
+
+    // CODE CHIP
+    logic chip_enable;
+    logic chip_clk;
+
+    assign chip_enable = smp_valid || write_code_chip;
+
+    clock_gate u_chip_gate (
+        .clk         (clk),
+        .enable      (chip_enable),
+        .test_enable (test_enable),
+        .gclk        (chip_clk)
+    );
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip <= '0;
+        end else begin
+            chip <= write_code_chip ? written_chip : stepped_chip;
+        end
+    end
+
+    // WRAP FLAGS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first   <= 1'b0;
+            rewound <= 1'b0;
+        end else begin
             if (write_code_chip || clear) begin
                 first   <= 1'b0;
                 rewound <= 1'b0;
@@ -362,47 +498,45 @@ module track_channel (
     end
 
     // CODE WINDOW
+    // Each word has a gate of its own, opened only on the edges that change it.
+    // A fetch response that meets a window move or a CODE_CHIP write is dropped.
     logic [6:0] word_index;
     logic [6:0] prev_index;
     logic [6:0] next_index;
-    logic       window_moves;
+    logic       window_forward;
+    logic       window_back;
+    logic       prev_fill;
+    logic       next_fill;
 
-    assign word_index   = chip[11:5];
-    assign prev_index   = word_index - 7'd1;
-    assign next_index   = word_index + 7'd1;
-    assign window_moves = move_forward || move_back;
+    assign word_index     = chip[11:5];
+    assign prev_index     = word_index - 7'd1;
+    assign next_index     = word_index + 7'd1;
+    assign window_forward = smp_valid && move_forward;
+    assign window_back    = smp_valid && move_back;
+    assign prev_fill      = fetch_valid && !prev_ready && fetch_tag == prev_index
+                         && !write_code_chip && !window_forward && !window_back;
+    assign next_fill      = fetch_valid && !next_ready && fetch_tag == next_index
+                         && !write_code_chip && !window_forward && !window_back;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_prev <= '0;
-            window_cur  <= '0;
-            window_next <= '0;
-            prev_ready  <= 1'b1;
-            next_ready  <= 1'b1;
+            prev_ready <= 1'b1;
+            next_ready <= 1'b1;
         end else if (write_code_chip) begin
-            window_prev <= load_prev;
-            window_cur  <= load_cur;
-            window_next <= load_next;
-            prev_ready  <= 1'b1;
-            next_ready  <= 1'b1;
-        end else if (window_moves && move_forward) begin
-            window_prev <= window_cur;
-            window_cur  <= window_next;
-            prev_ready  <= 1'b1;
-            next_ready  <= 1'b0;
-        end else if (window_moves) begin
-            window_next <= window_cur;
-            window_cur  <= window_prev;
-            prev_ready  <= 1'b0;
-            next_ready  <= 1'b1;
-        end else if (fetch_valid) begin
-            if (!next_ready && fetch_tag == next_index) begin
-                window_next <= fetch_data;
-                next_ready  <= 1'b1;
+            prev_ready <= 1'b1;
+            next_ready <= 1'b1;
+        end else if (window_forward) begin
+            prev_ready <= 1'b1;
+            next_ready <= 1'b0;
+        end else if (window_back) begin
+            prev_ready <= 1'b0;
+            next_ready <= 1'b1;
+        end else begin
+            if (next_fill) begin
+                next_ready <= 1'b1;
             end
-            if (!prev_ready && fetch_tag == prev_index) begin
-                window_prev <= fetch_data;
-                prev_ready  <= 1'b1;
+            if (prev_fill) begin
+                prev_ready <= 1'b1;
             end
         end
     end
@@ -410,54 +544,184 @@ module track_channel (
     assign fetch_req  = !next_ready || !prev_ready;
     assign fetch_word = next_ready ? prev_index : next_index;
 
+    // Word before the current one
+    logic window_prev_enable;
+    logic window_prev_clk;
+
+    assign window_prev_enable = write_code_chip || window_forward || prev_fill;
+
+    clock_gate u_window_prev_gate (
+        .clk         (clk),
+        .enable      (window_prev_enable),
+        .test_enable (test_enable),
+        .gclk        (window_prev_clk)
+    );
+
+    always_ff @(posedge window_prev_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_prev <= '0;
+        end else if (write_code_chip) begin
+            window_prev <= load_prev;
+        end else if (window_forward) begin
+            window_prev <= window_cur;
+        end else begin
+            window_prev <= fetch_data;
+        end
+    end
+
+    // Current word
+    logic window_cur_enable;
+    logic window_cur_clk;
+
+    assign window_cur_enable = write_code_chip || window_forward || window_back;
+
+    clock_gate u_window_cur_gate (
+        .clk         (clk),
+        .enable      (window_cur_enable),
+        .test_enable (test_enable),
+        .gclk        (window_cur_clk)
+    );
+
+    always_ff @(posedge window_cur_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_cur <= '0;
+        end else if (write_code_chip) begin
+            window_cur <= load_cur;
+        end else if (window_forward) begin
+            window_cur <= window_next;
+        end else begin
+            window_cur <= window_prev;
+        end
+    end
+
+    // Word after the current one
+    logic window_next_enable;
+    logic window_next_clk;
+
+    assign window_next_enable = write_code_chip || window_back || next_fill;
+
+    clock_gate u_window_next_gate (
+        .clk         (clk),
+        .enable      (window_next_enable),
+        .test_enable (test_enable),
+        .gclk        (window_next_clk)
+    );
+
+    always_ff @(posedge window_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_next <= '0;
+        end else if (write_code_chip) begin
+            window_next <= load_next;
+        end else if (window_back) begin
+            window_next <= window_cur;
+        end else begin
+            window_next <= fetch_data;
+        end
+    end
+
     // DELAY LINE
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic line_enable;
+    logic line_clk;
+
+    assign line_enable = smp_valid || clear;
+
+    clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_enable),
+        .test_enable (test_enable),
+        .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
         if (!rst_n) begin
             replica_line <= '0;
             first_line   <= '0;
         end else if (clear) begin
             replica_line <= '0;
             first_line   <= '0;
-        end else if (smp_valid) begin
+        end else begin
             replica_line <= {replica_line[30:0], replica};
             first_line   <= {first_line[6:0], first};
         end
     end
 
     // MIX REGISTER (CYCLE 3)
-    // A sample that is not accumulated enters as zero, so the accumulators need no hold.
+    // The pipeline moves only for an accepted sample. A clear whose first sample behind it is
+    // not accepted sends an empty slot instead, so that the restart it carries always comes
+    // with a product, of zero, to add.
     logic accepted;
+    logic mix_enable;
+    logic mix_clk;
 
-    assign accepted = smp_valid && enable;
+    assign accepted   = smp_valid && enable;
+    assign mix_enable = accepted || mix_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            mix_valid <= 1'b0;
             mix_epoch <= 1'b0;
             mix_clear <= 1'b0;
-            mix_i     <= '0;
-            mix_q     <= '0;
-            mix_taps  <= '0;
         end else begin
+            mix_valid <= mix_enable;
             mix_epoch <= epoch_sample;
             mix_clear <= clear;
-            mix_i     <= accepted ? mixed_i : 5'sd0;
-            mix_q     <= accepted ? mixed_q : 5'sd0;
-            mix_taps  <= taps;
+        end
+    end
+
+    clock_gate u_mix_gate (
+        .clk         (clk),
+        .enable      (mix_enable),
+        .test_enable (test_enable),
+        .gclk        (mix_clk)
+    );
+
+    always_ff @(posedge mix_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mix_i    <= '0;
+            mix_q    <= '0;
+            mix_taps <= '0;
+        end else begin
+            mix_i    <= accepted ? mixed_i : 5'sd0;
+            mix_q    <= accepted ? mixed_q : 5'sd0;
+            mix_taps <= taps;
         end
     end
 
     // PRODUCT REGISTER (CYCLE 4)
+    logic product_enable;
+    logic product_clk;
+
+    assign product_enable = mix_valid;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            product_valid <= 1'b0;
             product_epoch <= 1'b0;
             product_clear <= 1'b0;
+        end else begin
+            product_valid <= mix_valid;
+            product_epoch <= mix_epoch;
+            product_clear <= mix_clear;
+        end
+    end
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_enable),
+        .test_enable (test_enable),
+        .gclk        (product_clk)
+    );
+
+    // The restart flag is copied per tap to keep its fan-out out of the carry path
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart <= '0;
             for (int k = 0; k < 8; k++) begin
                 product_i[k] <= '0;
                 product_q[k] <= '0;
             end
         end else begin
-            product_epoch <= mix_epoch;
-            product_clear <= mix_clear;
+            restart <= {8{mix_epoch || product_clear}};
             for (int k = 0; k < 8; k++) begin
                 product_i[k] <= mix_taps[k] ? -mix_i : mix_i;
                 product_q[k] <= mix_taps[k] ? -mix_q : mix_q;
@@ -465,11 +729,12 @@ module track_channel (
         end
     end
 
-    // ACCUMULATORS AND DUMPS (CYCLE 5)
+    // ACCUMULATORS (CYCLE 5)
     // CLEAR arrives here one cycle after the last sample ahead of it, together with the first sample behind it.
-    // The restart flag is copied per tap to keep its fan-out out of the carry path.
-    logic signed [20:0]  base_i [8];
-    logic signed [20:0]  base_q [8];
+    logic signed [20:0] base_i [8];
+    logic signed [20:0] base_q [8];
+    logic               accumulator_enable;
+    logic               accumulator_clk;
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
@@ -478,54 +743,59 @@ module track_channel (
         end
     end
 
+    assign accumulator_enable = product_valid;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_accumulators <= 1'b0;
-            restart            <= '0;
-            epoch_count        <= '0;
+        end else begin
+            clear_accumulators <= product_clear;
+        end
+    end
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (accumulator_enable),
+        .test_enable (test_enable),
+        .gclk        (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < 8; k++) begin
                 accumulator_i[k] <= '0;
                 accumulator_q[k] <= '0;
             end
         end else begin
-            clear_accumulators <= product_clear;
-            restart            <= {8{mix_epoch || product_clear}};
-
             for (int k = 0; k < 8; k++) begin
                 accumulator_i[k] <= base_i[k] + 21'(product_i[k]);
                 accumulator_q[k] <= base_q[k] + 21'(product_q[k]);
             end
-
-            if (clear_accumulators) begin
-                epoch_count <= {15'd0, product_epoch};
-            end else if (product_epoch) begin
-                epoch_count <= epoch_count + 16'd1;
-            end
         end
     end
 
-    // DUMP REGISTERS
-    // The dumps load once per epoch, so they run on a clock gate of their own
-    // instead of holding their value through a multiplexer in every cycle.
-    logic dump_load;
+    // DUMPS AND EPOCH COUNT
+    logic dump_enable;
     logic dump_clk;
 
-    assign dump_load = product_epoch || clear_accumulators;
+    assign dump_enable = product_epoch || clear_accumulators;
 
     clock_gate u_dump_gate (
         .clk         (clk),
-        .enable      (dump_load),
+        .enable      (dump_enable),
         .test_enable (test_enable),
         .gclk        (dump_clk)
     );
 
     always_ff @(posedge dump_clk or negedge rst_n) begin
         if (!rst_n) begin
+            epoch_count <= '0;
             for (int k = 0; k < 8; k++) begin
                 dump_i[k] <= '0;
                 dump_q[k] <= '0;
             end
         end else begin
+            epoch_count <= clear_accumulators ? {15'd0, product_epoch} : epoch_count + 16'd1;
             for (int k = 0; k < 8; k++) begin
                 dump_i[k] <= clear_accumulators ? 21'sd0 : accumulator_i[k];
                 dump_q[k] <= clear_accumulators ? 21'sd0 : accumulator_q[k];
