@@ -17,7 +17,9 @@ module code_port (
     input  logic [31:0] bus_wdata,
     output logic        bus_grant,
 
-    output logic [31:0] read_data
+    output logic [31:0] read_data,
+
+    input  logic        scan_en
 );
 
     // ARBITRATION
@@ -74,8 +76,31 @@ module code_port (
     );
 
     // READ CAPTURE
-    // Captured every cycle straight from the macro pins, because the read data arrives late in the cycle.
+    // Captured straight from the macro pins, because the read data arrives late in the cycle.
+    // The macro holds its output between reads and every user takes read_data only in the
+    // cycle after a read, so it is clocked only then.
+    logic read_issued;
+    logic capture_enable;
+    logic capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_issued <= 1'b0;
+        end else begin
+            read_issued <= memory_read;
+        end
+    end
+
+    assign capture_enable = read_issued;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_enable),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
         end else begin
@@ -84,19 +109,54 @@ module code_port (
     end
 
     // RESPONSE TAGS
+    // Channel and word are clocked only with their valid flag, and read only with it.
+    logic issued_enable;
+    logic issued_clk;
+    logic returning_enable;
+    logic returning_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issued_valid      <= 1'b0;
-            issued_channel    <= 1'b0;
-            issued_word       <= '0;
-            returning_valid   <= 1'b0;
+            issued_valid    <= 1'b0;
+            returning_valid <= 1'b0;
+        end else begin
+            issued_valid    <= grant_0 || grant_1;
+            returning_valid <= issued_valid;
+        end
+    end
+
+    assign issued_enable    = grant_0 || grant_1;
+    assign returning_enable = issued_valid;
+
+    clock_gate u_issued_gate (
+        .clk         (clk),
+        .enable      (issued_enable),
+        .test_enable (scan_en),
+        .gclk        (issued_clk)
+    );
+
+    always_ff @(posedge issued_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issued_channel <= 1'b0;
+            issued_word    <= '0;
+        end else begin
+            issued_channel <= grant_1;
+            issued_word    <= grant_1 ? fetch_word_1 : fetch_word_0;
+        end
+    end
+
+    clock_gate u_returning_gate (
+        .clk         (clk),
+        .enable      (returning_enable),
+        .test_enable (scan_en),
+        .gclk        (returning_clk)
+    );
+
+    always_ff @(posedge returning_clk or negedge rst_n) begin
+        if (!rst_n) begin
             returning_channel <= 1'b0;
             returning_word    <= '0;
         end else begin
-            issued_valid      <= grant_0 || grant_1;
-            issued_channel    <= grant_1;
-            issued_word       <= grant_1 ? fetch_word_1 : fetch_word_0;
-            returning_valid   <= issued_valid;
             returning_channel <= issued_channel;
             returning_word    <= issued_word;
         end

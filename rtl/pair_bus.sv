@@ -36,7 +36,9 @@ module pair_bus (
     output logic [7:0]  code_addr,
     output logic [31:0] code_wdata,
     input  logic        code_grant,
-    input  logic [31:0] code_rdata
+    input  logic [31:0] code_rdata,
+
+    input  logic        scan_en
 );
 
     localparam logic [5:0] REG_CODE_CHIP = 6'h04;
@@ -55,20 +57,39 @@ module pair_bus (
             sample_q      <= '0;
             channel_sleep <= '0;
             access        <= 1'b0;
-            access_write  <= 1'b0;
-            access_addr   <= '0;
-            access_wdata  <= '0;
         end else begin
             sample_valid  <= smp_valid;
             sample_i      <= smp_i;
             sample_q      <= smp_q;
             channel_sleep <= bus_sleep;
             access        <= bus_req;
-            if (bus_req) begin
-                access_write <= bus_write;
-                access_addr  <= bus_addr;
-                access_wdata <= bus_wdata;
-            end
+        end
+    end
+
+    // Request fields
+    // The enable is the bus_req pin itself. It leaves a register at the top and meets no logic
+    // on its way to the gate, so it fits the pin's input budget.
+    logic request_enable;
+    logic request_clk;
+
+    assign request_enable = bus_req;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_enable),
+        .test_enable (scan_en),
+        .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_write <= 1'b0;
+            access_addr  <= '0;
+            access_wdata <= '0;
+        end else begin
+            access_write <= bus_write;
+            access_addr  <= bus_addr;
+            access_wdata <= bus_wdata;
         end
     end
 
@@ -159,17 +180,41 @@ module pair_bus (
     end
 
     // WINDOW WORDS
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic load_prev_enable;
+    logic load_prev_clk;
+    logic load_cur_enable;
+    logic load_cur_clk;
+
+    assign load_prev_enable = load_returning[0];
+    assign load_cur_enable  = load_returning[1];
+
+    clock_gate u_load_prev_gate (
+        .clk         (clk),
+        .enable      (load_prev_enable),
+        .test_enable (scan_en),
+        .gclk        (load_prev_clk)
+    );
+
+    always_ff @(posedge load_prev_clk or negedge rst_n) begin
         if (!rst_n) begin
             load_prev <= '0;
-            load_cur  <= '0;
         end else begin
-            if (load_returning[0]) begin
-                load_prev <= code_rdata;
-            end
-            if (load_returning[1]) begin
-                load_cur <= code_rdata;
-            end
+            load_prev <= code_rdata;
+        end
+    end
+
+    clock_gate u_load_cur_gate (
+        .clk         (clk),
+        .enable      (load_cur_enable),
+        .test_enable (scan_en),
+        .gclk        (load_cur_clk)
+    );
+
+    always_ff @(posedge load_cur_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_cur <= '0;
+        end else begin
+            load_cur <= code_rdata;
         end
     end
 
@@ -214,17 +259,31 @@ module pair_bus (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bus_rdata     <= '0;
             bus_ack       <= 1'b0;
             ignored_write <= 1'b0;
         end else begin
             bus_ack       <= ack_d;
             ignored_write <= register_access && access_write && access_addr[7];
-            if (register_read) begin
-                bus_rdata <= register_data;
-            end else if (read_returning) begin
-                bus_rdata <= code_rdata;
-            end
+        end
+    end
+
+    logic rdata_enable;
+    logic rdata_clk;
+
+    assign rdata_enable = register_read || read_returning;
+
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rdata_enable),
+        .test_enable (scan_en),
+        .gclk        (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_rdata <= '0;
+        end else begin
+            bus_rdata <= register_read ? register_data : code_rdata;
         end
     end
 

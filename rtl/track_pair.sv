@@ -84,7 +84,8 @@ module track_pair (
         .code_addr      (code_addr),
         .code_wdata     (code_wdata),
         .code_grant     (code_grant),
-        .code_rdata     (code_rdata)
+        .code_rdata     (code_rdata),
+        .scan_en        (scan_en)
     );
 
     // CODE MEMORY
@@ -103,7 +104,8 @@ module track_pair (
         .bus_addr      (code_addr),
         .bus_wdata     (code_wdata),
         .bus_grant     (code_grant),
-        .read_data     (code_rdata)
+        .read_data     (code_rdata),
+        .scan_en       (scan_en)
     );
 
     // CHANNEL CLOCK LEAVES
