@@ -1,6 +1,8 @@
 // One tracking channel with carrier and code NCOs, replica delay line and eight complex taps.
 module track_channel (
     input  logic        clk,
+    input  logic        awake_clk,         // the channel's own gated clock, for its flags
+    input  logic        awake,
     input  logic        rst_n,
 
     input  logic        smp_valid,
@@ -274,7 +276,7 @@ module track_channel (
     assign epoch_adj_d  = next_valid_d[2] ? {{2{code_adj_d[31]}}, code_adj_d} : 34'd0;
 
     // CONTROL FLAGS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable     <= 1'b0;
             next_valid <= '0;
@@ -294,7 +296,7 @@ module track_channel (
 
     clock_gate u_carr_freq_gate (
         .clk         (clk),
-        .enable      (carr_freq_enable),
+        .enable      (awake && carr_freq_enable),
         .test_enable (test_enable),
         .gclk        (carr_freq_clk)
     );
@@ -315,7 +317,7 @@ module track_channel (
 
     clock_gate u_code_freq_gate (
         .clk         (clk),
-        .enable      (code_freq_enable),
+        .enable      (awake && code_freq_enable),
         .test_enable (test_enable),
         .gclk        (code_freq_clk)
     );
@@ -336,7 +338,7 @@ module track_channel (
 
     clock_gate u_carr_freq_next_gate (
         .clk         (clk),
-        .enable      (carr_freq_next_enable),
+        .enable      (awake && carr_freq_next_enable),
         .test_enable (test_enable),
         .gclk        (carr_freq_next_clk)
     );
@@ -357,7 +359,7 @@ module track_channel (
 
     clock_gate u_code_freq_next_gate (
         .clk         (clk),
-        .enable      (code_freq_next_enable),
+        .enable      (awake && code_freq_next_enable),
         .test_enable (test_enable),
         .gclk        (code_freq_next_clk)
     );
@@ -378,7 +380,7 @@ module track_channel (
 
     clock_gate u_code_adj_gate (
         .clk         (clk),
-        .enable      (code_adj_enable),
+        .enable      (awake && code_adj_enable),
         .test_enable (test_enable),
         .gclk        (code_adj_clk)
     );
@@ -401,7 +403,7 @@ module track_channel (
 
     clock_gate u_epoch_step_gate (
         .clk         (clk),
-        .enable      (epoch_step_enable),
+        .enable      (awake && epoch_step_enable),
         .test_enable (test_enable),
         .gclk        (epoch_step_clk)
     );
@@ -422,7 +424,7 @@ module track_channel (
 
     clock_gate u_carr_phase_gate (
         .clk         (clk),
-        .enable      (carr_phase_enable),
+        .enable      (awake && carr_phase_enable),
         .test_enable (test_enable),
         .gclk        (carr_phase_clk)
     );
@@ -443,7 +445,7 @@ module track_channel (
 
     clock_gate u_frac_gate (
         .clk         (clk),
-        .enable      (frac_enable),
+        .enable      (awake && frac_enable),
         .test_enable (test_enable),
         .gclk        (frac_clk)
     );
@@ -464,7 +466,7 @@ module track_channel (
 
     clock_gate u_chip_gate (
         .clk         (clk),
-        .enable      (chip_enable),
+        .enable      (awake && chip_enable),
         .test_enable (test_enable),
         .gclk        (chip_clk)
     );
@@ -478,7 +480,7 @@ module track_channel (
     end
 
     // WRAP FLAGS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             first   <= 1'b0;
             rewound <= 1'b0;
@@ -518,7 +520,7 @@ module track_channel (
     assign next_fill      = fetch_valid && !next_ready && fetch_tag == next_index
                          && !write_code_chip && !window_forward && !window_back;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             prev_ready <= 1'b1;
             next_ready <= 1'b1;
@@ -552,7 +554,7 @@ module track_channel (
 
     clock_gate u_window_prev_gate (
         .clk         (clk),
-        .enable      (window_prev_enable),
+        .enable      (awake && window_prev_enable),
         .test_enable (test_enable),
         .gclk        (window_prev_clk)
     );
@@ -577,7 +579,7 @@ module track_channel (
 
     clock_gate u_window_cur_gate (
         .clk         (clk),
-        .enable      (window_cur_enable),
+        .enable      (awake && window_cur_enable),
         .test_enable (test_enable),
         .gclk        (window_cur_clk)
     );
@@ -602,7 +604,7 @@ module track_channel (
 
     clock_gate u_window_next_gate (
         .clk         (clk),
-        .enable      (window_next_enable),
+        .enable      (awake && window_next_enable),
         .test_enable (test_enable),
         .gclk        (window_next_clk)
     );
@@ -627,7 +629,7 @@ module track_channel (
 
     clock_gate u_line_gate (
         .clk         (clk),
-        .enable      (line_enable),
+        .enable      (awake && line_enable),
         .test_enable (test_enable),
         .gclk        (line_clk)
     );
@@ -656,7 +658,7 @@ module track_channel (
     assign accepted   = smp_valid && enable;
     assign mix_enable = accepted || mix_clear;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             mix_valid <= 1'b0;
             mix_epoch <= 1'b0;
@@ -670,7 +672,7 @@ module track_channel (
 
     clock_gate u_mix_gate (
         .clk         (clk),
-        .enable      (mix_enable),
+        .enable      (awake && mix_enable),
         .test_enable (test_enable),
         .gclk        (mix_clk)
     );
@@ -693,7 +695,7 @@ module track_channel (
 
     assign product_enable = mix_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_epoch <= 1'b0;
@@ -707,7 +709,7 @@ module track_channel (
 
     clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (product_enable),
+        .enable      (awake && product_enable),
         .test_enable (test_enable),
         .gclk        (product_clk)
     );
@@ -745,7 +747,7 @@ module track_channel (
 
     assign accumulator_enable = product_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge awake_clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_accumulators <= 1'b0;
         end else begin
@@ -755,7 +757,7 @@ module track_channel (
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
-        .enable      (accumulator_enable),
+        .enable      (awake && accumulator_enable),
         .test_enable (test_enable),
         .gclk        (accumulator_clk)
     );
@@ -782,7 +784,7 @@ module track_channel (
 
     clock_gate u_dump_gate (
         .clk         (clk),
-        .enable      (dump_enable),
+        .enable      (awake && dump_enable),
         .test_enable (test_enable),
         .gclk        (dump_clk)
     );

@@ -108,7 +108,9 @@ module track_pair (
         .scan_en       (scan_en)
     );
 
-    // CHANNEL CLOCK LEAVES
+    // CHANNEL FLAG CLOCKS
+    // Each channel's groups have gates of their own on clk, enabled only while it is awake, so
+    // that no register sits behind two gates. This gate clocks the rest of its flags.
     clock_gate u_gate_0 (
         .clk         (clk),
         .enable      (!channel_sleep[0]),
@@ -125,7 +127,9 @@ module track_pair (
 
     // CHANNELS
     track_channel u_channel_0 (
-        .clk            (channel_clk[0]),
+        .clk            (clk),
+        .awake_clk      (channel_clk[0]),
+        .awake          (!channel_sleep[0]),
         .rst_n          (rst_n),
         .smp_valid      (sample_valid),
         .smp_i          (sample_i),
@@ -148,7 +152,9 @@ module track_pair (
     );
 
     track_channel u_channel_1 (
-        .clk            (channel_clk[1]),
+        .clk            (clk),
+        .awake_clk      (channel_clk[1]),
+        .awake          (!channel_sleep[1]),
         .rst_n          (rst_n),
         .smp_valid      (sample_valid),
         .smp_i          (sample_i),

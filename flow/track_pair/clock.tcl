@@ -18,13 +18,14 @@ $memory_clock disconnect
 
 # CLOCK TREE
 # Leaves of at most eight sinks, the kit's fanout limit. The tree is built
-# of inverters, since at the slow corner a stage takes about 0.1 ns against
-# 0.17 ns for a buffer, and the whole tree is balanced against the dump
-# registers behind two clock gates. The distance between repeaters exceeds
+# of buffers. An inverter stage is faster at the slow corner (about 0.1 ns
+# against 0.17 ns), but with some 40 group gates on the root net the builder
+# found no inverter tree that reached the root, and a mixed list came out
+# 0.04 ns later than buffers alone. The distance between repeaters exceeds
 # half the outline's diagonal, so the tree's own levels do the repeating.
 # CTS_ARGS adds the router's own bound on skew.
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2}
+set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_diameter 150
 set clock_buffer_distance 600
 set tree_options {}
