@@ -648,9 +648,9 @@ module track_channel (
     end
 
     // MIX REGISTER (CYCLE 3)
-    // The pipeline moves only for an accepted sample. A clear whose first sample behind it is
-    // not accepted sends an empty slot instead, so that the restart it carries always comes
-    // with a product, of zero, to add.
+    // The pipeline moves only for an accepted sample. A clear also sends a slot one cycle
+    // behind it, empty unless an accepted sample arrives in that cycle, so that the restart
+    // it carries always comes with a product to add.
     logic accepted;
     logic mix_enable;
     logic mix_clk;
