@@ -88,7 +88,21 @@ module loop_engine #(
     logic        read_valid;
     logic [63:0] read_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The pins are clocked from an access until its read data is taken. Between accesses the
+    // address, data and mask pins hold, which the macro ignores with A_MEN low.
+    logic pin_enable;
+    logic pin_clk;
+
+    assign pin_enable = mem_read | mem_write | pin_men | read_pending | read_valid;
+
+    clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (pin_enable),
+        .test_enable (scan_en),
+        .gclk        (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_men  <= 1'b0;
             pin_wen  <= 1'b0;
@@ -130,7 +144,7 @@ module loop_engine #(
     );
 
     // The read data register takes the macro output with no logic in front of it
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
             read_valid   <= 1'b0;
@@ -140,10 +154,20 @@ module loop_engine #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= pin_dout;
-        end
+    logic read_enable;
+    logic read_clk;
+
+    assign read_enable = read_pending;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= pin_dout;
     end
 
     // SCHEDULER
@@ -168,7 +192,8 @@ module loop_engine #(
         .service_ready (service_ready),
         .service_chan  (service_chan),
         .start_ready   (start_ready),
-        .start_chan    (start_chan)
+        .start_chan    (start_chan),
+        .scan_en       (scan_en)
     );
 
     // SLEEP UNIT
@@ -201,7 +226,8 @@ module loop_engine #(
         .over_limit      (over_limit),
         .sleep_cycles    (sleep_cycles),
         .ratio_cycles    (ratio_cycles),
-        .ratio_log2_used (ratio_log2_used)
+        .ratio_log2_used (ratio_log2_used),
+        .scan_en         (scan_en)
     );
 
     // SEQUENCER
@@ -263,8 +289,19 @@ module loop_engine #(
 
     // SYNC CLEAR
     logic [3:0] sym_chan_last;
+    logic       sync_enable;
+    logic       sync_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign sync_enable = sleep_clear | sync_clear | (sym_chan != sym_chan_last);
+
+    clock_gate u_sync_gate (
+        .clk         (clk),
+        .enable      (sync_enable),
+        .test_enable (scan_en),
+        .gclk        (sync_clk)
+    );
+
+    always_ff @(posedge sync_clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_chan_last <= '0;
             sync_clear    <= 1'b0;

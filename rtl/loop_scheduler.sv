@@ -11,7 +11,8 @@ module loop_scheduler (
     output logic       service_ready,
     output logic [3:0] service_chan,
     output logic       start_ready,
-    output logic [3:0] start_chan
+    output logic [3:0] start_chan,
+    input  logic       scan_en
 );
 
     logic [9:0]       pending;
@@ -39,17 +40,48 @@ module loop_scheduler (
         end
     end
 
-    // PENDING EVENTS AND THEIR ORDER
-    always_ff @(posedge clk or negedge rst_n) begin
+    // PENDING EVENTS
+    // Each channel's bit keeps its own set and clear terms, and the gate opens on any of them
+    logic pending_enable;
+    logic pending_clk;
+
+    assign pending_enable = (|arrive) | take_service | take_start | (!accept & (|pending));
+
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_enable),
+        .test_enable (scan_en),
+        .gclk        (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
-            older   <= '0;
+        end else if (!accept) begin
+            pending <= '0;
         end else begin
-            if (!accept) begin
-                pending <= '0;
-            end else begin
-                pending <= (pending | arrive) & ~service_clear & ~start_clear;
-            end
+            pending <= (pending | arrive) & ~service_clear & ~start_clear;
+        end
+    end
+
+    // EVENT ORDER
+    // Only the row and column of an arriving channel change, and the gate opens on any arrival
+    logic order_enable;
+    logic order_clk;
+
+    assign order_enable = |arrive;
+
+    clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (order_enable),
+        .test_enable (scan_en),
+        .gclk        (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older <= '0;
+        end else begin
             for (int i = 0; i < 10; i++) begin
                 for (int j = 0; j < 10; j++) begin
                     if (i != j) begin
@@ -102,7 +134,19 @@ module loop_scheduler (
     assign service_chan  = selected_chan;
 
     // START COMMANDS
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic start_enable;
+    logic start_clk;
+
+    assign start_enable = (|chan_start) | take_start;
+
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start_enable),
+        .test_enable (scan_en),
+        .gclk        (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             start_pending <= '0;
         end else begin

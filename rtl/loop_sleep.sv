@@ -17,7 +17,8 @@ module loop_sleep (
     output logic        over_limit,
     output logic [31:0] sleep_cycles,
     output logic [31:0] ratio_cycles,
-    output logic [4:0]  ratio_log2_used
+    output logic [4:0]  ratio_log2_used,
+    input  logic        scan_en
 );
 
     localparam logic [10:0] WAKE_LEAD = 11'd1024;
@@ -61,23 +62,76 @@ module loop_sleep (
     // RATIO MEASUREMENT
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_active   <= 1'b0;
-            window_ticks    <= '0;
-            window_log2     <= 5'd20;
-            ratio_cycles    <= '0;
-            ratio_log2_used <= 5'd20;
+            window_active <= 1'b0;
         end else if (!measure || hold) begin
             window_active <= 1'b0;
         end else if (window_start) begin
-            if (window_active) begin
-                ratio_cycles    <= cycles;
-                ratio_log2_used <= window_log2;
-            end
             window_active <= 1'b1;
-            window_ticks  <= '0;
-            window_log2   <= log2_clamped;
-        end else if (valid_tick) begin
+        end
+    end
+
+    // A window starts on a valid tick, so every tick of a running engine loads the count
+    logic ticks_enable;
+    logic ticks_clk;
+
+    assign ticks_enable = measure & valid_tick;
+
+    clock_gate u_ticks_gate (
+        .clk         (clk),
+        .enable      (ticks_enable),
+        .test_enable (scan_en),
+        .gclk        (ticks_clk)
+    );
+
+    always_ff @(posedge ticks_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_ticks <= '0;
+        end else if (window_start) begin
+            window_ticks <= '0;
+        end else begin
             window_ticks <= window_ticks + 21'd1;
+        end
+    end
+
+    logic window_enable;
+    logic window_clk;
+
+    assign window_enable = window_start;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_enable),
+        .test_enable (scan_en),
+        .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_log2 <= 5'd20;
+        end else begin
+            window_log2 <= log2_clamped;
+        end
+    end
+
+    logic ratio_enable;
+    logic ratio_clk;
+
+    assign ratio_enable = window_start & window_active;
+
+    clock_gate u_ratio_gate (
+        .clk         (clk),
+        .enable      (ratio_enable),
+        .test_enable (scan_en),
+        .gclk        (ratio_clk)
+    );
+
+    always_ff @(posedge ratio_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ratio_cycles    <= '0;
+            ratio_log2_used <= 5'd20;
+        end else begin
+            ratio_cycles    <= cycles;
+            ratio_log2_used <= window_log2;
         end
     end
 
@@ -86,8 +140,6 @@ module loop_sleep (
         if (!rst_n) begin
             timer_armed   <= 1'b0;
             timer_running <= 1'b0;
-            sleep_cycles  <= '0;
-            over_limit    <= 1'b0;
         end else begin
             if (hold_set) begin
                 timer_armed   <= 1'b1;
@@ -97,9 +149,29 @@ module loop_sleep (
                 timer_running <= 1'b1;
             end else if (timer_stop) begin
                 timer_running <= 1'b0;
-                sleep_cycles  <= cycles;
-                over_limit    <= cycles > sleep_limit;
             end
+        end
+    end
+
+    logic timer_enable;
+    logic timer_clk;
+
+    assign timer_enable = timer_stop & !hold_set & !timer_start;
+
+    clock_gate u_timer_gate (
+        .clk         (clk),
+        .enable      (timer_enable),
+        .test_enable (scan_en),
+        .gclk        (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sleep_cycles <= '0;
+            over_limit   <= 1'b0;
+        end else begin
+            sleep_cycles <= cycles;
+            over_limit   <= cycles > sleep_limit;
         end
     end
 
@@ -108,7 +180,6 @@ module loop_sleep (
         if (!rst_n) begin
             hold        <= 1'b1;
             lead_active <= 1'b0;
-            lead_ticks  <= '0;
             restarted   <= 1'b0;
         end else begin
             restarted <= 1'b0;
@@ -119,17 +190,36 @@ module loop_sleep (
             end
             if (!waking) begin
                 lead_active <= 1'b0;
-                lead_ticks  <= '0;
             end else if (smp_tick) begin
                 lead_active <= 1'b1;
-                if (lead_ticks != WAKE_LEAD) begin
-                    lead_ticks <= lead_ticks + 11'd1;
-                end
                 if (lead_ticks >= WAKE_LEAD - 11'd1 && release_ready) begin
                     hold      <= 1'b0;
                     restarted <= 1'b1;
                 end
             end
+        end
+    end
+
+    // The count is never above zero without lead_active, so lead_active alone opens the gate to clear it
+    logic lead_enable;
+    logic lead_clk;
+
+    assign lead_enable = waking ? (smp_tick & (lead_ticks != WAKE_LEAD)) : lead_active;
+
+    clock_gate u_lead_gate (
+        .clk         (clk),
+        .enable      (lead_enable),
+        .test_enable (scan_en),
+        .gclk        (lead_clk)
+    );
+
+    always_ff @(posedge lead_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lead_ticks <= '0;
+        end else if (waking) begin
+            lead_ticks <= lead_ticks + 11'd1;
+        end else begin
+            lead_ticks <= '0;
         end
     end
 
