@@ -8,7 +8,8 @@ module loop_cordic (
     output logic               busy,
     output logic               done,
     output logic        [23:0] magnitude,
-    output logic signed [15:0] angle
+    output logic signed [15:0] angle,
+    input  logic               scan_en
 );
 
     localparam int STEPS = 14;
@@ -48,32 +49,48 @@ module loop_cordic (
 
     assign busy = |index;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ITERATION
+    logic rotate_enable;
+    logic rotate_clk;
+
+    assign rotate_enable = start | busy;
+
+    clock_gate u_rotate_gate (
+        .clk         (clk),
+        .enable      (rotate_enable),
+        .test_enable (scan_en),
+        .gclk        (rotate_clk)
+    );
+
+    always_ff @(posedge rotate_clk or negedge rst_n) begin
         if (!rst_n) begin
             x     <= '0;
             y     <= '0;
             z     <= '0;
             index <= '0;
-            done  <= 1'b0;
+        end else if (start) begin
+            x     <= x_start;
+            y     <= y_start;
+            z     <= '0;
+            index <= STEPS'(1);
+        end else if (y[23]) begin
+            x     <= x - y_shifted;
+            y     <= y + x_shifted;
+            z     <= z - z_step;
+            index <= index << 1;
+        end else begin
+            x     <= x + y_shifted;
+            y     <= y - x_shifted;
+            z     <= z + z_step;
+            index <= index << 1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 1'b0;
         end else begin
             done <= index[STEPS-1];
-            if (start) begin
-                x     <= x_start;
-                y     <= y_start;
-                z     <= '0;
-                index <= STEPS'(1);
-            end else if (busy) begin
-                if (y[23]) begin
-                    x <= x - y_shifted;
-                    y <= y + x_shifted;
-                    z <= z - z_step;
-                end else begin
-                    x <= x + y_shifted;
-                    y <= y - x_shifted;
-                    z <= z + z_step;
-                end
-                index <= index << 1;
-            end
         end
     end
 

@@ -11,7 +11,8 @@ module loop_divider (
     output logic        busy,
     output logic [63:0] quotient,   // in the low steps bits
     output logic [31:0] remainder,
-    output logic [65:0] product
+    output logic [65:0] product,
+    input  logic        scan_en
 );
 
     logic [63:0] work;
@@ -33,13 +34,32 @@ module loop_divider (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            work        <= '0;
-            partial     <= '0;
-            remaining   <= '0;
             multiplying <= 1'b0;
         end else if (start) begin
             multiplying <= multiply;
-            partial     <= '0;
+        end
+    end
+
+    // ITERATION
+    logic serial_enable;
+    logic serial_clk;
+
+    assign serial_enable = start | busy;
+
+    clock_gate u_serial_gate (
+        .clk         (clk),
+        .enable      (serial_enable),
+        .test_enable (scan_en),
+        .gclk        (serial_clk)
+    );
+
+    always_ff @(posedge serial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work      <= '0;
+            partial   <= '0;
+            remaining <= '0;
+        end else if (start) begin
+            partial <= '0;
             if (multiply) begin
                 work      <= {31'd0, count};
                 remaining <= 7'd33;
@@ -47,7 +67,7 @@ module loop_divider (
                 work      <= dividend;
                 remaining <= steps;
             end
-        end else if (busy) begin
+        end else begin
             remaining <= remaining - 7'd1;
             if (multiplying) begin
                 // the count sits in work[32:0] and leaves at the bottom, product bits enter at bit 32

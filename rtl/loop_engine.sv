@@ -284,7 +284,8 @@ module loop_engine #(
         .reacq           (reacq_all),
         .sym_valid       (sym_valid),
         .sym_value       (sym_value),
-        .sleep_clear     (sleep_clear)
+        .sleep_clear     (sleep_clear),
+        .scan_en         (scan_en)
     );
 
     // SYNC CLEAR

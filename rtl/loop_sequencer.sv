@@ -62,7 +62,9 @@ module loop_sequencer (
     output logic [9:0]  reacq,
     output logic        sym_valid,
     output logic [20:0] sym_value,
-    output logic        sleep_clear
+    output logic        sleep_clear,
+
+    input  logic        scan_en
 );
 
     // CONSTANTS
@@ -124,6 +126,12 @@ module loop_sequencer (
     } state_t;
 
     state_t state;
+    state_t state_next;
+
+    // Selects and load enables read in_state, one flop per state loaded from the next state,
+    // instead of a decode of state. That decode fanned out to every select and set the worst
+    // setup path of the chip.
+    logic [23:0] in_state;
 
     // LOOP_GAIN FIELDS
     logic [5:0] pll_kp;
@@ -222,12 +230,16 @@ module loop_sequencer (
     logic        [31:0] divider_remainder;
     logic        [65:0] divider_product;
 
+    logic               operand_enable;
+
     loop_multiplier u_multiplier (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (mul_a),
-        .b       (mul_b),
-        .product (product)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .operand_load (operand_enable),
+        .a            (mul_a),
+        .b            (mul_b),
+        .product      (product),
+        .scan_en      (scan_en)
     );
 
     loop_cordic u_cordic (
@@ -239,7 +251,8 @@ module loop_sequencer (
         .busy      (cordic_busy),
         .done      (cordic_done),
         .magnitude (cordic_magnitude),
-        .angle     (cordic_angle)
+        .angle     (cordic_angle),
+        .scan_en   (scan_en)
     );
 
     loop_divider u_divider (
@@ -254,7 +267,8 @@ module loop_sequencer (
         .busy      (divider_busy),
         .quotient  (divider_quotient),
         .remainder (divider_remainder),
-        .product   (divider_product)
+        .product   (divider_product),
+        .scan_en   (scan_en)
     );
 
     // UNIT OPERANDS
@@ -269,7 +283,7 @@ module loop_sequencer (
     assign chips_total     = divider_product[65:32] + {22'd0, saved_chip} + {33'd0, frac_carry};
 
     always_comb begin
-        if (state == S_FLL) begin
+        if (in_state[S_FLL]) begin
             cordic_x = fll_dot;
             cordic_y = fll_cross;
         end else begin
@@ -283,29 +297,25 @@ module loop_sequencer (
         divider_dividend = {difference_size, 41'd0};
         divider_divisor  = {9'd0, total};
         divider_steps    = 7'd38;
-        case (state)
-            S_WAKE_DIVIDE: begin
-                divider_dividend = {sleep_cycles, 32'd0};
-                divider_divisor  = ratio_cycles;
-                divider_steps    = 7'd32 + 7'(ratio_log2_used);
-            end
-            S_PROP_CARRIER, S_PROP_CODE: begin
-                divider_multiply = 1'b1;
-                divider_divisor  = read_data[63:32];
-            end
-            S_PROP_FINISH: begin
-                divider_dividend = {chips_total, 30'd0};
-                divider_divisor  = CHIPS_PER_CODE;
-                divider_steps    = 7'd34;
-            end
-            S_CODE: begin
-                divider_dividend = {doppler_size, 40'd0};
-                divider_divisor  = CODE_RATIO;
-                divider_steps    = 7'd24;
-            end
-            default: begin
-            end
-        endcase
+        if (in_state[S_WAKE_DIVIDE]) begin
+            divider_dividend = {sleep_cycles, 32'd0};
+            divider_divisor  = ratio_cycles;
+            divider_steps    = 7'd32 + 7'(ratio_log2_used);
+        end
+        if (in_state[S_PROP_CARRIER] || in_state[S_PROP_CODE]) begin
+            divider_multiply = 1'b1;
+            divider_divisor  = read_data[63:32];
+        end
+        if (in_state[S_PROP_FINISH]) begin
+            divider_dividend = {chips_total, 30'd0};
+            divider_divisor  = CHIPS_PER_CODE;
+            divider_steps    = 7'd34;
+        end
+        if (in_state[S_CODE]) begin
+            divider_dividend = {doppler_size, 40'd0};
+            divider_divisor  = CODE_RATIO;
+            divider_steps    = 7'd24;
+        end
     end
 
     // FLL PROMPT SCALING
@@ -376,106 +386,94 @@ module loop_sequencer (
     assign code_condition  = 26'(filter_p) > (26'(filter_n) <<< 1);
 
     // MEMORY REQUESTS
+    assign mem_read  = (in_state[S_RECORD_READ] & (item < 5'd6))
+                     | (in_state[S_FREQ_READ] & (item == 5'd2))
+                     | (in_state[S_PROP_CHIP] & (item == 5'd0))
+                     | ((in_state[S_PROP_CARRIER] | in_state[S_PROP_CODE]) & (step == 4'd0));
+    assign mem_write = (in_state[S_FREQ_READ] & eng_ack)
+                     | (in_state[S_PROP_FINISH] & (step == 4'd2) & !bus_busy)
+                     | (in_state[S_SAVE] & eng_ack & (item != 5'd0))
+                     | (in_state[S_WRITE_BACK] & (item < 5'd6));
+
     always_comb begin
-        mem_read  = 1'b0;
-        mem_write = 1'b0;
         mem_addr  = {chan, 4'd0};
         mem_wdata = {eng_rdata, eng_rdata};
         mem_mask  = MASK_ALL;
-        case (state)
-            S_RECORD_READ: begin
-                mem_read = (item < 5'd6);
-                case (item[2:0])
-                    3'd0:    mem_addr = {chan, 4'd0};
-                    3'd1:    mem_addr = {chan, 4'd1};
-                    3'd2:    mem_addr = {chan, 4'd3};
-                    3'd3:    mem_addr = {chan, 4'd4};
-                    3'd4:    mem_addr = {chan, 4'd5};
-                    default: mem_addr = {chan, 4'd2};
-                endcase
-            end
-            S_FREQ_READ: begin
-                // the programmed frequencies become record word 2 and are read back
-                mem_write = eng_ack;
-                mem_addr  = {chan, 4'd2};
-                mem_mask  = (item == 5'd0) ? MASK_LOW : MASK_HIGH;
-                mem_read  = (item == 5'd2);
-            end
-            S_PROP_CHIP: begin
-                mem_read = (item == 5'd0);
-                mem_addr = {chan, 4'd8};
-            end
-            S_PROP_CARRIER: begin
-                mem_read = (step == 4'd0);
-                mem_addr = {chan, 4'd6};
-            end
-            S_PROP_CODE: begin
-                mem_read = (step == 4'd0);
-                mem_addr = {chan, 4'd7};
-            end
-            S_PROP_FINISH: begin
-                mem_write = (step == 4'd2) && !bus_busy;
-                mem_wdata = '0;
-                mem_mask  = MASK_BIT0;
-            end
-            S_SAVE: begin
-                // each saved register goes straight into its half of the record word
-                mem_write = eng_ack && (item != 5'd0);
-                case (item[2:0])
-                    3'd1: begin
-                        mem_addr = {chan, 4'd6};
-                        mem_mask = MASK_HIGH;
-                    end
-                    3'd2: begin
-                        mem_addr = {chan, 4'd7};
-                        mem_mask = MASK_HIGH;
-                    end
-                    3'd3: begin
-                        mem_addr = {chan, 4'd6};
-                        mem_mask = MASK_LOW;
-                    end
-                    3'd4: begin
-                        mem_addr  = {chan, 4'd8};
-                        mem_wdata = {47'd0, saved_enable, 4'd0, eng_rdata[11:0]};
-                    end
-                    default: begin
-                        mem_addr = {chan, 4'd7};
-                        mem_mask = MASK_LOW;
-                    end
-                endcase
-            end
-            S_WRITE_BACK: begin
-                mem_write = (item < 5'd6);
-                mem_addr  = {chan, item[3:0]};
-                case (item[2:0])
-                    3'd0: mem_wdata = {43'd0, code_lock_bit, phase_lock_bit, late_count, early_count,
-                                       code_count, phase_count, fll_valid};
-                    3'd1: mem_wdata = {16'd0, integrator};
-                    3'd2: mem_wdata = read_data;
-                    3'd3: mem_wdata = {11'd0, prompt_q, 11'd0, prompt_i};
-                    3'd4: mem_wdata = {10'd0, filter_q, 10'd0, filter_i};
-                    default: mem_wdata = {8'd0, filter_n, 8'd0, filter_p};
-                endcase
-            end
-            default: begin
-            end
-        endcase
+        if (in_state[S_RECORD_READ]) begin
+            case (item[2:0])
+                3'd0:    mem_addr = {chan, 4'd0};
+                3'd1:    mem_addr = {chan, 4'd1};
+                3'd2:    mem_addr = {chan, 4'd3};
+                3'd3:    mem_addr = {chan, 4'd4};
+                3'd4:    mem_addr = {chan, 4'd5};
+                default: mem_addr = {chan, 4'd2};
+            endcase
+        end
+        if (in_state[S_FREQ_READ]) begin
+            // the programmed frequencies become record word 2 and are read back
+            mem_addr  = {chan, 4'd2};
+            mem_mask  = (item == 5'd0) ? MASK_LOW : MASK_HIGH;
+        end
+        if (in_state[S_PROP_CHIP]) begin
+            mem_addr = {chan, 4'd8};
+        end
+        if (in_state[S_PROP_CARRIER]) begin
+            mem_addr = {chan, 4'd6};
+        end
+        if (in_state[S_PROP_CODE]) begin
+            mem_addr = {chan, 4'd7};
+        end
+        if (in_state[S_PROP_FINISH]) begin
+            mem_wdata = '0;
+            mem_mask  = MASK_BIT0;
+        end
+        if (in_state[S_SAVE]) begin
+            // each saved register goes straight into its half of the record word
+            case (item[2:0])
+                3'd1: begin
+                    mem_addr = {chan, 4'd6};
+                    mem_mask = MASK_HIGH;
+                end
+                3'd2: begin
+                    mem_addr = {chan, 4'd7};
+                    mem_mask = MASK_HIGH;
+                end
+                3'd3: begin
+                    mem_addr = {chan, 4'd6};
+                    mem_mask = MASK_LOW;
+                end
+                3'd4: begin
+                    mem_addr  = {chan, 4'd8};
+                    mem_wdata = {47'd0, saved_enable, 4'd0, eng_rdata[11:0]};
+                end
+                default: begin
+                    mem_addr = {chan, 4'd7};
+                    mem_mask = MASK_LOW;
+                end
+            endcase
+        end
+        if (in_state[S_WRITE_BACK]) begin
+            mem_addr  = {chan, item[3:0]};
+            case (item[2:0])
+                3'd0: mem_wdata = {43'd0, code_lock_bit, phase_lock_bit, late_count, early_count,
+                                   code_count, phase_count, fll_valid};
+                3'd1: mem_wdata = {16'd0, integrator};
+                3'd2: mem_wdata = read_data;
+                3'd3: mem_wdata = {11'd0, prompt_q, 11'd0, prompt_i};
+                3'd4: mem_wdata = {10'd0, filter_q, 10'd0, filter_i};
+                default: mem_wdata = {8'd0, filter_n, 8'd0, filter_p};
+            endcase
+        end
     end
 
     // SCHEDULER AND SLEEP UNIT CONTROLS
-    logic run_state;
-    logic saving;
-
-    assign run_state     = (state >= S_IDLE);
-    assign saving        = (state == S_FREEZE) || (state == S_SAVE);
-    assign accept_events = run_state & !saving & loop_enable;
-    assign measure       = run_state & !saving;
-    assign waking        = (state >= S_WAKE_WAIT) & (state <= S_LEAD);
-    assign release_ready = (state == S_LEAD);
+    // measure and waking are registered with the state, since they reach gate enables
+    assign accept_events = measure & loop_enable;
+    assign release_ready = in_state[S_LEAD];
 
     always_comb begin
         start_block = '0;
-        if (state == S_START) begin
+        if (in_state[S_START]) begin
             start_block[chan] = 1'b1;
         end
     end
@@ -553,713 +551,1355 @@ module loop_sequencer (
 
     assign dump_read_ok = (item < 5'd16) && !(staged && dump_used && !item[0]);
 
-    // SEQUENCER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state          <= S_SLEEP;
-            chan           <= '0;
-            item           <= '0;
-            captured       <= '0;
-            step           <= '0;
-            wait_count     <= '0;
-            bus_busy       <= 1'b0;
-            saved          <= 1'b0;
-            eng_req        <= 1'b0;
-            eng_write      <= 1'b0;
-            eng_chan       <= '0;
-            eng_addr       <= '0;
-            eng_wdata      <= '0;
-            take_service   <= 1'b0;
-            take_start     <= 1'b0;
-            hold_set       <= 1'b0;
-            timer_force    <= 1'b0;
-            cold_release   <= 1'b0;
-            fe_en          <= 1'b0;
-            chan_sleep     <= '1;
-            valid_flags    <= '0;
-            lock_phase     <= '0;
-            lock_code      <= '0;
-            reacq          <= '0;
-            sym_valid      <= 1'b0;
-            sym_value      <= '0;
-            sleep_clear    <= 1'b0;
-            cordic_start   <= 1'b0;
-            divider_start  <= 1'b0;
-            stage_i        <= '0;
-            stage_q        <= '0;
-            staged         <= 1'b0;
-            staged_slot    <= '0;
-            cordic_slot    <= '0;
-            runs           <= '0;
-            prompt_i       <= '0;
-            prompt_q       <= '0;
-            for (int k = 0; k < 6; k++) begin
-                magnitude[k] <= '0;
+    // BUS REQUESTS
+    logic        unit_idle;             // divider free and not just started
+    logic        read_request;
+    logic        write_request;
+    logic        request;
+    logic [7:0]  request_addr;
+    logic [31:0] request_data;
+
+    assign unit_idle = !divider_busy && !divider_start;
+
+    assign write_request = !bus_busy
+                         & ((in_state[S_PROP_CARRIER] & (step > 4'd1) & unit_idle)
+                          | (in_state[S_PROP_CODE] & (step > 4'd1) & unit_idle)
+                          | (in_state[S_PROP_FINISH] & (step == 4'd0) & unit_idle)
+                          | (in_state[S_PROP_FINISH] & (step == 4'd1))
+                          | (in_state[S_START] & ((item == 5'd0) | (item == 5'd2)))
+                          | (in_state[S_NEXT_WRITE] & (item < 5'd3)));
+    assign read_request  = !bus_busy
+                         & ((in_state[S_SAVE] & (item < 5'd6))
+                          | (in_state[S_FREQ_READ] & (item < 5'd2))
+                          | (in_state[S_DUMPS] & dump_read_ok));
+
+    always_comb begin
+        request_addr = {2'b00, REG_CTRL};
+        request_data = '0;
+        if (in_state[S_PROP_CARRIER]) begin
+            request_addr = {2'b00, REG_CARR_PHASE};
+            request_data = frac_sum[31:0];
+        end
+        if (in_state[S_PROP_CODE]) begin
+            request_addr = {2'b00, REG_CODE_FRAC};
+            request_data = frac_sum[31:0];
+        end
+        if (in_state[S_PROP_FINISH]) begin
+            if (step == 4'd0) begin
+                request_addr = {2'b00, REG_CODE_CHIP};
+                request_data = {20'd0, divider_remainder[11:0]};
+            end else begin
+                request_addr = {2'b00, REG_CTRL};
+                request_data = {30'd0, 1'b1, saved_enable};
             end
-            phase_error    <= '0;
-            freq_error     <= '0;
-            fll_shift      <= '0;
-            fll_cross      <= '0;
-            fll_dot        <= '0;
-            difference     <= '0;
-            total          <= '0;
-            code_error     <= '0;
-            carrier_step   <= '0;
-            code_step      <= '0;
-            code_next      <= '0;
-            doppler        <= '0;
-            jump           <= 1'b0;
-            jump_late      <= 1'b0;
-            filter_term    <= '0;
-            mul_a          <= '0;
-            mul_b          <= '0;
-            fll_valid      <= 1'b0;
-            phase_count    <= '0;
-            code_count     <= '0;
-            early_count    <= '0;
-            late_count     <= '0;
-            phase_lock_bit <= 1'b0;
-            code_lock_bit  <= 1'b0;
-            integrator     <= '0;
-            prev_i         <= '0;
-            prev_q         <= '0;
-            filter_i       <= '0;
-            filter_q       <= '0;
-            filter_p       <= '0;
-            filter_n       <= '0;
-            count          <= '0;
-            saved_chip     <= '0;
-            saved_enable   <= 1'b0;
-            frac_carry     <= 1'b0;
+        end
+        if (in_state[S_START]) begin
+            if (item == 5'd0) begin
+                request_addr = {2'b00, REG_CTRL};
+                request_data = 32'd3;
+            end else begin
+                request_addr = {2'b00, REG_NEXT_VALID};
+                request_data = 32'd0;
+            end
+        end
+        if (in_state[S_NEXT_WRITE]) begin
+            case (item[1:0])
+                2'd0: begin
+                    request_addr = {2'b00, REG_CARR_FREQ_NEXT};
+                    request_data = integrator[47:16] + 32'(carrier_step);
+                end
+                2'd1: begin
+                    request_addr = {2'b00, REG_CODE_FREQ_NEXT};
+                    request_data = code_next;
+                end
+                default: begin
+                    request_addr = {2'b00, REG_CODE_ADJ};
+                    request_data = jump_late ? BUMP_LATE : BUMP_EARLY;
+                end
+            endcase
+        end
+        if (in_state[S_SAVE]) begin
+            request_addr = {3'd0, item};
+        end
+        if (in_state[S_FREQ_READ]) begin
+            request_addr = (item == 5'd0) ? {2'b00, REG_CARR_FREQ} : {2'b00, REG_CODE_FREQ};
+        end
+        if (in_state[S_DUMPS]) begin
+            request_addr = {2'b00, REG_DUMP | {2'b00, item[3:0]}};
+        end
+    end
+
+    assign request = read_request | write_request;
+
+    // Every request loads the address, and only a write loads the data
+    logic request_enable;
+    logic request_clk;
+    logic write_data_enable;
+    logic write_data_clk;
+
+    assign request_enable    = request;
+    assign write_data_enable = write_request;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_enable),
+        .test_enable (scan_en),
+        .gclk        (request_clk)
+    );
+
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (write_data_enable),
+        .test_enable (scan_en),
+        .gclk        (write_data_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eng_write <= 1'b0;
+            eng_chan  <= '0;
+            eng_addr  <= '0;
         end else begin
+            eng_write <= write_request;
+            eng_chan  <= chan;
+            eng_addr  <= request_addr;
+        end
+    end
+
+    always_ff @(posedge write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eng_wdata <= '0;
+        end else begin
+            eng_wdata <= request_data;
+        end
+    end
+
+    // SEQUENCE CONTROL
+    // The quiet waits (settled sleep, wake wait, lead, idle) have no hold branch here. The
+    // control gate opens in them only on the event that ends the wait.
+    logic [3:0]  chan_next;
+    logic [4:0]  item_next;
+    logic [2:0]  captured_next;
+    logic [3:0]  step_next;
+    logic [3:0]  wait_count_next;
+    logic        bus_busy_next;
+    logic        saved_next;
+    logic        take_service_next;
+    logic        take_start_next;
+    logic        hold_set_next;
+    logic        timer_force_next;
+    logic        fe_en_next;
+    logic [9:0]  chan_sleep_next;
+    logic [9:0]  valid_flags_next;
+    logic [9:0]  lock_phase_next;
+    logic [9:0]  lock_code_next;
+    logic        sleep_clear_next;
+    logic        cordic_start_next;
+    logic        divider_start_next;
+    logic        staged_next;
+    logic [2:0]  cordic_slot_next;
+    logic [2:0]  runs_next;
+    logic        saved_enable_next;
+    logic        frac_carry_next;
+    logic        jump_next;
+    logic        jump_late_next;
+
+    always_comb begin
+        state_next         = state;
+        chan_next          = chan;
+        item_next          = item;
+        captured_next      = captured;
+        step_next          = step;
+        wait_count_next    = wait_count;
+        bus_busy_next      = request | (bus_busy & !eng_ack);
+        saved_next         = saved;
+        take_service_next  = 1'b0;
+        take_start_next    = 1'b0;
+        hold_set_next      = 1'b0;
+        timer_force_next   = 1'b0;
+        fe_en_next         = fe_en;
+        chan_sleep_next    = chan_sleep;
+        valid_flags_next   = valid_flags;
+        lock_phase_next    = lock_phase;
+        lock_code_next     = lock_code;
+        sleep_clear_next   = 1'b0;
+        cordic_start_next  = 1'b0;
+        divider_start_next = 1'b0;
+        staged_next        = staged;
+        cordic_slot_next   = cordic_slot;
+        runs_next          = runs;
+        saved_enable_next  = saved_enable;
+        frac_carry_next    = frac_carry;
+        jump_next          = jump;
+        jump_late_next     = jump_late;
+
+        case (state)
+
+            // SLEEP AND WAKE
+            S_SLEEP: begin
+                if (wait_count != 4'd15) begin
+                    wait_count_next = wait_count + 4'd1;
+                end else begin
+                    fe_en_next      = 1'b1;
+                    chan_sleep_next = '0;
+                    if (saved) begin
+                        state_next = S_WAKE_WAIT;
+                    end else begin
+                        state_next = S_IDLE;
+                    end
+                end
+            end
+
+            S_WAKE_WAIT: begin
+                step_next = '0;
+                if (wake_tick) begin
+                    state_next = S_WAKE_DIVIDE;
+                end else begin
+                    fe_en_next      = 1'b0;
+                    chan_sleep_next = all_channels;
+                    wait_count_next = '0;
+                    state_next      = S_SLEEP;
+                end
+            end
+
+            S_WAKE_DIVIDE: begin
+                chan_next = '0;
+                item_next = '0;
+                if (step == 4'd0) begin
+                    if (ratio_cycles == 32'd0) begin
+                        state_next = S_PROP_CHIP;
+                    end else begin
+                        divider_start_next = 1'b1;
+                        step_next          = 4'd1;
+                    end
+                end else if (unit_idle) begin
+                    state_next = S_PROP_CHIP;
+                end
+            end
+
+            S_PROP_CHIP: begin
+                step_next = '0;
+                if (item == 5'd0) begin
+                    item_next = 5'd1;
+                end
+                if (read_valid) begin
+                    saved_enable_next = read_data[16];
+                    state_next        = S_PROP_CARRIER;
+                end
+            end
+
+            S_PROP_CARRIER: begin
+                case (step)
+                    4'd0: step_next = 4'd1;
+                    4'd1: begin
+                        if (read_valid) begin
+                            divider_start_next = 1'b1;
+                            step_next          = 4'd2;
+                        end
+                    end
+                    default: begin
+                        if (unit_idle && !bus_busy) begin
+                            step_next  = '0;
+                            state_next = S_PROP_CODE;
+                        end
+                    end
+                endcase
+            end
+
+            S_PROP_CODE: begin
+                case (step)
+                    4'd0: step_next = 4'd1;
+                    4'd1: begin
+                        if (read_valid) begin
+                            divider_start_next = 1'b1;
+                            step_next          = 4'd2;
+                        end
+                    end
+                    default: begin
+                        if (unit_idle && !bus_busy) begin
+                            frac_carry_next    = frac_sum[32];
+                            divider_start_next = 1'b1;
+                            step_next          = '0;
+                            state_next         = S_PROP_FINISH;
+                        end
+                    end
+                endcase
+            end
+
+            S_PROP_FINISH: begin
+                case (step)
+                    4'd0: begin
+                        if (unit_idle && !bus_busy) begin
+                            step_next = 4'd1;
+                        end
+                    end
+                    4'd1: begin
+                        if (!bus_busy) begin
+                            step_next = 4'd2;
+                        end
+                    end
+                    default: begin
+                        // FLL history of the record is cleared by a masked write
+                        if (!bus_busy) begin
+                            item_next = '0;
+                            step_next = '0;
+                            if (chan == last_channel) begin
+                                state_next = S_LEAD;
+                            end else begin
+                                chan_next  = chan + 4'd1;
+                                state_next = S_PROP_CHIP;
+                            end
+                        end
+                    end
+                endcase
+            end
+
+            S_LEAD: begin
+                state_next = S_IDLE;
+            end
+
+            // BETWEEN SERVICES
+            S_IDLE: begin
+                item_next     = '0;
+                captured_next = '0;
+                step_next     = '0;
+                runs_next     = '0;
+                staged_next   = 1'b0;
+                if (!rx_en) begin
+                    hold_set_next    = 1'b1;
+                    sleep_clear_next = 1'b1;
+                    wait_count_next  = '0;
+                    state_next       = S_FREEZE;
+                end else if (start_ready) begin
+                    take_start_next              = 1'b1;
+                    chan_next                    = start_chan;
+                    valid_flags_next[start_chan] = 1'b0;
+                    lock_phase_next[start_chan]  = 1'b0;
+                    lock_code_next[start_chan]   = 1'b0;
+                    wait_count_next              = '0;
+                    state_next                   = S_START;
+                end else begin
+                    take_service_next = 1'b1;
+                    chan_next         = service_chan;
+                    if (valid_wide[service_chan]) begin
+                        state_next = S_RECORD_READ;
+                    end else begin
+                        state_next = S_FREQ_READ;
+                    end
+                end
+            end
+
+            S_START: begin
+                if (item == 5'd0 && !bus_busy) begin
+                    item_next = 5'd1;
+                end
+                if (eng_ack && item == 5'd1) begin
+                    item_next = 5'd2;
+                end
+                // Values staged by the old loop must not overwrite the new start values
+                if (item == 5'd2 && !bus_busy) begin
+                    item_next = 5'd3;
+                end
+                if (eng_ack && item == 5'd3) begin
+                    item_next = 5'd4;
+                end
+                // events already on their way when CLEAR lands are dropped as well
+                if (item == 5'd4) begin
+                    wait_count_next = wait_count + 4'd1;
+                    if (wait_count == 4'd7) begin
+                        state_next = S_IDLE;
+                    end
+                end
+            end
+
+            // SLEEP SAVE
+            S_FREEZE: begin
+                wait_count_next = wait_count + 4'd1;
+                if (wait_count == 4'd7) begin
+                    chan_next  = '0;
+                    item_next  = '0;
+                    state_next = S_SAVE;
+                end
+            end
+
+            S_SAVE: begin
+                if (eng_ack) begin
+                    item_next = item + 5'd1;
+                    if (item == 5'd0) begin
+                        saved_enable_next = eng_rdata[0];
+                    end
+                    if (item == 5'd5) begin
+                        item_next = '0;
+                        if (chan == last_channel) begin
+                            timer_force_next = 1'b1;
+                            fe_en_next       = 1'b0;
+                            chan_sleep_next  = all_channels;
+                            saved_next       = 1'b1;
+                            wait_count_next  = '0;
+                            state_next       = S_SLEEP;
+                        end else begin
+                            chan_next = chan + 4'd1;
+                        end
+                    end
+                end
+            end
+
+            // SERVICE: RECORD AND DUMPS
+            S_RECORD_READ: begin
+                if (item < 5'd6) begin
+                    item_next = item + 5'd1;
+                end
+                if (read_valid) begin
+                    captured_next = captured + 3'd1;
+                    if (captured > 3'd4) begin
+                        item_next  = '0;
+                        state_next = S_DUMPS;
+                    end
+                end
+            end
+
+            S_FREQ_READ: begin
+                if (eng_ack) begin
+                    item_next = item + 5'd1;
+                end
+                if (item == 5'd2) begin
+                    item_next = 5'd3;
+                end
+                if (read_valid) begin
+                    item_next  = '0;
+                    state_next = S_DUMPS;
+                end
+            end
+
+            S_DUMPS: begin
+                if (eng_ack) begin
+                    item_next = item + 5'd1;
+                    if (dump_used && item[0]) begin
+                        staged_next = 1'b1;
+                    end
+                end
+
+                // the CORDIC takes the staged tap in the cycle cordic_start is high
+                if (staged && !cordic_busy && !cordic_start) begin
+                    cordic_start_next = 1'b1;
+                    cordic_slot_next  = staged_slot;
+                end
+                if (cordic_start) begin
+                    staged_next = 1'b0;
+                end
+                if (cordic_done) begin
+                    runs_next = runs + 3'd1;
+                end
+                if (runs == 3'd6) begin
+                    step_next = '0;
+                    if (fll_valid) begin
+                        state_next = S_FLL;
+                    end else begin
+                        state_next = S_DLL;
+                    end
+                end
+            end
+
+            // SERVICE: FLL DISCRIMINATOR
+            S_FLL: begin
+                step_next = step + 4'd1;
+                if (step == 4'd8) begin
+                    cordic_start_next = 1'b1;
+                end
+                if (step > 4'd8) begin
+                    step_next = step;
+                    if (cordic_done) begin
+                        step_next  = '0;
+                        state_next = S_DLL;
+                    end
+                end
+            end
+
+            // SERVICE: DLL DISCRIMINATOR
+            S_DLL: begin
+                step_next = step + 4'd1;
+                if (step == 4'd1) begin
+                    if (total == '0) begin
+                        step_next  = '0;
+                        state_next = S_GAINS;
+                    end else begin
+                        divider_start_next = 1'b1;
+                    end
+                end
+                if (step > 4'd1) begin
+                    step_next = step;
+                    if (unit_idle) begin
+                        step_next  = '0;
+                        state_next = S_GAINS;
+                    end
+                end
+            end
+
+            // SERVICE: CARRIER FILTER
+            S_GAINS: begin
+                step_next = step + 4'd1;
+                if (step > 4'd6) begin
+                    step_next  = '0;
+                    state_next = S_CODE;
+                end
+            end
+
+            // SERVICE: CODE FILTER WITH CARRIER AIDING
+            S_CODE: begin
+                step_next = step + 4'd1;
+                case (step)
+                    4'd0: divider_start_next = 1'b1;
+                    4'd1: begin
+                        step_next = step;
+                        if (unit_idle) begin
+                            step_next = 4'd2;
+                        end
+                    end
+                    default: begin
+                        step_next  = '0;
+                        state_next = S_BUMP;
+                    end
+                endcase
+            end
+
+            // SERVICE: BUMP-JUMPING
+            S_BUMP: begin
+                step_next = step + 4'd1;
+                if (step != 4'd0) begin
+                    jump_next      = 1'b0;
+                    jump_late_next = 1'b0;
+                    if (bump_limit != 4'd0 && early_count >= 5'(bump_limit)) begin
+                        jump_next = 1'b1;
+                    end else if (bump_limit != 4'd0 && late_count >= 5'(bump_limit)) begin
+                        jump_next      = 1'b1;
+                        jump_late_next = 1'b1;
+                    end
+                    step_next  = '0;
+                    state_next = S_FILTER;
+                end
+            end
+
+            // SERVICE: LOCK FILTERS, THREE STEPS EACH
+            S_FILTER: begin
+                step_next = step + 4'd1;
+                if (step[1]) begin
+                    if (step[3:2] == 2'd3) begin
+                        step_next  = '0;
+                        state_next = S_LOCK;
+                    end else begin
+                        step_next = {step[3:2] + 2'd1, 2'd0};
+                    end
+                end
+            end
+
+            S_LOCK: begin
+                if (step == 4'd0) begin
+                    step_next = 4'd1;
+                end else begin
+                    item_next  = '0;
+                    state_next = S_NEXT_WRITE;
+                end
+            end
+
+            // SERVICE: WRITES
+            S_NEXT_WRITE: begin
+                if (eng_ack) begin
+                    item_next = item + 5'd1;
+                    if (item == 5'd2 || (item == 5'd1 && !jump)) begin
+                        item_next  = '0;
+                        state_next = S_WRITE_BACK;
+                    end
+                end
+            end
+
+            S_WRITE_BACK: begin
+                item_next = item + 5'd1;
+                if (item == 5'd5) begin
+                    valid_flags_next[chan] = 1'b1;
+                    lock_phase_next[chan]  = phase_lock_bit;
+                    lock_code_next[chan]   = code_lock_bit;
+                    state_next             = S_IDLE;
+                end
+            end
+
+            default: begin
+                state_next = S_IDLE;
+            end
+        endcase
+
+        // The idle state may not be clocked in its first cycle, so its clears happen on entry
+        if (state_next == S_IDLE && state != S_IDLE) begin
+            item_next     = '0;
+            captured_next = '0;
+            step_next     = '0;
+            runs_next     = '0;
+            staged_next   = 1'b0;
+        end
+    end
+
+    // CONTROL REGISTERS
+    logic quiet;
+    logic control_enable;
+    logic control_clk;
+
+    assign quiet          = in_state[S_SLEEP] | in_state[S_WAKE_WAIT] | in_state[S_LEAD] | in_state[S_IDLE];
+    assign control_enable = !quiet
+                          | (in_state[S_SLEEP] & ((wait_count != 4'd15) | rx_en))
+                          | (in_state[S_WAKE_WAIT] & (wake_tick | !rx_en))
+                          | (in_state[S_LEAD] & restarted)
+                          | (in_state[S_IDLE] & (!rx_en | start_ready | (loop_enable & service_ready)));
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gclk        (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= S_SLEEP;
+            in_state      <= 24'd1 << S_SLEEP;
+            measure       <= 1'b0;
+            waking        <= 1'b0;
+            chan          <= '0;
+            item          <= '0;
+            captured      <= '0;
+            step          <= '0;
+            wait_count    <= '0;
+            bus_busy      <= 1'b0;
+            saved         <= 1'b0;
             eng_req       <= 1'b0;
             take_service  <= 1'b0;
             take_start    <= 1'b0;
             hold_set      <= 1'b0;
             timer_force   <= 1'b0;
-            cold_release  <= 1'b0;
-            sym_valid     <= 1'b0;
+            fe_en         <= 1'b0;
+            chan_sleep    <= '1;
+            valid_flags   <= '0;
+            lock_phase    <= '0;
+            lock_code     <= '0;
             sleep_clear   <= 1'b0;
             cordic_start  <= 1'b0;
             divider_start <= 1'b0;
-            if (eng_ack) begin
-                bus_busy <= 1'b0;
+            staged        <= 1'b0;
+            cordic_slot   <= '0;
+            runs          <= '0;
+            saved_enable  <= 1'b0;
+            frac_carry    <= 1'b0;
+            jump          <= 1'b0;
+            jump_late     <= 1'b0;
+        end else begin
+            state         <= state_next;
+            in_state      <= 24'd1 << state_next;
+            measure       <= (state_next >= S_IDLE) && (state_next != S_FREEZE) && (state_next != S_SAVE);
+            waking        <= (state_next >= S_WAKE_WAIT) && (state_next <= S_LEAD);
+            chan          <= chan_next;
+            item          <= item_next;
+            captured      <= captured_next;
+            step          <= step_next;
+            wait_count    <= wait_count_next;
+            bus_busy      <= bus_busy_next;
+            saved         <= saved_next;
+            eng_req       <= request;
+            take_service  <= take_service_next;
+            take_start    <= take_start_next;
+            hold_set      <= hold_set_next;
+            timer_force   <= timer_force_next;
+            fe_en         <= fe_en_next;
+            chan_sleep    <= chan_sleep_next;
+            valid_flags   <= valid_flags_next;
+            lock_phase    <= lock_phase_next;
+            lock_code     <= lock_code_next;
+            sleep_clear   <= sleep_clear_next;
+            cordic_start  <= cordic_start_next;
+            divider_start <= divider_start_next;
+            staged        <= staged_next;
+            cordic_slot   <= cordic_slot_next;
+            runs          <= runs_next;
+            saved_enable  <= saved_enable_next;
+            frac_carry    <= frac_carry_next;
+            jump          <= jump_next;
+            jump_late     <= jump_late_next;
+        end
+    end
+
+    // LOAD CONDITIONS
+    logic fresh;                        // service of a channel without a valid record
+    logic record_load;
+    logic dump_load;
+    logic cordic_load;
+
+    assign fresh       = in_state[S_IDLE] & rx_en & !start_ready & loop_enable & service_ready
+                       & !valid_wide[service_chan];
+    assign record_load = in_state[S_RECORD_READ] & read_valid;
+    assign dump_load   = in_state[S_DUMPS] & eng_ack & dump_used;
+    assign cordic_load = in_state[S_DUMPS] & cordic_done;
+
+    // RECORD WORD 0: COUNTS AND FLAGS
+    logic bump_jump;
+    logic bump_count_enable;
+    logic bump_count_clk;
+    logic lock_count_enable;
+    logic lock_count_clk;
+
+    assign bump_jump         = (bump_limit != 4'd0)
+                             & ((early_count >= 5'(bump_limit)) | (late_count >= 5'(bump_limit)));
+    assign bump_count_enable = fresh | (record_load & (captured == 3'd0))
+                             | (in_state[S_BUMP] & ((step == 4'd0) | bump_jump));
+    assign lock_count_enable = fresh | (record_load & (captured == 3'd0)) | (in_state[S_LOCK] & (step == 4'd0));
+
+    clock_gate u_bump_count_gate (
+        .clk         (clk),
+        .enable      (bump_count_enable),
+        .test_enable (scan_en),
+        .gclk        (bump_count_clk)
+    );
+
+    clock_gate u_lock_count_gate (
+        .clk         (clk),
+        .enable      (lock_count_enable),
+        .test_enable (scan_en),
+        .gclk        (lock_count_clk)
+    );
+
+    always_ff @(posedge bump_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early_count <= '0;
+            late_count  <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            early_count <= read_data[13:9];
+            late_count  <= read_data[18:14];
+        end else if (in_state[S_BUMP] && step == 4'd0) begin
+            early_count <= count_step5(early_count, early_wins);
+            late_count  <= count_step5(late_count, late_wins);
+        end else begin
+            early_count <= '0;
+            late_count  <= '0;
+        end
+    end
+
+    always_ff @(posedge lock_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_count <= '0;
+            code_count  <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            phase_count <= read_data[4:1];
+            code_count  <= read_data[8:5];
+        end else if (in_state[S_LOCK]) begin
+            phase_count <= count_step4(phase_count, phase_condition);
+            code_count  <= count_step4(code_count, code_condition);
+        end else begin
+            phase_count <= '0;
+            code_count  <= '0;
+        end
+    end
+
+    // Three flags are too few for a gate of their own
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fll_valid      <= 1'b0;
+            phase_lock_bit <= 1'b0;
+            code_lock_bit  <= 1'b0;
+        end else if (record_load && captured == 3'd0) begin
+            fll_valid      <= read_data[0];
+            phase_lock_bit <= read_data[19];
+            code_lock_bit  <= read_data[20];
+        end else if (in_state[S_LOCK] && step != 4'd0) begin
+            fll_valid      <= 1'b1;
+            phase_lock_bit <= lock_step(phase_count, phase_lock_bit);
+            code_lock_bit  <= lock_step(code_count, code_lock_bit);
+        end else if (fresh) begin
+            fll_valid      <= 1'b0;
+            phase_lock_bit <= 1'b0;
+            code_lock_bit  <= 1'b0;
+        end
+    end
+
+    // CARRIER INTEGRATOR
+    logic integrator_enable;
+    logic integrator_clk;
+
+    assign integrator_enable = (record_load & (captured == 3'd1))
+                             | (in_state[S_FREQ_READ] & eng_ack & (item == 5'd0))
+                             | (in_state[S_GAINS] & ((step == 4'd3) | (step == 4'd4)));
+
+    clock_gate u_integrator_gate (
+        .clk         (clk),
+        .enable      (integrator_enable),
+        .test_enable (scan_en),
+        .gclk        (integrator_clk)
+    );
+
+    always_ff @(posedge integrator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integrator <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            integrator <= read_data[47:0];
+        end else if (in_state[S_FREQ_READ]) begin
+            integrator <= {eng_rdata, 16'd0};
+        end else if (step == 4'd3) begin
+            integrator <= integrator + (48'(product) <<< 4);
+        end else begin
+            integrator <= integrator + (48'(product) <<< 6);
+        end
+    end
+
+    // LAST PROMPT AND LOCK FILTERS
+    logic previous_enable;
+    logic previous_clk;
+    logic filter_i_enable;
+    logic filter_i_clk;
+    logic filter_q_enable;
+    logic filter_q_clk;
+    logic filter_p_enable;
+    logic filter_p_clk;
+    logic filter_n_enable;
+    logic filter_n_clk;
+    logic filter_store;
+
+    assign filter_store    = in_state[S_FILTER] & step[1];
+    assign previous_enable = fresh | (record_load & (captured == 3'd2));
+    assign filter_i_enable = fresh | (record_load & (captured == 3'd3)) | (filter_store & (step[3:2] == 2'd0));
+    assign filter_q_enable = fresh | (record_load & (captured == 3'd3)) | (filter_store & (step[3:2] == 2'd1));
+    assign filter_p_enable = fresh | (record_load & (captured == 3'd4)) | (filter_store & (step[3:2] == 2'd2));
+    assign filter_n_enable = fresh | (record_load & (captured == 3'd4)) | (filter_store & (step[3:2] == 2'd3));
+
+    clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (previous_enable),
+        .test_enable (scan_en),
+        .gclk        (previous_clk)
+    );
+
+    clock_gate u_filter_i_gate (
+        .clk         (clk),
+        .enable      (filter_i_enable),
+        .test_enable (scan_en),
+        .gclk        (filter_i_clk)
+    );
+
+    clock_gate u_filter_q_gate (
+        .clk         (clk),
+        .enable      (filter_q_enable),
+        .test_enable (scan_en),
+        .gclk        (filter_q_clk)
+    );
+
+    clock_gate u_filter_p_gate (
+        .clk         (clk),
+        .enable      (filter_p_enable),
+        .test_enable (scan_en),
+        .gclk        (filter_p_clk)
+    );
+
+    clock_gate u_filter_n_gate (
+        .clk         (clk),
+        .enable      (filter_n_enable),
+        .test_enable (scan_en),
+        .gclk        (filter_n_clk)
+    );
+
+    always_ff @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_i <= '0;
+            prev_q <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            prev_i <= read_data[20:0];
+            prev_q <= read_data[52:32];
+        end else begin
+            prev_i <= '0;
+            prev_q <= '0;
+        end
+    end
+
+    always_ff @(posedge filter_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_i <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            filter_i <= read_data[21:0];
+        end else if (in_state[S_FILTER]) begin
+            filter_i <= 22'(filter_next);
+        end else begin
+            filter_i <= '0;
+        end
+    end
+
+    always_ff @(posedge filter_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_q <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            filter_q <= read_data[53:32];
+        end else if (in_state[S_FILTER]) begin
+            filter_q <= 22'(filter_next);
+        end else begin
+            filter_q <= '0;
+        end
+    end
+
+    always_ff @(posedge filter_p_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_p <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            filter_p <= read_data[23:0];
+        end else if (in_state[S_FILTER]) begin
+            filter_p <= 24'(filter_next);
+        end else begin
+            filter_p <= '0;
+        end
+    end
+
+    always_ff @(posedge filter_n_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_n <= '0;
+        end else if (in_state[S_RECORD_READ]) begin
+            filter_n <= read_data[55:32];
+        end else if (in_state[S_FILTER]) begin
+            filter_n <= 24'(filter_next);
+        end else begin
+            filter_n <= '0;
+        end
+    end
+
+    // DUMPS
+    logic stage_i_enable;
+    logic stage_i_clk;
+    logic stage_q_enable;
+    logic stage_q_clk;
+    logic prompt_enable;
+    logic prompt_clk;
+
+    assign stage_i_enable = dump_load & !item[0];
+    assign stage_q_enable = dump_load & item[0];
+
+    // The prompt is copied from the staged tap when its CORDIC run starts. No read can replace
+    // a staged tap before that, and nothing uses the prompt before the dumps are done.
+    assign prompt_enable = in_state[S_DUMPS] & cordic_start & (cordic_slot == SLOT_P);
+
+    clock_gate u_stage_i_gate (
+        .clk         (clk),
+        .enable      (stage_i_enable),
+        .test_enable (scan_en),
+        .gclk        (stage_i_clk)
+    );
+
+    clock_gate u_stage_q_gate (
+        .clk         (clk),
+        .enable      (stage_q_enable),
+        .test_enable (scan_en),
+        .gclk        (stage_q_clk)
+    );
+
+    clock_gate u_prompt_gate (
+        .clk         (clk),
+        .enable      (prompt_enable),
+        .test_enable (scan_en),
+        .gclk        (prompt_clk)
+    );
+
+    always_ff @(posedge stage_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_i <= '0;
+        end else begin
+            stage_i <= eng_rdata[20:0];
+        end
+    end
+
+    always_ff @(posedge stage_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_q     <= '0;
+            staged_slot <= '0;
+        end else begin
+            stage_q     <= eng_rdata[20:0];
+            staged_slot <= dump_slot;
+        end
+    end
+
+    always_ff @(posedge prompt_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prompt_i <= '0;
+            prompt_q <= '0;
+        end else begin
+            prompt_i <= stage_i;
+            prompt_q <= stage_q;
+        end
+    end
+
+    // TAP MAGNITUDES
+    // The six runs of a service end in slot order (VE, E, P, L, VL, N), so the results shift in
+    // from the top and one gate serves every slot. They are read only after the sixth run.
+    logic magnitude_enable;
+    logic magnitude_clk;
+    logic phase_error_enable;
+    logic phase_error_clk;
+
+    assign magnitude_enable   = cordic_load;
+    assign phase_error_enable = cordic_load & (cordic_slot == SLOT_P);
+
+    clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (magnitude_enable),
+        .test_enable (scan_en),
+        .gclk        (magnitude_clk)
+    );
+
+    clock_gate u_phase_error_gate (
+        .clk         (clk),
+        .enable      (phase_error_enable),
+        .test_enable (scan_en),
+        .gclk        (phase_error_clk)
+    );
+
+    always_ff @(posedge magnitude_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 6; k++) begin
+                magnitude[k] <= '0;
             end
-            reacq <= reacq & ~reacq_clear;
+        end else begin
+            for (int k = 0; k < 5; k++) begin
+                magnitude[k] <= magnitude[k + 1];
+            end
+            magnitude[5] <= cordic_magnitude[21:0];
+        end
+    end
 
-            case (state)
+    always_ff @(posedge phase_error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_error <= '0;
+        end else begin
+            phase_error <= cordic_angle;
+        end
+    end
 
-                // SLEEP AND WAKE
-                S_SLEEP: begin
-                    if (wait_count != 4'd15) begin
-                        wait_count <= wait_count + 4'd1;
-                    end else if (rx_en) begin
-                        fe_en      <= 1'b1;
-                        chan_sleep <= '0;
-                        if (saved) begin
-                            state <= S_WAKE_WAIT;
-                        end else begin
-                            cold_release <= 1'b1;
-                            state        <= S_IDLE;
-                        end
-                    end
+    // FLL DISCRIMINATOR
+    logic freq_error_enable;
+    logic freq_error_clk;
+    logic fll_cross_enable;
+    logic fll_cross_clk;
+    logic fll_dot_enable;
+    logic fll_dot_clk;
+
+    assign freq_error_enable = (in_state[S_DUMPS] & (runs == 3'd6) & !fll_valid)
+                             | (in_state[S_FLL] & (step > 4'd8) & cordic_done);
+    assign fll_cross_enable  = in_state[S_FLL] & ((step == 4'd4) | (step == 4'd5));
+    assign fll_dot_enable    = in_state[S_FLL] & ((step == 4'd6) | (step == 4'd7));
+
+    clock_gate u_freq_error_gate (
+        .clk         (clk),
+        .enable      (freq_error_enable),
+        .test_enable (scan_en),
+        .gclk        (freq_error_clk)
+    );
+
+    clock_gate u_fll_cross_gate (
+        .clk         (clk),
+        .enable      (fll_cross_enable),
+        .test_enable (scan_en),
+        .gclk        (fll_cross_clk)
+    );
+
+    clock_gate u_fll_dot_gate (
+        .clk         (clk),
+        .enable      (fll_dot_enable),
+        .test_enable (scan_en),
+        .gclk        (fll_dot_clk)
+    );
+
+    always_ff @(posedge freq_error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_error <= '0;
+        end else if (in_state[S_FLL]) begin
+            freq_error <= cordic_angle;
+        end else begin
+            freq_error <= '0;
+        end
+    end
+
+    // Four bits are too few for a gate of their own
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fll_shift <= '0;
+        end else if (in_state[S_FLL] && step == 4'd0) begin
+            fll_shift <= scale_needed;
+        end
+    end
+
+    always_ff @(posedge fll_cross_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fll_cross <= '0;
+        end else if (step[0]) begin
+            fll_cross <= fll_cross - 22'(product);
+        end else begin
+            fll_cross <= 22'(product);
+        end
+    end
+
+    always_ff @(posedge fll_dot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fll_dot <= '0;
+        end else if (step[0]) begin
+            fll_dot <= fll_dot + 22'(product);
+        end else begin
+            fll_dot <= 22'(product);
+        end
+    end
+
+    // MULTIPLIER OPERANDS
+    // FLL steps 1 to 4 take the scaled prompts, gain steps 0 to 3 an error and its gain
+    logic operand_clk;
+
+    assign operand_enable = (in_state[S_FLL] & (step >= 4'd1) & (step <= 4'd4))
+                          | (in_state[S_GAINS] & (step <= 4'd3));
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_enable),
+        .test_enable (scan_en),
+        .gclk        (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mul_a <= '0;
+            mul_b <= '0;
+        end else if (in_state[S_FLL]) begin
+            mul_a <= 17'(scaled_last);
+            mul_b <= scaled_this;
+        end else begin
+            case (step[1:0])
+                2'd0: begin
+                    mul_a <= 17'(phase_error);
+                    mul_b <= $signed({5'd0, pll_ki});
                 end
-
-                S_WAKE_WAIT: begin
-                    step <= '0;
-                    if (wake_tick) begin
-                        state <= S_WAKE_DIVIDE;
-                    end else if (!rx_en) begin
-                        fe_en      <= 1'b0;
-                        chan_sleep <= all_channels;
-                        wait_count <= '0;
-                        state      <= S_SLEEP;
-                    end
+                2'd1: begin
+                    mul_a <= 17'(freq_error);
+                    mul_b <= $signed({5'd0, fll_kf});
                 end
-
-                S_WAKE_DIVIDE: begin
-                    chan <= '0;
-                    item <= '0;
-                    if (step == 4'd0) begin
-                        if (over_limit || ratio_cycles == 32'd0) begin
-                            reacq <= all_channels;
-                        end
-                        if (ratio_cycles == 32'd0) begin
-                            count <= WAKE_LEAD;
-                            state <= S_PROP_CHIP;
-                        end else begin
-                            divider_start <= 1'b1;
-                            step          <= 4'd1;
-                        end
-                    end else if (!divider_busy && !divider_start) begin
-                        count <= {1'b0, divider_quotient[31:0]} + WAKE_LEAD;
-                        state <= S_PROP_CHIP;
-                    end
+                2'd2: begin
+                    mul_a <= 17'(phase_error);
+                    mul_b <= $signed({5'd0, pll_kp});
                 end
-
-                S_PROP_CHIP: begin
-                    step <= '0;
-                    if (item == 5'd0) begin
-                        item <= 5'd1;
-                    end
-                    if (read_valid) begin
-                        saved_chip   <= read_data[11:0];
-                        saved_enable <= read_data[16];
-                        state        <= S_PROP_CARRIER;
-                    end
-                end
-
-                S_PROP_CARRIER: begin
-                    case (step)
-                        4'd0: step <= 4'd1;
-                        4'd1: begin
-                            if (read_valid) begin
-                                divider_start <= 1'b1;
-                                step          <= 4'd2;
-                            end
-                        end
-                        default: begin
-                            if (!divider_busy && !divider_start && !bus_busy) begin
-                                eng_req   <= 1'b1;
-                                bus_busy  <= 1'b1;
-                                eng_write <= 1'b1;
-                                eng_chan  <= chan;
-                                eng_addr  <= {2'b00, REG_CARR_PHASE};
-                                eng_wdata <= frac_sum[31:0];
-                                step      <= '0;
-                                state     <= S_PROP_CODE;
-                            end
-                        end
-                    endcase
-                end
-
-                S_PROP_CODE: begin
-                    case (step)
-                        4'd0: step <= 4'd1;
-                        4'd1: begin
-                            if (read_valid) begin
-                                divider_start <= 1'b1;
-                                step          <= 4'd2;
-                            end
-                        end
-                        default: begin
-                            if (!divider_busy && !divider_start && !bus_busy) begin
-                                eng_req       <= 1'b1;
-                                bus_busy      <= 1'b1;
-                                eng_write     <= 1'b1;
-                                eng_chan      <= chan;
-                                eng_addr      <= {2'b00, REG_CODE_FRAC};
-                                eng_wdata     <= frac_sum[31:0];
-                                frac_carry    <= frac_sum[32];
-                                divider_start <= 1'b1;
-                                step          <= '0;
-                                state         <= S_PROP_FINISH;
-                            end
-                        end
-                    endcase
-                end
-
-                S_PROP_FINISH: begin
-                    case (step)
-                        4'd0: begin
-                            if (!divider_busy && !divider_start && !bus_busy) begin
-                                eng_req   <= 1'b1;
-                                bus_busy  <= 1'b1;
-                                eng_write <= 1'b1;
-                                eng_chan  <= chan;
-                                eng_addr  <= {2'b00, REG_CODE_CHIP};
-                                eng_wdata <= {20'd0, divider_remainder[11:0]};
-                                step      <= 4'd1;
-                            end
-                        end
-                        4'd1: begin
-                            if (!bus_busy) begin
-                                eng_req   <= 1'b1;
-                                bus_busy  <= 1'b1;
-                                eng_write <= 1'b1;
-                                eng_chan  <= chan;
-                                eng_addr  <= {2'b00, REG_CTRL};
-                                eng_wdata <= {30'd0, 1'b1, saved_enable};
-                                step      <= 4'd2;
-                            end
-                        end
-                        default: begin
-                            // FLL history of the record is cleared by a masked write
-                            if (!bus_busy) begin
-                                item <= '0;
-                                step <= '0;
-                                if (chan == last_channel) begin
-                                    state <= S_LEAD;
-                                end else begin
-                                    chan  <= chan + 4'd1;
-                                    state <= S_PROP_CHIP;
-                                end
-                            end
-                        end
-                    endcase
-                end
-
-                S_LEAD: begin
-                    if (restarted) begin
-                        state <= S_IDLE;
-                    end
-                end
-
-                // BETWEEN SERVICES
-                S_IDLE: begin
-                    item     <= '0;
-                    captured <= '0;
-                    step     <= '0;
-                    runs     <= '0;
-                    staged   <= 1'b0;
-                    if (!rx_en) begin
-                        hold_set    <= 1'b1;
-                        sleep_clear <= 1'b1;
-                        wait_count  <= '0;
-                        state       <= S_FREEZE;
-                    end else if (start_ready) begin
-                        take_start              <= 1'b1;
-                        chan                    <= start_chan;
-                        valid_flags[start_chan] <= 1'b0;
-                        lock_phase[start_chan]  <= 1'b0;
-                        lock_code[start_chan]   <= 1'b0;
-                        wait_count              <= '0;
-                        state                   <= S_START;
-                    end else if (loop_enable && service_ready) begin
-                        take_service <= 1'b1;
-                        chan         <= service_chan;
-                        if (valid_wide[service_chan]) begin
-                            state <= S_RECORD_READ;
-                        end else begin
-                            fll_valid      <= 1'b0;
-                            phase_count    <= '0;
-                            code_count     <= '0;
-                            early_count    <= '0;
-                            late_count     <= '0;
-                            phase_lock_bit <= 1'b0;
-                            code_lock_bit  <= 1'b0;
-                            prev_i         <= '0;
-                            prev_q         <= '0;
-                            filter_i       <= '0;
-                            filter_q       <= '0;
-                            filter_p       <= '0;
-                            filter_n       <= '0;
-                            state          <= S_FREQ_READ;
-                        end
-                    end
-                end
-
-                S_START: begin
-                    if (item == 5'd0 && !bus_busy) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b1;
-                        eng_chan  <= chan;
-                        eng_addr  <= {2'b00, REG_CTRL};
-                        eng_wdata <= 32'd3;
-                        item      <= 5'd1;
-                    end
-                    if (eng_ack && item == 5'd1) begin
-                        item <= 5'd2;
-                    end
-                    // Values staged by the old loop must not overwrite the new start values
-                    if (item == 5'd2 && !bus_busy) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b1;
-                        eng_chan  <= chan;
-                        eng_addr  <= {2'b00, REG_NEXT_VALID};
-                        eng_wdata <= 32'd0;
-                        item      <= 5'd3;
-                    end
-                    if (eng_ack && item == 5'd3) begin
-                        item <= 5'd4;
-                    end
-                    // events already on their way when CLEAR lands are dropped as well
-                    if (item == 5'd4) begin
-                        wait_count <= wait_count + 4'd1;
-                        if (wait_count == 4'd7) begin
-                            state <= S_IDLE;
-                        end
-                    end
-                end
-
-                // SLEEP SAVE
-                S_FREEZE: begin
-                    wait_count <= wait_count + 4'd1;
-                    if (wait_count == 4'd7) begin
-                        chan  <= '0;
-                        item  <= '0;
-                        state <= S_SAVE;
-                    end
-                end
-
-                S_SAVE: begin
-                    if (!bus_busy && item < 5'd6) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b0;
-                        eng_chan  <= chan;
-                        eng_addr  <= {3'd0, item};
-                    end
-                    if (eng_ack) begin
-                        item <= item + 5'd1;
-                        if (item == 5'd0) begin
-                            saved_enable <= eng_rdata[0];
-                        end
-                        if (item == 5'd5) begin
-                            item <= '0;
-                            if (chan == last_channel) begin
-                                timer_force <= 1'b1;
-                                fe_en       <= 1'b0;
-                                chan_sleep  <= all_channels;
-                                saved       <= 1'b1;
-                                wait_count  <= '0;
-                                state       <= S_SLEEP;
-                            end else begin
-                                chan <= chan + 4'd1;
-                            end
-                        end
-                    end
-                end
-
-                // SERVICE: RECORD AND DUMPS
-                S_RECORD_READ: begin
-                    if (item < 5'd6) begin
-                        item <= item + 5'd1;
-                    end
-                    if (read_valid) begin
-                        captured <= captured + 3'd1;
-                        case (captured)
-                            3'd0: begin
-                                fll_valid      <= read_data[0];
-                                phase_count    <= read_data[4:1];
-                                code_count     <= read_data[8:5];
-                                early_count    <= read_data[13:9];
-                                late_count     <= read_data[18:14];
-                                phase_lock_bit <= read_data[19];
-                                code_lock_bit  <= read_data[20];
-                            end
-                            3'd1: integrator <= read_data[47:0];
-                            3'd2: begin
-                                prev_i <= read_data[20:0];
-                                prev_q <= read_data[52:32];
-                            end
-                            3'd3: begin
-                                filter_i <= read_data[21:0];
-                                filter_q <= read_data[53:32];
-                            end
-                            3'd4: begin
-                                filter_p <= read_data[23:0];
-                                filter_n <= read_data[55:32];
-                            end
-                            default: begin
-                                item  <= '0;
-                                state <= S_DUMPS;
-                            end
-                        endcase
-                    end
-                end
-
-                S_FREQ_READ: begin
-                    if (!bus_busy && item < 5'd2) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b0;
-                        eng_chan  <= chan;
-                        eng_addr  <= (item == 5'd0) ? {2'b00, REG_CARR_FREQ} : {2'b00, REG_CODE_FREQ};
-                    end
-                    if (eng_ack) begin
-                        item <= item + 5'd1;
-                        if (item == 5'd0) begin
-                            integrator <= {eng_rdata, 16'd0};
-                        end
-                    end
-                    if (item == 5'd2) begin
-                        item <= 5'd3;
-                    end
-                    if (read_valid) begin
-                        item  <= '0;
-                        state <= S_DUMPS;
-                    end
-                end
-
-                S_DUMPS: begin
-                    if (!bus_busy && dump_read_ok) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b0;
-                        eng_chan  <= chan;
-                        eng_addr  <= {2'b00, REG_DUMP | {2'b00, item[3:0]}};
-                    end
-                    if (eng_ack) begin
-                        item <= item + 5'd1;
-                        if (dump_used) begin
-                            if (item[0]) begin
-                                stage_q     <= eng_rdata[20:0];
-                                staged      <= 1'b1;
-                                staged_slot <= dump_slot;
-                            end else begin
-                                stage_i <= eng_rdata[20:0];
-                            end
-                            if (dump_slot == SLOT_P) begin
-                                if (item[0]) begin
-                                    prompt_q <= eng_rdata[20:0];
-                                end else begin
-                                    prompt_i <= eng_rdata[20:0];
-                                end
-                            end
-                        end
-                    end
-
-                    // the CORDIC takes the staged tap in the cycle cordic_start is high
-                    if (staged && !cordic_busy && !cordic_start) begin
-                        cordic_start <= 1'b1;
-                        cordic_slot  <= staged_slot;
-                    end
-                    if (cordic_start) begin
-                        staged <= 1'b0;
-                    end
-                    if (cordic_done) begin
-                        magnitude[cordic_slot] <= cordic_magnitude[21:0];
-                        runs                   <= runs + 3'd1;
-                        if (cordic_slot == SLOT_P) begin
-                            phase_error <= cordic_angle;
-                        end
-                    end
-                    if (runs == 3'd6) begin
-                        step <= '0;
-                        if (fll_valid) begin
-                            state <= S_FLL;
-                        end else begin
-                            freq_error <= '0;
-                            state      <= S_DLL;
-                        end
-                    end
-                end
-
-                // SERVICE: FLL DISCRIMINATOR
-                S_FLL: begin
-                    step <= step + 4'd1;
-                    case (step)
-                        4'd0: fll_shift <= scale_needed;
-                        4'd1, 4'd2, 4'd3: begin
-                            mul_a <= 17'(scaled_last);
-                            mul_b <= scaled_this;
-                        end
-                        4'd4: begin
-                            mul_a     <= 17'(scaled_last);
-                            mul_b     <= scaled_this;
-                            fll_cross <= 22'(product);
-                        end
-                        4'd5: fll_cross <= fll_cross - 22'(product);
-                        4'd6: fll_dot <= 22'(product);
-                        4'd7: fll_dot <= fll_dot + 22'(product);
-                        4'd8: cordic_start <= 1'b1;
-                        default: begin
-                            step <= step;
-                            if (cordic_done) begin
-                                freq_error <= cordic_angle;
-                                step       <= '0;
-                                state      <= S_DLL;
-                            end
-                        end
-                    endcase
-                end
-
-                // SERVICE: DLL DISCRIMINATOR
-                S_DLL: begin
-                    step <= step + 4'd1;
-                    case (step)
-                        4'd0: begin
-                            difference <= $signed({1'b0, magnitude[SLOT_E]}) - $signed({1'b0, magnitude[SLOT_L]});
-                            total      <= {1'b0, magnitude[SLOT_E]} + {1'b0, magnitude[SLOT_L]};
-                        end
-                        4'd1: begin
-                            if (total == '0) begin
-                                code_error <= '0;
-                                step       <= '0;
-                                state      <= S_GAINS;
-                            end else begin
-                                divider_start <= 1'b1;
-                            end
-                        end
-                        default: begin
-                            step <= step;
-                            if (!divider_busy && !divider_start) begin
-                                code_error <= difference[22] ? -$signed({1'b0, divider_quotient[15:0]})
-                                                             : $signed({1'b0, divider_quotient[15:0]});
-                                step       <= '0;
-                                state      <= S_GAINS;
-                            end
-                        end
-                    endcase
-                end
-
-                // SERVICE: CARRIER FILTER
-                S_GAINS: begin
-                    step <= step + 4'd1;
-                    case (step)
-                        4'd0: begin
-                            mul_a <= 17'(phase_error);
-                            mul_b <= $signed({5'd0, pll_ki});
-                        end
-                        4'd1: begin
-                            mul_a <= 17'(freq_error);
-                            mul_b <= $signed({5'd0, fll_kf});
-                        end
-                        4'd2: begin
-                            mul_a <= 17'(phase_error);
-                            mul_b <= $signed({5'd0, pll_kp});
-                        end
-                        4'd3: begin
-                            mul_a      <= code_error;
-                            mul_b      <= $signed({5'd0, dll_kd});
-                            integrator <= integrator + (48'(product) <<< 4);
-                        end
-                        4'd4: integrator <= integrator + (48'(product) <<< 6);
-                        4'd5: carrier_step <= 14'(product >>> 8);
-                        4'd6: code_step <= 12'(product >>> 12);
-                        default: begin
-                            doppler   <= saturate24(33'($signed(integrator[47:16])) - 33'($signed(carr_start)));
-                            step      <= '0;
-                            state     <= S_CODE;
-                        end
-                    endcase
-                end
-
-                // SERVICE: CODE FILTER WITH CARRIER AIDING
-                S_CODE: begin
-                    step <= step + 4'd1;
-                    case (step)
-                        4'd0: divider_start <= 1'b1;
-                        4'd1: begin
-                            step <= step;
-                            if (!divider_busy && !divider_start) begin
-                                code_next <= code_start + 32'(code_step);
-                                step      <= 4'd2;
-                            end
-                        end
-                        default: begin
-                            code_next <= doppler[23] ? code_next - divider_quotient[31:0]
-                                                     : code_next + divider_quotient[31:0];
-                            step      <= '0;
-                            state     <= S_BUMP;
-                        end
-                    endcase
-                end
-
-                // SERVICE: BUMP-JUMPING
-                S_BUMP: begin
-                    step <= step + 4'd1;
-                    if (step == 4'd0) begin
-                        early_count <= count_step5(early_count, early_wins);
-                        late_count  <= count_step5(late_count, late_wins);
-                    end else begin
-                        jump      <= 1'b0;
-                        jump_late <= 1'b0;
-                        if (bump_limit != 4'd0 && early_count >= 5'(bump_limit)) begin
-                            jump        <= 1'b1;
-                            early_count <= '0;
-                            late_count  <= '0;
-                        end else if (bump_limit != 4'd0 && late_count >= 5'(bump_limit)) begin
-                            jump        <= 1'b1;
-                            jump_late   <= 1'b1;
-                            early_count <= '0;
-                            late_count  <= '0;
-                        end
-                        step  <= '0;
-                        state <= S_FILTER;
-                    end
-                end
-
-                // SERVICE: LOCK FILTERS, THREE STEPS EACH
-                S_FILTER: begin
-                    step <= step + 4'd1;
-                    case (step[1:0])
-                        2'd0: filter_term <= filter_input[24] ? -filter_input : filter_input;
-                        2'd1: filter_term <= filter_term - filter_state;
-                        default: begin
-                            case (step[3:2])
-                                2'd0: filter_i <= 22'(filter_next);
-                                2'd1: filter_q <= 22'(filter_next);
-                                2'd2: filter_p <= 24'(filter_next);
-                                default: begin
-                                    filter_n <= 24'(filter_next);
-                                    step     <= '0;
-                                    state    <= S_LOCK;
-                                end
-                            endcase
-                            if (step[3:2] != 2'd3) begin
-                                step <= {step[3:2] + 2'd1, 2'd0};
-                            end
-                        end
-                    endcase
-                end
-
-                S_LOCK: begin
-                    if (step == 4'd0) begin
-                        phase_count <= count_step4(phase_count, phase_condition);
-                        code_count  <= count_step4(code_count, code_condition);
-                        step        <= 4'd1;
-                    end else begin
-                        phase_lock_bit <= lock_step(phase_count, phase_lock_bit);
-                        code_lock_bit  <= lock_step(code_count, code_lock_bit);
-                        fll_valid      <= 1'b1;
-                        item           <= '0;
-                        state          <= S_NEXT_WRITE;
-                    end
-                end
-
-                // SERVICE: WRITES
-                S_NEXT_WRITE: begin
-                    if (!bus_busy && item < 5'd3) begin
-                        eng_req   <= 1'b1;
-                        bus_busy  <= 1'b1;
-                        eng_write <= 1'b1;
-                        eng_chan  <= chan;
-                        case (item[1:0])
-                            2'd0: begin
-                                eng_addr  <= {2'b00, REG_CARR_FREQ_NEXT};
-                                eng_wdata <= integrator[47:16] + 32'(carrier_step);
-                            end
-                            2'd1: begin
-                                eng_addr  <= {2'b00, REG_CODE_FREQ_NEXT};
-                                eng_wdata <= code_next;
-                            end
-                            default: begin
-                                eng_addr  <= {2'b00, REG_CODE_ADJ};
-                                eng_wdata <= jump_late ? BUMP_LATE : BUMP_EARLY;
-                            end
-                        endcase
-                    end
-                    if (eng_ack) begin
-                        item <= item + 5'd1;
-                        if (item == 5'd2 || (item == 5'd1 && !jump)) begin
-                            item  <= '0;
-                            state <= S_WRITE_BACK;
-                        end
-                    end
-                end
-
-                S_WRITE_BACK: begin
-                    item <= item + 5'd1;
-                    if (item == 5'd5) begin
-                        valid_flags[chan] <= 1'b1;
-                        lock_phase[chan]  <= phase_lock_bit;
-                        lock_code[chan]   <= code_lock_bit;
-                        if (chan == sym_chan) begin
-                            sym_valid <= 1'b1;
-                            sym_value <= prompt_i;
-                        end
-                        state <= S_IDLE;
-                    end
-                end
-
                 default: begin
-                    state <= S_IDLE;
+                    mul_a <= code_error;
+                    mul_b <= $signed({5'd0, dll_kd});
                 end
             endcase
+        end
+    end
+
+    // DLL DISCRIMINATOR
+    logic discriminator_enable;
+    logic discriminator_clk;
+    logic code_error_enable;
+    logic code_error_clk;
+
+    assign discriminator_enable = in_state[S_DLL] & (step == 4'd0);
+    assign code_error_enable    = in_state[S_DLL] & (((step == 4'd1) & (total == '0)) | ((step > 4'd1) & unit_idle));
+
+    clock_gate u_discriminator_gate (
+        .clk         (clk),
+        .enable      (discriminator_enable),
+        .test_enable (scan_en),
+        .gclk        (discriminator_clk)
+    );
+
+    clock_gate u_code_error_gate (
+        .clk         (clk),
+        .enable      (code_error_enable),
+        .test_enable (scan_en),
+        .gclk        (code_error_clk)
+    );
+
+    always_ff @(posedge discriminator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference <= '0;
+            total      <= '0;
+        end else begin
+            difference <= $signed({1'b0, magnitude[SLOT_E]}) - $signed({1'b0, magnitude[SLOT_L]});
+            total      <= {1'b0, magnitude[SLOT_E]} + {1'b0, magnitude[SLOT_L]};
+        end
+    end
+
+    always_ff @(posedge code_error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_error <= '0;
+        end else if (step == 4'd1) begin
+            code_error <= '0;
+        end else begin
+            code_error <= difference[22] ? -$signed({1'b0, divider_quotient[15:0]})
+                                         : $signed({1'b0, divider_quotient[15:0]});
+        end
+    end
+
+    // CARRIER FILTER OUTPUTS
+    // The code gain's product is ready in step 6 and still held in step 7, so the code step
+    // loads with the Doppler there.
+    logic carrier_step_enable;
+    logic carrier_step_clk;
+    logic doppler_enable;
+    logic doppler_clk;
+
+    assign carrier_step_enable = in_state[S_GAINS] & (step == 4'd5);
+    assign doppler_enable      = in_state[S_GAINS] & (step > 4'd6);
+
+    clock_gate u_carrier_step_gate (
+        .clk         (clk),
+        .enable      (carrier_step_enable),
+        .test_enable (scan_en),
+        .gclk        (carrier_step_clk)
+    );
+
+    clock_gate u_doppler_gate (
+        .clk         (clk),
+        .enable      (doppler_enable),
+        .test_enable (scan_en),
+        .gclk        (doppler_clk)
+    );
+
+    always_ff @(posedge carrier_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_step <= '0;
+        end else begin
+            carrier_step <= 14'(product >>> 8);
+        end
+    end
+
+    always_ff @(posedge doppler_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_step <= '0;
+            doppler   <= '0;
+        end else begin
+            code_step <= 12'(product >>> 12);
+            doppler   <= saturate24(33'($signed(integrator[47:16])) - 33'($signed(carr_start)));
+        end
+    end
+
+    // AIDED CODE FREQUENCY
+    logic code_next_enable;
+    logic code_next_clk;
+
+    assign code_next_enable = in_state[S_CODE] & (((step == 4'd1) & unit_idle) | (step > 4'd1));
+
+    clock_gate u_code_next_gate (
+        .clk         (clk),
+        .enable      (code_next_enable),
+        .test_enable (scan_en),
+        .gclk        (code_next_clk)
+    );
+
+    always_ff @(posedge code_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_next <= '0;
+        end else if (step == 4'd1) begin
+            code_next <= code_start + 32'(code_step);
+        end else begin
+            code_next <= doppler[23] ? code_next - divider_quotient[31:0]
+                                     : code_next + divider_quotient[31:0];
+        end
+    end
+
+    // FILTER TERM
+    logic filter_term_enable;
+    logic filter_term_clk;
+
+    assign filter_term_enable = in_state[S_FILTER] & !step[1];
+
+    clock_gate u_filter_term_gate (
+        .clk         (clk),
+        .enable      (filter_term_enable),
+        .test_enable (scan_en),
+        .gclk        (filter_term_clk)
+    );
+
+    always_ff @(posedge filter_term_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_term <= '0;
+        end else if (step[0]) begin
+            filter_term <= filter_term - filter_state;
+        end else begin
+            filter_term <= filter_input[24] ? -filter_input : filter_input;
+        end
+    end
+
+    // WAKE PROPAGATION
+    logic count_enable;
+    logic count_clk;
+    logic saved_chip_enable;
+    logic saved_chip_clk;
+
+    assign count_enable      = in_state[S_WAKE_DIVIDE]
+                             & (((step == 4'd0) & (ratio_cycles == 32'd0)) | ((step != 4'd0) & unit_idle));
+    assign saved_chip_enable = in_state[S_PROP_CHIP] & read_valid;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    clock_gate u_saved_chip_gate (
+        .clk         (clk),
+        .enable      (saved_chip_enable),
+        .test_enable (scan_en),
+        .gclk        (saved_chip_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else if (step == 4'd0) begin
+            count <= WAKE_LEAD;
+        end else begin
+            count <= {1'b0, divider_quotient[31:0]} + WAKE_LEAD;
+        end
+    end
+
+    always_ff @(posedge saved_chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saved_chip <= '0;
+        end else begin
+            saved_chip <= read_data[11:0];
+        end
+    end
+
+    // SYMBOL OUTPUT
+    logic symbol_enable;
+    logic symbol_clk;
+
+    assign symbol_enable = in_state[S_WRITE_BACK] & (item == 5'd5) & (chan == sym_chan);
+
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (symbol_enable),
+        .test_enable (scan_en),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_value <= '0;
+        end else begin
+            sym_value <= prompt_i;
+        end
+    end
+
+    // ONE-CYCLE PULSES AND REACQ
+    // These stay on the free clock. The two pulses end in the idle state, whose gate may stay
+    // closed, and REACQ is cleared by register writes in any state.
+    logic reacq_set;
+
+    assign reacq_set = in_state[S_WAKE_DIVIDE] & (step == 4'd0) & (over_limit | (ratio_cycles == 32'd0));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cold_release <= 1'b0;
+            sym_valid    <= 1'b0;
+            reacq        <= '0;
+        end else begin
+            cold_release <= in_state[S_SLEEP] & (wait_count == 4'd15) & rx_en & !saved;
+            sym_valid    <= symbol_enable;
+            reacq        <= reacq_set ? all_channels : (reacq & ~reacq_clear);
         end
     end
 
