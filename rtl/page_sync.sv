@@ -31,7 +31,14 @@ module page_sync (
     logic               bank;
     logic               loss_pending;
 
-    logic       history_clk;
+    logic [3:0] history_clk;              // one gate per quarter of the history
+    logic       fill_clk;
+    logic       position_clk;
+    logic       column_clk;
+    logic       write_clk;
+    logic       fill_enable;
+    logic       position_enable;
+    logic       column_enable;
     logic       take;
     logic       hard;
     logic [9:0] new_window;
@@ -51,29 +58,86 @@ module page_sync (
     assign found_inverse = (new_window == ~PATTERN) & (old_window == ~PATTERN);
     assign declare       = take & ~sync & (fill == 9'(HISTORY)) & (found_normal | found_inverse);
 
-    // The history shifts once per symbol, so it has its own clock gate leaf. It is not cleared
-    // with the search, because fill hides what is stale.
-    clock_gate u_history_gate (
+    // HISTORY
+    // The 259 registers spread far in placement, so each quarter has its own gate, which the
+    // layout places among them. The history is never cleared with the search, because fill hides
+    // what is stale.
+    clock_gate u_history_gate_0 (
         .clk         (clk),
         .enable      (symbol_valid),
         .test_enable (scan_en),
-        .gclk        (history_clk)
+        .gclk        (history_clk[0])
     );
 
-    always_ff @(posedge history_clk or negedge rst_n) begin
+    clock_gate u_history_gate_1 (
+        .clk         (clk),
+        .enable      (symbol_valid),
+        .test_enable (scan_en),
+        .gclk        (history_clk[1])
+    );
+
+    clock_gate u_history_gate_2 (
+        .clk         (clk),
+        .enable      (symbol_valid),
+        .test_enable (scan_en),
+        .gclk        (history_clk[2])
+    );
+
+    clock_gate u_history_gate_3 (
+        .clk         (clk),
+        .enable      (symbol_valid),
+        .test_enable (scan_en),
+        .gclk        (history_clk[3])
+    );
+
+    always_ff @(posedge history_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            history <= '0;
+            history[64:0] <= '0;
         end else begin
-            history <= {history[HISTORY-2:0], hard};
+            history[64:0] <= {history[63:0], hard};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge history_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            history[129:65] <= '0;
+        end else begin
+            history[129:65] <= history[128:64];
+        end
+    end
+
+    always_ff @(posedge history_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            history[194:130] <= '0;
+        end else begin
+            history[194:130] <= history[193:129];
+        end
+    end
+
+    always_ff @(posedge history_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            history[258:195] <= '0;
+        end else begin
+            history[258:195] <= history[257:194];
+        end
+    end
+
+    // FILL
+    assign fill_enable = sync_clear | (symbol_valid & (fill != 9'(HISTORY)));
+
+    clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (fill_enable),
+        .test_enable (scan_en),
+        .gclk        (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= '0;
         end else if (sync_clear) begin
             fill <= '0;
-        end else if (take && fill != 9'(HISTORY)) begin
+        end else begin
             fill <= fill + 9'd1;
         end
     end
@@ -86,9 +150,6 @@ module page_sync (
         if (!rst_n) begin
             sync         <= 1'b0;
             invert       <= 1'b0;
-            position     <= '0;
-            column       <= '0;
-            row          <= '0;
             bank         <= 1'b0;
             loss_pending <= 1'b0;
         end else if (sync_clear) begin
@@ -97,29 +158,9 @@ module page_sync (
             loss_pending <= 1'b0;
         end else begin
             if (declare) begin
-                sync     <= 1'b1;
-                invert   <= found_inverse;
-                position <= '0;
-                column   <= '0;
-                row      <= '0;
-                bank     <= 1'b0;
-            end
-
-            if (take && sync) begin
-                if (position == 8'(PART_SYMBOLS - 1)) begin
-                    position <= '0;
-                end else begin
-                    position <= position + 8'd1;
-                end
-            end
-
-            if (data_symbol) begin
-                if (column == 5'd29) begin
-                    column <= '0;
-                    row    <= row + 3'd1;
-                end else begin
-                    column <= column + 5'd1;
-                end
+                sync   <= 1'b1;
+                invert <= found_inverse;
+                bank   <= 1'b0;
             end
 
             // A loss takes effect at the next part boundary and that part is never decoded.
@@ -139,28 +180,82 @@ module page_sync (
         end
     end
 
+    assign position_enable = declare | (take & sync);
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (position_enable),
+        .test_enable (scan_en),
+        .gclk        (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= '0;
+        end else if (declare || position == 8'(PART_SYMBOLS - 1)) begin
+            position <= '0;
+        end else begin
+            position <= position + 8'd1;
+        end
+    end
+
+    assign column_enable = declare | data_symbol;
+
+    clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (column_enable),
+        .test_enable (scan_en),
+        .gclk        (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column <= '0;
+            row    <= '0;
+        end else if (declare) begin
+            column <= '0;
+            row    <= '0;
+        end else if (column == 5'd29) begin
+            column <= '0;
+            row    <= row + 3'd1;
+        end else begin
+            column <= column + 5'd1;
+        end
+    end
+
     // DEINTERLEAVER WRITE AND DECODER START
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_valid  <= 1'b0;
+            write_valid <= 1'b0;
+            part_done   <= 1'b0;
+            part_bank   <= 1'b0;
+        end else begin
+            write_valid <= data_symbol;
+            part_done   <= part_end & ~loss_pending;
+            if (part_end) begin
+                part_bank <= bank;
+            end
+        end
+    end
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (data_symbol),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_bank   <= 1'b0;
             write_column <= '0;
             write_row    <= '0;
             write_symbol <= '0;
-            part_done    <= 1'b0;
-            part_bank    <= 1'b0;
         end else begin
-            write_valid <= data_symbol;
-            part_done   <= part_end & ~loss_pending;
-            if (data_symbol) begin
-                write_bank   <= bank;
-                write_column <= column;
-                write_row    <= row;
-                write_symbol <= invert ? ~symbol : symbol;
-            end
-            if (part_end) begin
-                part_bank <= bank;
-            end
+            write_bank   <= bank;
+            write_column <= column;
+            write_row    <= row;
+            write_symbol <= invert ? ~symbol : symbol;
         end
     end
 
