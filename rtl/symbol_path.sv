@@ -71,6 +71,7 @@ module symbol_path (
     soft_symbol u_soft_symbol (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .flush        (clear),
         .sym_valid    (sym_valid),
         .sym_value    (sym_value),
