@@ -2,6 +2,7 @@
 module deinterleaver (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        write_valid,
     input  logic        write_bank,
     input  logic [4:0]  write_column,
@@ -41,6 +42,14 @@ module deinterleaver (
     logic [2:0] bank_pipe;
     logic [31:0] a_data;
     logic [31:0] b_data;
+    logic        pin_clk;
+    logic        a_address_clk;
+    logic        a_write_clk;
+    logic        b_address_clk;
+    logic        b_write_clk;
+    logic        pin_enable;
+    logic        a_address_enable;
+    logic        b_address_enable;
 
     assign write_a    = write_valid & ~write_bank;
     assign write_b    = write_valid & write_bank;
@@ -48,49 +57,107 @@ module deinterleaver (
     assign read_b     = read_valid & read_bank;
     assign row_select = 8'd1 << write_row;
 
-    // MEMORY A PINS
-    always_ff @(posedge clk or negedge rst_n) begin
+    // CHIP SELECTS AND STROBES
+    // These load their next value on every edge, and the gate stays open for the cycle after an
+    // access so that they fall.
+    assign pin_enable = write_valid | read_valid | a_men | b_men;
+
+    clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (pin_enable),
+        .test_enable (scan_en),
+        .gclk        (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_men    <= 1'b0;
-            a_wen    <= 1'b0;
-            a_ren    <= 1'b0;
-            a_column <= '0;
-            a_symbol <= '0;
-            a_mask   <= '0;
+            a_men <= 1'b0;
+            a_wen <= 1'b0;
+            a_ren <= 1'b0;
+            b_men <= 1'b0;
+            b_wen <= 1'b0;
+            b_ren <= 1'b0;
         end else begin
             a_men <= write_a | read_a;
             a_wen <= write_a;
             a_ren <= read_a & ~write_a;
-            if (write_a) begin
-                a_column <= write_column;
-                a_symbol <= write_symbol;
-                a_mask   <= row_select;
-            end else if (read_a) begin
-                a_column <= read_column;
-            end
+            b_men <= write_b | read_b;
+            b_wen <= write_b;
+            b_ren <= read_b & ~write_b;
+        end
+    end
+
+    // MEMORY A PINS
+    assign a_address_enable = write_a | read_a;
+
+    clock_gate u_a_address_gate (
+        .clk         (clk),
+        .enable      (a_address_enable),
+        .test_enable (scan_en),
+        .gclk        (a_address_clk)
+    );
+
+    always_ff @(posedge a_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_column <= '0;
+        end else if (write_a) begin
+            a_column <= write_column;
+        end else begin
+            a_column <= read_column;
+        end
+    end
+
+    clock_gate u_a_write_gate (
+        .clk         (clk),
+        .enable      (write_a),
+        .test_enable (scan_en),
+        .gclk        (a_write_clk)
+    );
+
+    always_ff @(posedge a_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_symbol <= '0;
+            a_mask   <= '0;
+        end else begin
+            a_symbol <= write_symbol;
+            a_mask   <= row_select;
         end
     end
 
     // MEMORY B PINS
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign b_address_enable = write_b | read_b;
+
+    clock_gate u_b_address_gate (
+        .clk         (clk),
+        .enable      (b_address_enable),
+        .test_enable (scan_en),
+        .gclk        (b_address_clk)
+    );
+
+    always_ff @(posedge b_address_clk or negedge rst_n) begin
         if (!rst_n) begin
-            b_men    <= 1'b0;
-            b_wen    <= 1'b0;
-            b_ren    <= 1'b0;
             b_column <= '0;
+        end else if (write_b) begin
+            b_column <= write_column;
+        end else begin
+            b_column <= read_column;
+        end
+    end
+
+    clock_gate u_b_write_gate (
+        .clk         (clk),
+        .enable      (write_b),
+        .test_enable (scan_en),
+        .gclk        (b_write_clk)
+    );
+
+    always_ff @(posedge b_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             b_symbol <= '0;
             b_mask   <= '0;
         end else begin
-            b_men <= write_b | read_b;
-            b_wen <= write_b;
-            b_ren <= read_b & ~write_b;
-            if (write_b) begin
-                b_column <= write_column;
-                b_symbol <= write_symbol;
-                b_mask   <= row_select;
-            end else if (read_b) begin
-                b_column <= read_column;
-            end
+            b_symbol <= write_symbol;
+            b_mask   <= row_select;
         end
     end
 
@@ -108,6 +175,8 @@ module deinterleaver (
     end
 
     // READ CAPTURE AT THE PINS
+    // Left on the free-running clock. The memory's clock pin joins the leaf of these registers,
+    // which must therefore be ungated.
     always_ff @(posedge clk) begin
         a_data <= a_dout;
         b_data <= b_dout;

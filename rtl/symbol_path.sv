@@ -106,6 +106,7 @@ module symbol_path (
     deinterleaver u_deinterleaver (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .write_valid  (write_valid),
         .write_bank   (write_bank),
         .write_column (write_column),
