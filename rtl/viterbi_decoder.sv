@@ -41,6 +41,14 @@ module viterbi_decoder (
     logic [6:0]  branch_step;
     logic        metric_clk;
     logic        metric_enable;
+    logic        branch_clk;
+    logic        branch_enable;
+    logic        word_clk;
+    logic        word_enable;
+    logic        tick_clk;
+    logic        tick_enable;
+    logic        survivor_clk;
+    logic        survivor_enable;
     logic [8:0]  metric [64];
     logic [63:0] decision;
     logic [63:0] decision_word;
@@ -55,32 +63,49 @@ module viterbi_decoder (
     assign accept          = start & ~forward & ~traceback_busy;
     assign traceback_start = forward & (tick == 7'd124);
 
+    assign tick_enable = ~abort & (accept | forward);
+
+    clock_gate u_tick_gate (
+        .clk         (clk),
+        .enable      (tick_enable),
+        .test_enable (scan_en),
+        .gclk        (tick_clk)
+    );
+
+    always_ff @(posedge tick_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tick <= '0;
+        end else if (accept) begin
+            tick <= '0;
+        end else begin
+            tick <= tick + 7'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            forward   <= 1'b0;
-            tick      <= '0;
             read_bank <= 1'b0;
-        end else if (abort) begin
-            forward <= 1'b0;
-        end else if (accept) begin
-            forward   <= 1'b1;
-            tick      <= '0;
+        end else if (accept && !abort) begin
             read_bank <= start_bank;
-        end else if (forward) begin
-            tick <= tick + 7'd1;
-            if (traceback_start) begin
-                forward <= 1'b0;
-            end
         end
     end
 
     assign read_valid  = forward & (tick[1:0] == 2'd0) & (tick < 7'd120);
     assign read_column = tick[6:2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign word_enable = forward & (tick[1:0] == 2'd3) & (tick < 7'd120);
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_enable),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             word <= '0;
-        end else if (forward && tick[1:0] == 2'd3 && tick < 7'd120) begin
+        end else begin
             word <= read_data;
         end
     end
@@ -94,25 +119,32 @@ module viterbi_decoder (
     assign first_zero  = ~first_one;
     assign second_zero = ~second_one;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            branch_valid <= 1'b0;
-        end else begin
-            branch_valid <= forward & ~abort & (tick >= 7'd4) & (tick < 7'd124);
-        end
-    end
+    // The branch metrics and their step follow tick and word, which change only at a part start
+    // and in the forward pass, so the gate opens in those cycles. The one update that it skips,
+    // after the last step or an abort, is never read.
+    assign branch_enable = accept | forward;
 
-    // Loaded every cycle with no enable, because the cells read them only on a valid step.
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (branch_enable),
+        .test_enable (scan_en),
+        .gclk        (branch_clk)
+    );
+
+    always_ff @(posedge branch_clk or negedge rst_n) begin
         if (!rst_n) begin
-            branch_step <= '0;
+            forward      <= 1'b0;
+            branch_valid <= 1'b0;
+            branch_step  <= '0;
             for (int copy = 0; copy < 8; copy++) begin
                 for (int k = 0; k < 4; k++) begin
                     branch[copy][k] <= '0;
                 end
             end
         end else begin
-            branch_step <= tick - 7'd4;
+            forward      <= ~abort & (accept | (forward & ~traceback_start));
+            branch_valid <= forward & ~abort & (tick >= 7'd4) & (tick < 7'd124);
+            branch_step  <= tick - 7'd4;
             for (int copy = 0; copy < 8; copy++) begin
                 branch[copy][0] <= {1'b0, first_zero} + {1'b0, second_zero};
                 branch[copy][1] <= {1'b0, first_zero} + {1'b0, second_one};
@@ -169,19 +201,32 @@ module viterbi_decoder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            survivor_men     <= 1'b0;
-            survivor_wen     <= 1'b0;
-            survivor_ren     <= 1'b0;
-            survivor_address <= '0;
+            survivor_men <= 1'b0;
+            survivor_wen <= 1'b0;
+            survivor_ren <= 1'b0;
         end else begin
             survivor_men <= write_request | traceback_read;
             survivor_wen <= write_request;
             survivor_ren <= traceback_read & ~write_request;
-            if (write_request) begin
-                survivor_address <= branch_step;
-            end else if (traceback_read) begin
-                survivor_address <= traceback_address;
-            end
+        end
+    end
+
+    assign survivor_enable = write_request | traceback_read;
+
+    clock_gate u_survivor_gate (
+        .clk         (clk),
+        .enable      (survivor_enable),
+        .test_enable (scan_en),
+        .gclk        (survivor_clk)
+    );
+
+    always_ff @(posedge survivor_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            survivor_address <= '0;
+        end else if (write_request) begin
+            survivor_address <= branch_step;
+        end else begin
+            survivor_address <= traceback_address;
         end
     end
 
@@ -193,6 +238,7 @@ module viterbi_decoder (
     viterbi_traceback u_traceback (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .abort         (abort),
         .start         (traceback_start & ~abort),
         .read_request  (traceback_read),

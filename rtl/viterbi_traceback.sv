@@ -2,6 +2,7 @@
 module viterbi_traceback (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        abort,
     input  logic        start,
     output logic        read_request,
@@ -20,6 +21,13 @@ module viterbi_traceback (
     logic [5:0]  state;
     logic [6:0]  remaining;
 
+    logic        address_clk;
+    logic        select_clk;
+    logic        state_clk;
+    logic        address_enable;
+    logic        select_enable;
+    logic        state_enable;
+
     // READ SEQUENCE
     assign read_request = reading & ~phase;
     assign read_address = address;
@@ -28,38 +36,62 @@ module viterbi_traceback (
         if (!rst_n) begin
             reading <= 1'b0;
             phase   <= 1'b0;
-            address <= '0;
         end else if (abort) begin
             reading <= 1'b0;
             phase   <= 1'b0;
         end else if (start) begin
             reading <= 1'b1;
             phase   <= 1'b0;
-            address <= 7'd119;
         end else if (reading) begin
             phase <= ~phase;
-            if (read_request) begin
-                address <= address - 7'd1;
-                if (address == 7'd0) begin
-                    reading <= 1'b0;
-                end
+            if (read_request && address == 7'd0) begin
+                reading <= 1'b0;
             end
         end
     end
 
+    assign address_enable = ~abort & (start | read_request);
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_enable),
+        .test_enable (scan_en),
+        .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address <= '0;
+        end else if (start) begin
+            address <= 7'd119;
+        end else begin
+            address <= address - 7'd1;
+        end
+    end
+
     // CAPTURE AT THE PINS
+    // Left on the free-running clock. The memory's clock pin joins the leaf of these registers,
+    // which must therefore be ungated.
     always_ff @(posedge clk) begin
         decisions <= survivor_data;
     end
 
-    // SELECT
-    always_ff @(posedge clk or negedge rst_n) begin
+    // SELECT PIPELINE
+    // These bits load their next value on every edge, and the gate stays open while any of them
+    // is set.
+    assign select_enable = read_request | (|select_pipe) | bit_valid | done;
+
+    clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (select_enable),
+        .test_enable (scan_en),
+        .gclk        (select_clk)
+    );
+
+    always_ff @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
             select_pipe <= '0;
-            state       <= '0;
-            remaining   <= '0;
             bit_valid   <= 1'b0;
-            bit_value   <= 1'b0;
             done        <= 1'b0;
         end else if (abort) begin
             select_pipe <= '0;
@@ -69,14 +101,37 @@ module viterbi_traceback (
             select_pipe <= {select_pipe[1:0], read_request};
             bit_valid   <= select_pipe[2];
             done        <= bit_valid && remaining == 7'd0;
-            if (start) begin
-                state     <= '0;
-                remaining <= 7'd120;
-            end else if (select_pipe[2]) begin
-                bit_value <= state[5];
-                state     <= {state[4:0], decisions[state]};
-                remaining <= remaining - 7'd1;
-            end
+        end
+    end
+
+    // SELECT
+    assign state_enable = ~abort & (start | select_pipe[2]);
+
+    clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (state_enable),
+        .test_enable (scan_en),
+        .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state     <= '0;
+            remaining <= '0;
+        end else if (start) begin
+            state     <= '0;
+            remaining <= 7'd120;
+        end else begin
+            state     <= {state[4:0], decisions[state]};
+            remaining <= remaining - 7'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_value <= 1'b0;
+        end else if (!abort && !start && select_pipe[2]) begin
+            bit_value <= state[5];
         end
     end
 
