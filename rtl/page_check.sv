@@ -2,6 +2,7 @@
 module page_check (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        sync_clear,
     input  logic        sync,
     input  logic [3:0]  sync_fail_limit,
@@ -38,27 +39,56 @@ module page_check (
     logic         fail;
     logic         pass;
     logic         limit_reached;
+    logic         even_load;
+    logic         crc_start;
+    logic         part_clk;
+    logic         even_clk;
+    logic         count_clk;
+    logic         failure_clk;
+    logic         part_enable;
+    logic         even_enable;
+    logic         count_enable;
+    logic         failure_enable;
 
     // DECODED BITS
     // Traceback delivers the last bit first, so shifting in from the top leaves bit 1 in bit 119.
     // For the CRC both buffers rotate, and after 82 turns the odd part's CRC sits in bits 119:96
     // and its SAR field in bits 23:2.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign part_enable = bit_valid | (state == CRC_ODD);
+
+    clock_gate u_part_gate (
+        .clk         (clk),
+        .enable      (part_enable),
+        .test_enable (scan_en),
+        .gclk        (part_clk)
+    );
+
+    always_ff @(posedge part_clk or negedge rst_n) begin
         if (!rst_n) begin
             part <= '0;
         end else if (bit_valid) begin
             part <= {bit_value, part[119:1]};
-        end else if (state == CRC_ODD) begin
+        end else begin
             part <= {part[118:0], part[119]};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign even_load   = part_done & ~part[119];
+    assign even_enable = even_load | (state == CRC_EVEN);
+
+    clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (even_enable),
+        .test_enable (scan_en),
+        .gclk        (even_clk)
+    );
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
         if (!rst_n) begin
             even <= '0;
-        end else if (part_done && !part[119]) begin
+        end else if (even_load) begin
             even <= part[119:6];
-        end else if (state == CRC_EVEN) begin
+        end else begin
             even <= {even[112:0], even[113]};
         end
     end
@@ -70,37 +100,35 @@ module page_check (
     assign crc_data   = (state == CRC_EVEN) ? even[113] : part[119];
 
     crc24q u_crc (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .clear  (crc_clear),
-        .enable (crc_enable),
-        .data   (crc_data),
-        .crc    (crc)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (crc_clear),
+        .enable  (crc_enable),
+        .data    (crc_data),
+        .crc     (crc)
     );
+
+    assign crc_start = part_done & odd_part & even_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            count <= '0;
         end else if (sync_clear) begin
             state <= IDLE;
         end else begin
             case (state)
                 IDLE: begin
-                    if (part_done && odd_part && even_held) begin
+                    if (crc_start) begin
                         state <= CRC_EVEN;
-                        count <= 7'd113;
                     end
                 end
                 CRC_EVEN: begin
-                    count <= count - 7'd1;
                     if (count == 7'd0) begin
                         state <= CRC_ODD;
-                        count <= 7'd81;
                     end
                 end
                 CRC_ODD: begin
-                    count <= count - 7'd1;
                     if (count == 7'd0) begin
                         state <= FINISH;
                     end
@@ -109,6 +137,28 @@ module page_check (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    assign count_enable = ~sync_clear & (((state == IDLE) & crc_start) | (state == CRC_EVEN) |
+                                         (state == CRC_ODD));
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else if (state == IDLE) begin
+            count <= 7'd113;
+        end else if (state == CRC_EVEN && count == 7'd0) begin
+            count <= 7'd81;
+        end else begin
+            count <= count - 7'd1;
         end
     end
 
@@ -126,11 +176,9 @@ module page_check (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             even_held <= 1'b0;
-            failures  <= '0;
             loss      <= 1'b0;
         end else if (sync_clear) begin
             even_held <= 1'b0;
-            failures  <= '0;
             loss      <= 1'b0;
         end else begin
             loss <= fail & limit_reached;
@@ -139,15 +187,31 @@ module page_check (
             end else if (part_done) begin
                 even_held <= ~odd_part;
             end
-            if (fail) begin
-                failures <= limit_reached ? 4'd0 : failures + 4'd1;
-            end else if (pass) begin
-                failures <= '0;
-            end
         end
     end
 
-    // The extractor learns of a sync_clear only through page_bad.
+    assign failure_enable = sync_clear | fail | pass;
+
+    clock_gate u_failure_gate (
+        .clk         (clk),
+        .enable      (failure_enable),
+        .test_enable (scan_en),
+        .gclk        (failure_clk)
+    );
+
+    always_ff @(posedge failure_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            failures <= '0;
+        end else if (sync_clear || !fail || limit_reached) begin
+            failures <= '0;
+        end else begin
+            failures <= failures + 4'd1;
+        end
+    end
+
+    // The extractor learns of a sync_clear only through page_bad. The SAR register keeps its
+    // own enable on the free-running clock, because the late change's layout step finds sar[21]
+    // as an enabled flop and builds the restored sar[20] beside it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             page_good <= 1'b0;

@@ -193,6 +193,7 @@ module symbol_path (
     page_check u_page_check (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .sync_clear      (clear),
         .sync            (sync),
         .sync_fail_limit (sync_fail_limit),
