@@ -1,5 +1,5 @@
 diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
-index f9e68f7..91c47cf 100644
+index e881b52..753cd99 100644
 --- a/rtl/rlm_extractor.sv
 +++ b/rtl/rlm_extractor.sv
 @@ -1,4 +1,4 @@
@@ -8,12 +8,15 @@ index f9e68f7..91c47cf 100644
  module rlm_extractor (
      input  logic        clk,
      input  logic        rst_n,
-@@ -15,14 +15,22 @@ module rlm_extractor (
- 
-     logic        gated_clk;
+@@ -16,45 +16,67 @@ module rlm_extractor (
+     logic        gated_clk;              // message store
      logic        gate_enable;
+     logic        assembly_clk;
 -    logic [1:0]  pages;                  // pages of the open message, 0 = none open
 -    logic [79:0] assembly;
++    logic        assembly_enable;
++    logic        tail_clk;
++    logic        tail_enable;
 +    logic [2:0]  pages;                  // pages of the open message, 0 = none open
 +    logic        long_form;              // form of the open message
 +    logic [79:0] assembly;               // pages one to four
@@ -30,12 +33,7 @@ index f9e68f7..91c47cf 100644
      logic        take_page;
 -    logic        unused_long_flag;
 +    logic        last_page;
-+    logic        identifier_match;
- 
-     // CLOCK GATE
-     assign gate_enable = page_good | page_bad | complete | msg_ready | id_mismatch;
-@@ -35,59 +43,84 @@ module rlm_extractor (
-     );
+     logic        identifier_match;
  
      // ASSEMBLY
 -    // Twenty bits shift in per page, so after four pages the first bit sits in bit 79.
@@ -53,27 +51,17 @@ index f9e68f7..91c47cf 100644
 +    assign take_page = (page_good & start_bit) | (continues & ~form_break);
 +    assign last_page = long_form ? (pages == 3'd7) : (pages == 3'd3);
  
-     always_ff @(posedge gated_clk or negedge rst_n) begin
+     always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
 -            pages    <= '0;
--            assembly <= '0;
 -            complete <= 1'b0;
-+            pages         <= '0;
-+            long_form     <= 1'b0;
-+            assembly      <= '0;
-+            assembly_tail <= '0;
-+            complete      <= 1'b0;
++            pages     <= '0;
++            long_form <= 1'b0;
++            complete  <= 1'b0;
          end else begin
 -            complete <= take_page & (pages == 2'd3) & ~start_bit;
--            if (take_page) begin
-+            complete <= take_page & ~start_bit & last_page;
-+            if (take_page && (start_bit || !pages[2])) begin
-                 assembly <= {assembly[59:0], sar[19:0]};
-             end
 -            if (page_bad) begin
-+            if (take_page && !start_bit && pages[2]) begin
-+                assembly_tail <= {assembly_tail[59:0], sar[19:0]};
-+            end
++            complete <= take_page & ~start_bit & last_page;
 +            if (page_good && start_bit) begin
 +                long_form <= long_flag;
 +            end
@@ -93,30 +81,53 @@ index f9e68f7..91c47cf 100644
          end
      end
  
++    assign assembly_enable = take_page & (start_bit | ~pages[2]);
++
+     clock_gate u_assembly_gate (
+         .clk         (clk),
+-        .enable      (take_page),
++        .enable      (assembly_enable),
+         .test_enable (scan_en),
+         .gclk        (assembly_clk)
+     );
+@@ -67,7 +89,25 @@ module rlm_extractor (
+         end
+     end
+ 
++    assign tail_enable = take_page & ~start_bit & pages[2];
++
++    clock_gate u_tail_gate (
++        .clk         (clk),
++        .enable      (tail_enable),
++        .test_enable (scan_en),
++        .gclk        (tail_clk)
++    );
++
++    always_ff @(posedge tail_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            assembly_tail <= '0;
++        end else begin
++            assembly_tail <= {assembly_tail[59:0], sar[19:0]};
++        end
++    end
++
      // IDENTIFIER COMPARE AND STORE
 +    // The form is still that of the completed message here, because pages arrive far apart.
-+    assign identifier_match = assembly[79:20] == beacon_id;
-+
+     assign identifier_match = assembly[79:20] == beacon_id;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+@@ -94,20 +134,28 @@ module rlm_extractor (
      always_ff @(posedge gated_clk or negedge rst_n) begin
          if (!rst_n) begin
              message       <= '0;
 +            message_tail  <= '0;
 +            message_long  <= 1'b0;
              message_count <= '0;
-             msg_ready     <= 1'b0;
-             id_mismatch   <= 1'b0;
          end else begin
--            msg_ready   <= complete & (assembly[79:20] == beacon_id);
--            id_mismatch <= complete & (assembly[79:20] != beacon_id);
--            if (complete && assembly[79:20] == beacon_id) begin
-+            msg_ready   <= complete & identifier_match;
-+            id_mismatch <= complete & ~identifier_match;
-+            if (complete && identifier_match) begin
-                 message       <= assembly;
-+                message_tail  <= assembly_tail;
-+                message_long  <= long_form;
-                 message_count <= message_count + 8'd1;
-             end
+             message       <= assembly;
++            message_tail  <= assembly_tail;
++            message_long  <= long_form;
+             message_count <= message_count + 8'd1;
          end
      end
  

@@ -13,8 +13,9 @@ module rlm_extractor (
     output logic        id_mismatch
 );
 
-    logic        gated_clk;
+    logic        gated_clk;              // message store
     logic        gate_enable;
+    logic        assembly_clk;
     logic [1:0]  pages;                  // pages of the open message, 0 = none open
     logic [79:0] assembly;
     logic        complete;
@@ -23,16 +24,7 @@ module rlm_extractor (
     logic        start_bit;
     logic        take_page;
     logic        unused_long_flag;
-
-    // CLOCK GATE
-    assign gate_enable = page_good | page_bad | complete | msg_ready | id_mismatch;
-
-    clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (gate_enable),
-        .test_enable (scan_en),
-        .gclk        (gated_clk)
-    );
+    logic        identifier_match;
 
     // ASSEMBLY
     // Twenty bits shift in per page, so after four pages the first bit sits in bit 79.
@@ -42,16 +34,12 @@ module rlm_extractor (
     assign unused_long_flag = sar[20];
     assign take_page = page_good & (start_bit | (pages != 2'd0));
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pages    <= '0;
-            assembly <= '0;
             complete <= 1'b0;
         end else begin
             complete <= take_page & (pages == 2'd3) & ~start_bit;
-            if (take_page) begin
-                assembly <= {assembly[59:0], sar[19:0]};
-            end
             if (page_bad) begin
                 pages <= '0;
             end else if (take_page) begin
@@ -64,20 +52,52 @@ module rlm_extractor (
         end
     end
 
+    clock_gate u_assembly_gate (
+        .clk         (clk),
+        .enable      (take_page),
+        .test_enable (scan_en),
+        .gclk        (assembly_clk)
+    );
+
+    always_ff @(posedge assembly_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            assembly <= '0;
+        end else begin
+            assembly <= {assembly[59:0], sar[19:0]};
+        end
+    end
+
     // IDENTIFIER COMPARE AND STORE
+    assign identifier_match = assembly[79:20] == beacon_id;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            msg_ready   <= 1'b0;
+            id_mismatch <= 1'b0;
+        end else begin
+            msg_ready   <= complete & identifier_match;
+            id_mismatch <= complete & ~identifier_match;
+        end
+    end
+
+    // The stored message and its count have their own gate, which the late change's registers
+    // of the stored message join.
+    assign gate_enable = complete & identifier_match;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+    );
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             message       <= '0;
             message_count <= '0;
-            msg_ready     <= 1'b0;
-            id_mismatch   <= 1'b0;
         end else begin
-            msg_ready   <= complete & (assembly[79:20] == beacon_id);
-            id_mismatch <= complete & (assembly[79:20] != beacon_id);
-            if (complete && assembly[79:20] == beacon_id) begin
-                message       <= assembly;
-                message_count <= message_count + 8'd1;
-            end
+            message       <= assembly;
+            message_count <= message_count + 8'd1;
         end
     end
 
