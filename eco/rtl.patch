@@ -1,5 +1,5 @@
 diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
-index e881b52..753cd99 100644
+index 6e3969d..3bc2ec1 100644
 --- a/rtl/rlm_extractor.sv
 +++ b/rtl/rlm_extractor.sv
 @@ -1,4 +1,4 @@
@@ -8,15 +8,19 @@ index e881b52..753cd99 100644
  module rlm_extractor (
      input  logic        clk,
      input  logic        rst_n,
-@@ -16,45 +16,67 @@ module rlm_extractor (
+@@ -16,29 +16,51 @@ module rlm_extractor (
      logic        gated_clk;              // message store
      logic        gate_enable;
      logic        assembly_clk;
--    logic [1:0]  pages;                  // pages of the open message, 0 = none open
--    logic [79:0] assembly;
 +    logic        assembly_enable;
 +    logic        tail_clk;
 +    logic        tail_enable;
+     logic        page_clk;
+     logic        page_enable;
+     logic        report_clk;
+     logic        report_enable;
+-    logic [1:0]  pages;                  // pages of the open message, 0 = none open
+-    logic [79:0] assembly;
 +    logic [2:0]  pages;                  // pages of the open message, 0 = none open
 +    logic        long_form;              // form of the open message
 +    logic [79:0] assembly;               // pages one to four
@@ -51,33 +55,34 @@ index e881b52..753cd99 100644
 +    assign take_page = (page_good & start_bit) | (continues & ~form_break);
 +    assign last_page = long_form ? (pages == 3'd7) : (pages == 3'd3);
  
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
--            pages    <= '0;
--            complete <= 1'b0;
-+            pages     <= '0;
+-    assign page_enable = page_bad | take_page;
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
 +            long_form <= 1'b0;
-+            complete  <= 1'b0;
++        end else if (page_good && start_bit) begin
++            long_form <= long_flag;
++        end
++    end
++
++    assign page_enable = page_bad | form_break | take_page;
+ 
+     clock_gate u_page_gate (
+         .clk         (clk),
+@@ -50,18 +72,22 @@ module rlm_extractor (
+     always_ff @(posedge page_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             pages <= '0;
+-        end else if (page_bad) begin
++        end else if (page_bad || form_break) begin
+             pages <= '0;
+         end else if (start_bit) begin
+-            pages <= 2'd1;
++            pages <= 3'd1;
++        end else if (last_page) begin
++            pages <= '0;
          end else begin
--            complete <= take_page & (pages == 2'd3) & ~start_bit;
--            if (page_bad) begin
-+            complete <= take_page & ~start_bit & last_page;
-+            if (page_good && start_bit) begin
-+                long_form <= long_flag;
-+            end
-+            if (page_bad || form_break) begin
-                 pages <= '0;
-             end else if (take_page) begin
-                 if (start_bit) begin
--                    pages <= 2'd1;
-+                    pages <= 3'd1;
-+                end else if (last_page) begin
-+                    pages <= '0;
-                 end else begin
--                    pages <= pages + 2'd1;
-+                    pages <= pages + 3'd1;
-                 end
-             end
+-            pages <= pages + 2'd1;
++            pages <= pages + 3'd1;
          end
      end
  
@@ -90,7 +95,7 @@ index e881b52..753cd99 100644
          .test_enable (scan_en),
          .gclk        (assembly_clk)
      );
-@@ -67,7 +89,25 @@ module rlm_extractor (
+@@ -74,7 +100,25 @@ module rlm_extractor (
          end
      end
  
@@ -115,8 +120,17 @@ index e881b52..753cd99 100644
 +    // The form is still that of the completed message here, because pages arrive far apart.
      assign identifier_match = assembly[79:20] == beacon_id;
  
-     always_ff @(posedge clk or negedge rst_n) begin
-@@ -94,20 +134,28 @@ module rlm_extractor (
+     // REPORTS
+@@ -95,7 +139,7 @@ module rlm_extractor (
+             msg_ready   <= 1'b0;
+             id_mismatch <= 1'b0;
+         end else begin
+-            complete    <= take_page & (pages == 2'd3) & ~start_bit;
++            complete    <= take_page & ~start_bit & last_page;
+             msg_ready   <= complete & identifier_match;
+             id_mismatch <= complete & ~identifier_match;
+         end
+@@ -115,20 +159,28 @@ module rlm_extractor (
      always_ff @(posedge gated_clk or negedge rst_n) begin
          if (!rst_n) begin
              message       <= '0;

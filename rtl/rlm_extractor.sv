@@ -16,6 +16,10 @@ module rlm_extractor (
     logic        gated_clk;              // message store
     logic        gate_enable;
     logic        assembly_clk;
+    logic        page_clk;
+    logic        page_enable;
+    logic        report_clk;
+    logic        report_enable;
     logic [1:0]  pages;                  // pages of the open message, 0 = none open
     logic [79:0] assembly;
     logic        complete;
@@ -34,21 +38,24 @@ module rlm_extractor (
     assign unused_long_flag = sar[20];
     assign take_page = page_good & (start_bit | (pages != 2'd0));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign page_enable = page_bad | take_page;
+
+    clock_gate u_page_gate (
+        .clk         (clk),
+        .enable      (page_enable),
+        .test_enable (scan_en),
+        .gclk        (page_clk)
+    );
+
+    always_ff @(posedge page_clk or negedge rst_n) begin
         if (!rst_n) begin
-            pages    <= '0;
-            complete <= 1'b0;
+            pages <= '0;
+        end else if (page_bad) begin
+            pages <= '0;
+        end else if (start_bit) begin
+            pages <= 2'd1;
         end else begin
-            complete <= take_page & (pages == 2'd3) & ~start_bit;
-            if (page_bad) begin
-                pages <= '0;
-            end else if (take_page) begin
-                if (start_bit) begin
-                    pages <= 2'd1;
-                end else begin
-                    pages <= pages + 2'd1;
-                end
-            end
+            pages <= pages + 2'd1;
         end
     end
 
@@ -70,11 +77,25 @@ module rlm_extractor (
     // IDENTIFIER COMPARE AND STORE
     assign identifier_match = assembly[79:20] == beacon_id;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // REPORTS
+    // These load their next value on every edge. A report follows only a page, and the gate stays
+    // open while any of them is set.
+    assign report_enable = page_good | complete | msg_ready | id_mismatch;
+
+    clock_gate u_report_gate (
+        .clk         (clk),
+        .enable      (report_enable),
+        .test_enable (scan_en),
+        .gclk        (report_clk)
+    );
+
+    always_ff @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
+            complete    <= 1'b0;
             msg_ready   <= 1'b0;
             id_mismatch <= 1'b0;
         end else begin
+            complete    <= take_page & (pages == 2'd3) & ~start_bit;
             msg_ready   <= complete & identifier_match;
             id_mismatch <= complete & ~identifier_match;
         end
