@@ -60,8 +60,9 @@ module page_sync (
 
     // HISTORY
     // The 259 registers spread far in placement, so each quarter has its own gate, which the
-    // layout places among them. The history is never cleared with the search, because fill hides
-    // what is stale.
+    // layout places among them. The quarters shift into each other, so all four gates must keep
+    // the same enable. The history is never cleared with the search, because fill hides what is
+    // stale.
     clock_gate u_history_gate_0 (
         .clk         (clk),
         .enable      (symbol_valid),
