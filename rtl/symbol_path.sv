@@ -71,6 +71,7 @@ module symbol_path (
     soft_symbol u_soft_symbol (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .flush        (clear),
         .sym_valid    (sym_valid),
         .sym_value    (sym_value),
@@ -105,6 +106,7 @@ module symbol_path (
     deinterleaver u_deinterleaver (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .write_valid  (write_valid),
         .write_bank   (write_bank),
         .write_column (write_column),
@@ -191,6 +193,7 @@ module symbol_path (
     page_check u_page_check (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .sync_clear      (clear),
         .sync            (sync),
         .sync_fail_limit (sync_fail_limit),
