@@ -307,6 +307,7 @@ module tiller_core #(
     ) u_reg_bank (
         .clk             (clk_core),
         .rst_n           (rst_core_n),
+        .scan_en         (scan_en),
         .req_valid       (req_valid),
         .req_write       (req_write),
         .req_addr        (req_addr),
