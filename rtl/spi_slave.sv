@@ -11,6 +11,7 @@ module spi_slave (
     input  logic        clk,
     input  logic        rst_hard_n,    // rst_n only
     input  logic        rst_n,         // core reset, soft reset included
+    input  logic        scan_en,
     output logic        req_valid,
     output logic        req_write,
     output logic [6:0]  req_addr,
@@ -136,12 +137,22 @@ module spi_slave (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The request toggle's synchronizer qualifies the hand-off word through this gate. It also
+    // opens in reset, because a simulated flop whose reset is held from time 0 clears only on a
+    // clock edge.
+    logic request_enable;
+    logic request_clk;
+
+    assign request_enable = new_request | !rst_n;
+
+    clock_gate u_request_gate (.clk(clk), .enable(request_enable), .test_enable(scan_en), .gclk(request_clk));
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             req_write <= 1'b0;
             req_addr  <= '0;
             req_wdata <= '0;
-        end else if (new_request) begin
+        end else begin
             req_write <= hand_write;
             req_addr  <= hand_addr;
             req_wdata <= hand_data;

@@ -294,6 +294,7 @@ module tiller_core #(
         .clk         (clk_core),
         .rst_hard_n  (rst_hard_n),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .req_valid   (req_valid),
         .req_write   (req_write),
         .req_addr    (req_addr),
