@@ -2,6 +2,7 @@
 module slow_outputs (
     input  logic       clk,
     input  logic       rst_n,          // rst_n pad only, never the soft reset
+    input  logic       scan_en,
     input  logic       test_mode,
     input  logic       irq_req,
     input  logic       epoch_req,      // one-cycle pulse
@@ -57,17 +58,31 @@ module slow_outputs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level <= '0;
-            for (int k = 0; k < NUM_OUTPUTS; k++) begin
-                hold_count[k] <= 8'd0;
-            end
         end else begin
             for (int k = 0; k < NUM_OUTPUTS; k++) begin
                 if (change[k]) begin
-                    level[k]      <= request[k];
-                    hold_count[k] <= HOLD_CYCLES;
-                end else if (hold_count[k] != 8'd0) begin
-                    hold_count[k] <= hold_count[k] - 8'd1;
+                    level[k] <= request[k];
                 end
+            end
+        end
+    end
+
+    // HOLD COUNTERS
+    // One gate per output, open while its counter runs, on the cycle of a change and in reset.
+    // A simulated flop whose reset is held from time 0 clears only on a clock edge.
+    for (genvar k = 0; k < NUM_OUTPUTS; k++) begin : g_hold
+        logic hold_enable;
+        logic hold_clk;
+
+        assign hold_enable = change[k] | (hold_count[k] != 8'd0) | !rst_n;
+
+        clock_gate u_hold_gate (.clk(clk), .enable(hold_enable), .test_enable(scan_en), .gclk(hold_clk));
+
+        always_ff @(posedge hold_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                hold_count[k] <= 8'd0;
+            end else begin
+                hold_count[k] <= change[k] ? HOLD_CYCLES : hold_count[k] - 8'd1;
             end
         end
     end

@@ -361,6 +361,7 @@ module tiller_core #(
     slow_outputs u_slow_outputs (
         .clk         (clk_core),
         .rst_n       (rst_hard_n),
+        .scan_en     (scan_en),
         .test_mode   (test_mode),
         .irq_req     (irq_req),
         .epoch_req   (epoch_req),
