@@ -4,6 +4,7 @@ module pair_arbiter #(
 ) (
     input  logic                            clk,
     input  logic                            rst_n,
+    input  logic                            scan_en,
 
     // loop engine master
     input  logic                            eng_req,
@@ -35,6 +36,12 @@ module pair_arbiter #(
 );
 
     localparam int NUM_PAIRS = NUM_CHANNELS / 2;
+
+    // Every gate also opens in reset. A simulated flop whose reset is held from time 0 clears only
+    // on a clock edge.
+    logic in_reset;
+
+    assign in_reset = !rst_n;
 
     // PENDING REQUESTS
     // Bit 7 of an address is reserved and never reaches the bus
@@ -75,14 +82,21 @@ module pair_arbiter #(
     end
 
     // The register bank holds its fields until its ack, so only its request is kept here
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic engine_request_enable;
+    logic engine_request_clk;
+
+    assign engine_request_enable = eng_req | in_reset;
+
+    clock_gate u_engine_request_gate (.clk(clk), .enable(engine_request_enable), .test_enable(scan_en), .gclk(engine_request_clk));
+
+    always_ff @(posedge engine_request_clk or negedge rst_n) begin
         if (!rst_n) begin
             eng_held_write <= 1'b0;
             eng_held_chan  <= '0;
             eng_held_code  <= 1'b0;
             eng_held_addr  <= '0;
             eng_held_wdata <= '0;
-        end else if (eng_req) begin
+        end else begin
             eng_held_write <= eng_write;
             eng_held_chan  <= eng_chan;
             eng_held_code  <= eng_code;
@@ -130,13 +144,20 @@ module pair_arbiter #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic bus_access_enable;
+    logic bus_access_clk;
+
+    assign bus_access_enable = grant | in_reset;
+
+    clock_gate u_bus_access_gate (.clk(clk), .enable(bus_access_enable), .test_enable(scan_en), .gclk(bus_access_clk));
+
+    always_ff @(posedge bus_access_clk or negedge rst_n) begin
         if (!rst_n) begin
             owner_reg <= 1'b0;
             bus_write <= 1'b0;
             bus_addr  <= '0;
             bus_wdata <= '0;
-        end else if (grant) begin
+        end else begin
             owner_reg <= grant_reg;
             bus_write <= sel_write;
             bus_addr  <= sel_code ? {1'b1, sel_chan[0], sel_addr[6:0]}
@@ -172,13 +193,24 @@ module pair_arbiter #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done    <= 1'b0;
-            rdata_q <= '0;
+            done <= 1'b0;
         end else begin
             done <= ack_any & busy;
-            if (ack_any) begin
-                rdata_q <= rdata_any;
-            end
+        end
+    end
+
+    logic read_return_enable;
+    logic read_return_clk;
+
+    assign read_return_enable = ack_any | in_reset;
+
+    clock_gate u_read_return_gate (.clk(clk), .enable(read_return_enable), .test_enable(scan_en), .gclk(read_return_clk));
+
+    always_ff @(posedge read_return_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata_q <= '0;
+        end else begin
+            rdata_q <= rdata_any;
         end
     end
 

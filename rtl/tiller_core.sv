@@ -147,6 +147,7 @@ module tiller_core #(
     ) u_pair_arbiter (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
+        .scan_en   (scan_en),
         .eng_req   (eng_req),
         .eng_write (eng_write),
         .eng_chan  (eng_chan),
