@@ -2,6 +2,7 @@
 module sample_dist (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       fifo_valid,
     input  logic [3:0] fifo_data,
     input  logic       hold,
@@ -19,11 +20,20 @@ module sample_dist (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate also opens in reset, because a simulated flop whose reset is held from time 0
+    // clears only on a clock edge.
+    logic sample_enable;
+    logic sample_clk;
+
+    assign sample_enable = fifo_valid | !rst_n;
+
+    clock_gate u_sample_gate (.clk(clk), .enable(sample_enable), .test_enable(scan_en), .gclk(sample_clk));
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             dist_i <= '0;
             dist_q <= '0;
-        end else if (fifo_valid) begin
+        end else begin
             dist_i <= fifo_data[3:2];
             dist_q <= fifo_data[1:0];
         end

@@ -6,6 +6,7 @@ module sample_fifo (
     input  logic [1:0] smp_q,
     input  logic       clk,
     input  logic       rst_n,         // read side, follows the sample reset
+    input  logic       scan_en,
     output logic       fifo_valid,
     output logic [3:0] fifo_data
 );
@@ -67,15 +68,31 @@ module sample_fifo (
     assign read_next = read_bin + 4'd1;
     assign empty = (read_gray == write_gray_sync);
 
+    // The Gray pointer stays on the free clock because it crosses to the write side. The gate
+    // opens in reset too, since a simulated flop whose reset is held from time 0 clears only on a
+    // clock edge.
+    logic read_pointer_enable;
+    logic read_pointer_clk;
+
+    assign read_pointer_enable = !empty | !rst_n;
+
+    clock_gate u_read_pointer_gate (.clk(clk), .enable(read_pointer_enable), .test_enable(scan_en), .gclk(read_pointer_clk));
+
+    always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bin <= '0;
+        end else begin
+            read_bin <= read_next;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_bin   <= '0;
             read_gray  <= '0;
             fifo_valid <= 1'b0;
         end else begin
             fifo_valid <= !empty;
             if (!empty) begin
-                read_bin  <= read_next;
                 read_gray <= read_next ^ (read_next >> 1);
             end
         end

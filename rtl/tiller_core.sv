@@ -76,6 +76,7 @@ module tiller_core #(
         .smp_q      (smp_q),
         .clk        (clk_core),
         .rst_n      (rst_fifo_read_n),
+        .scan_en    (scan_en),
         .fifo_valid (fifo_valid),
         .fifo_data  (fifo_data)
     );
@@ -83,6 +84,7 @@ module tiller_core #(
     sample_dist u_sample_dist (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .fifo_valid (fifo_valid),
         .fifo_data  (fifo_data),
         .hold       (hold),
