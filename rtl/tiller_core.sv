@@ -76,6 +76,7 @@ module tiller_core #(
         .smp_q      (smp_q),
         .clk        (clk_core),
         .rst_n      (rst_fifo_read_n),
+        .scan_en    (scan_en),
         .fifo_valid (fifo_valid),
         .fifo_data  (fifo_data)
     );
@@ -83,6 +84,7 @@ module tiller_core #(
     sample_dist u_sample_dist (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .fifo_valid (fifo_valid),
         .fifo_data  (fifo_data),
         .hold       (hold),
@@ -147,6 +149,7 @@ module tiller_core #(
     ) u_pair_arbiter (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
+        .scan_en   (scan_en),
         .eng_req   (eng_req),
         .eng_write (eng_write),
         .eng_chan  (eng_chan),
@@ -294,6 +297,7 @@ module tiller_core #(
         .clk         (clk_core),
         .rst_hard_n  (rst_hard_n),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .req_valid   (req_valid),
         .req_write   (req_write),
         .req_addr    (req_addr),
@@ -307,6 +311,7 @@ module tiller_core #(
     ) u_reg_bank (
         .clk             (clk_core),
         .rst_n           (rst_core_n),
+        .scan_en         (scan_en),
         .req_valid       (req_valid),
         .req_write       (req_write),
         .req_addr        (req_addr),
@@ -359,6 +364,7 @@ module tiller_core #(
     slow_outputs u_slow_outputs (
         .clk         (clk_core),
         .rst_n       (rst_hard_n),
+        .scan_en     (scan_en),
         .test_mode   (test_mode),
         .irq_req     (irq_req),
         .epoch_req   (epoch_req),
