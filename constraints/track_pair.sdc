@@ -42,6 +42,11 @@ if {![info exists ::port_drivers] || $::port_drivers} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.05 [all_outputs]
+
+# The top's chain goes on from a pair's scan_out to the next top flop in its
+# order, which can stand a millimetre away, on a half-period path from the
+# pair's lockup latch. The heavier load sizes the port's driver for that wire.
+set_load 0.2 [get_ports scan_out*]
 set_max_fanout 8 [current_design]
 
 # PARTITION PORTS
