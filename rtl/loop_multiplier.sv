@@ -10,8 +10,8 @@ module loop_multiplier (
 );
 
     // PIPELINE GATE
-    // The stages run for two cycles after each operand load, and in and after a reset. With
-    // the operands held a stage only reloads the value it holds, as in a free-running pipeline.
+    // The stages run for two cycles after each operand load. With the operands held a stage
+    // only reloads the value it holds, as in a free-running pipeline.
     logic operand_loaded;
     logic operand_aged;
     logic stage_enable;
@@ -19,8 +19,8 @@ module loop_multiplier (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_loaded <= 1'b1;
-            operand_aged   <= 1'b1;
+            operand_loaded <= 1'b0;
+            operand_aged   <= 1'b0;
         end else begin
             operand_loaded <= operand_load;
             operand_aged   <= operand_loaded;
