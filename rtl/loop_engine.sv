@@ -154,12 +154,20 @@ module loop_engine #(
         end
     end
 
-    // The read data register stays on the free clock, so that the state
-    // memory's clock pin can join its leaf and the read path shares its clock.
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= pin_dout;
-        end
+    logic read_enable;
+    logic read_clk;
+
+    assign read_enable = read_pending;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= pin_dout;
     end
 
     // SCHEDULER
