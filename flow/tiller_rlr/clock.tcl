@@ -24,6 +24,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# GATES AMONG THEIR REGISTERS
+# The placer leaves a gate where its enable logic pulls it as much as where
+# its registers are. Each gate of 16 registers or more goes to the median
+# place of its registers, so that its branch starts among them.
+set gate_cell sg13g2_slgcp_1
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set box [[$term getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $xs]
+    if {$count < 16} continue
+    set middle [expr {$count / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved_gates
+}
+detailed_placement
+puts "4_cts: $moved_gates clock gates moved among their registers"
+
 # TRUNK PATH
 # North along the strip between the core's west edge and the cluster, then
 # east through the cluster channel to its centre.
@@ -239,6 +268,7 @@ proc read_registers {memory depth} {
 }
 
 set leaves [leaf_nets [$block findNet $tap_net]]
+set memory_leaves 0
 foreach term $memory_clock_pins {
     set memory [$term getInst]
     set counts [dict create]
@@ -248,13 +278,47 @@ foreach term $memory_clock_pins {
             dict incr counts [$clock_net getName]
         }
     }
-    if {![dict size $counts]} {
-        error "no leaf with room clocks the read registers of [$memory getName]"
+    if {[dict size $counts]} {
+        set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+        $term connect [$block findNet $chosen]
+        puts [format "%s/A_CLK on %s with %d of its read registers" [$memory getName] $chosen [dict get $counts $chosen]]
+        continue
     }
-    set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    $term connect [$block findNet $chosen]
-    puts [format "%s/A_CLK on %s with %d of its read registers" [$memory getName] $chosen [dict get $counts $chosen]]
+
+    # Read registers behind a clock gate can't share the memory's leaf, since
+    # the memory's clock must run free. It gets a leaf buffer of its own at
+    # its clock pin, fed from the net above the nearest ungated leaf, so that
+    # the long wire to it delays neither that leaf's registers nor itself.
+    lassign [$term getAvgXY] placed pin_x pin_y
+    set chosen NULL
+    set chosen_distance Inf
+    foreach net $leaves {
+        set driver [[$net getFirstOutput] getInst]
+        set parent [[$driver findITerm A] getNet]
+        if {$parent eq "NULL" || [llength [loads_of $parent]] >= $max_fanout} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $chosen_distance} {
+            set chosen $driver
+            set chosen_distance $distance
+        }
+    }
+    if {$chosen eq "NULL"} {
+        error "no leaf with room above it for the clock of [$memory getName]"
+    }
+    set name clock_memory_[incr memory_leaves]
+    set buffer [odb::dbInst_create $block [$chosen getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    $term connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/A_CLK on its own leaf %s beside %s, %.1f um away, its read registers gated" [$memory getName] \
+        $name [$chosen getName] [expr {$chosen_distance / $dbu}]]
 }
+global_connect
 detailed_placement
 
 # UPPER TREE LEVELS ON METAL4 AND METAL5
