@@ -17,7 +17,14 @@ requirements and the specification of that change alone. They were fixed in that
 DR-29 by a rule for software and not in the design. DR-30 to DR-38 come from a review of the clock
 plan of release 1.1 (the sections Clock tree, Where hold is met and Budget of the plan), made
 against the requirements and the plan alone with the kit's Liberty figures, before its layout was
-signed off. Their status gives the figures of release 1.1 (run record "Release 1.1").
+signed off. Their status gives the figures of release 1.1 (run record "Release 1.1"). DR-39 to DR-52 come
+from a review of the power plan of release 1.2 (the sections Power and Gated branches of the plan),
+made against the requirements and the plan alone, before the routed layout. The reviewer worked six
+cases through it: a late enable at a gate near the root, a sample in the cycle that a channel
+wakes, an epoch dump with the correlator's gate closed, a register write in the first cycle after
+reset into a gated group, the add-compare-select loop and the traceback behind gates, and scan
+shift and capture with every functional enable low. Several rows found the plan's text short of
+what the RTL already did, and their status says so.
 
 The fifth column names the testbench run (``+test=NAME``), sign-off check or project script that
 covers each case, and the last column gives its result or what is still open. Results of the
@@ -455,6 +462,132 @@ patched RTL only, not on its netlists.
    * - DR-38
      - minor
      - Six to seven stages of 0.12 to 0.16 ns give 0.72 to 1.12 ns, not 0.85 to 1.1 ns.
+     - Corrected.
+     - None needed.
+     - fixed in the plan
+
+   * - DR-39
+     - serious
+     - The accumulators' gate opened only on the product stage's valid, so the clear at wake (taken
+       while ``hold`` keeps samples out) and most CHAN_START clears would be lost, and the first
+       dump after a wake would hold samples from before the sleep.
+     - Already so in the design, missing from the plan: a clear sends a slot of its own down the
+       mix and product stages, empty unless a sample is accepted in that cycle, and its restart
+       zeroes the accumulators with it. The plan's row says so.
+     - Equivalence of each channel's 1.2 RTL with its 1.1 RTL from reset, with the equivalence
+       tool; ``+test=sleep``, ``+test=restart``; lock-step run of 1.1 and 1.2.
+     - fixed in the plan
+   * - DR-40
+     - serious
+     - Drops and clears were missing from several rows: the extractor's partial message at sleep
+       and on a sync clear, the scheduler's start when it is taken, page sync and the part buffers
+       at sleep and on a channel change.
+     - The rule of the plan now counts every clear, drop and take as a load, and the rows name
+       them. The RTL already had them in each gate's enable.
+     - Co-simulation of the 1.1 and 1.2 symbol path, extractor and loop engine with random
+       traffic, every register compared; lock-step run of 1.1 and 1.2.
+     - fixed in the plan
+   * - DR-41
+     - serious
+     - A valid, pulse or request register behind a gate whose enable is only its own set
+       condition loads 1 and stays 1: the soft symbol valid stage, the command pulses, the sample
+       distribution's valid.
+     - Each such register is free, or its gate's enable includes the register's own value so that
+       the gate opens once more to clear it (soft symbol valids, command pulses, the deinterleaver's
+       chip selects). ``dist_valid`` is free. The plan states the rule.
+     - The bench's eleven runs; lock-step run of 1.1 and 1.2.
+     - fixed in the plan
+   * - DR-42
+     - serious
+     - A memory's chip select behind an access-only gate would stay high after its first access,
+       and the memory would take 26 to 63 pJ on every edge, over the 22 mW target, unseen by a
+       test.
+     - The chip-select, write and read registers of every memory are free or on a gate that also
+       opens while any of them is high. The power breakdown reports each memory's power from the
+       workload's activity on its enable pins.
+     - ``make power-breakdown``; lock-step run of 1.1 and 1.2.
+     - fixed in the plan
+   * - DR-43
+     - serious
+     - A channel register written while the channel sleeps is lost, since its gate hangs behind
+       the closed channel gate.
+     - Not a fault: the interface specification drops a window write to a sleeping channel and
+       sets STATUS.WRITE_DROPPED, as in release 1.1. In 1.2 every channel group's enable includes
+       the channel's awake state, which keeps that behaviour with one gate level (DR-45).
+     - ``+test=sleep``, ``+test=channels``.
+     - no change
+   * - DR-44
+     - moderate
+     - A gate's latch has no reset, so an enable made from registers without a known reset value
+       opens or closes its group at random at reset release. In simulation a group whose gate is
+       closed through reset never sees a clock edge to clear it.
+     - Every register in an enable's fan-in is reset. Gates whose registers take their reset value
+       only through the asynchronous reset open while reset is asserted (the register bank, SPI
+       slave, slow outputs, arbiter and sample path), so that simulation and silicon agree.
+     - Four-state simulation (``make four-state``); gate-level simulation of the sign-off command.
+     - fixed
+   * - DR-45
+     - moderate
+     - With every channel register behind two gates, the partition's latency comes to 0.88 to
+       1.46 ns against its budget of 1.15 ns.
+     - Measured 1.36 to 1.52 ns with the nesting. Each channel group's gate now hangs on the pair's
+       clock with the channel's awake state in its enable, and the channel gate clocks only the
+       flags, so no register sits behind two gates. The partition's tree is built of buffers.
+     - ``make clock-report`` (the partition's tree).
+     - fixed: 0.94 to 1.06 ns
+   * - DR-46
+     - moderate
+     - Hanging a memory's clock pin on the nearest free leaf spends the read margin and moves the
+       hold padding; in the north-west corner that leaf can be far.
+     - Seen: the state memory's pin landed on a leaf 313 um away and became the latest sink. The
+       state memory's read register is gated, so its clock pin now gets a leaf buffer of its own
+       at the pin, fed from above the nearest free leaf. The other top memories keep their read
+       registers free and share their leaf. Keeping the state memory's read register free instead
+       crowded the channel beside it until global routing overflowed.
+     - ``make clock-report``; sign-off timing.
+     - fixed
+   * - DR-47
+     - moderate
+     - The branch metrics could load the previous part's symbols for step 0 of a part.
+     - Not shown in the design: the branch gate opens on the part's start and on every forward
+       step, as the load did in 1.1, and the co-simulation matched every register but the decision
+       word between a part's start and its first step, which no survivor write reads.
+     - ``+test=pages``, ``+test=page_errors``; co-simulation of the symbol path.
+     - covered
+   * - DR-48
+     - moderate
+     - An edge-based wake term in the sequencer's control gate would lose an ``rx_en`` change that
+       arrives during a save or a propagation.
+     - The quiet states' enable terms are levels (``rx_en`` with the state), as the RTL has them.
+     - ``+test=sleep``, ``+test=sync_sleep``, ``+test=sleep_limits``; co-simulation of the loop
+       engine over sleeps and wakes.
+     - covered
+   * - DR-49
+     - moderate
+     - The list of registers with an own enable was incomplete, a tie-high proof fails on states
+       that cannot be reached, and no check tied 1.2 to 1.1.
+     - The list names every such register. The link to 1.1 is a lock-step simulation of both RTL
+       versions over the bench's runs, comparing outputs and every register of the same name.
+     - Lock-step run of 1.1 and 1.2 (run record "Release 1.2").
+     - open: see the run record
+   * - DR-50
+     - moderate
+     - The ECO section described the 1.1 extractor with one gate, and its figures came from the 1.1
+       database.
+     - The ECO's stored half joins the message gate and its tail assembly gets a gate of its own.
+       Its frozen list and moved-cell goal are written anew on the 1.2 closed layout.
+     - ECO sign-off; ``make eco-frozen``.
+     - fixed in the plan
+   * - DR-51
+     - minor
+     - The enable budget of 5.3 ns is no bound for nested and large gates.
+     - The budget is given as a function of the gate's lead, and the nesting is gone (DR-45).
+     - Sign-off timing: gating checks.
+     - fixed in the plan
+   * - DR-52
+     - minor
+     - Small inconsistencies in the power table (extractor after above before, sums, the code
+       memory's enables, the FIFO pointer).
      - Corrected.
      - None needed.
      - fixed in the plan

@@ -962,8 +962,10 @@ Gated branches
 
 Release 1.2 has about 120 clock gates at the top and about 40 in each pair (see Power). Each
 gate is a sink of the tree above it and the root of a branch of its own, which the tree builder
-builds first, as it already did for the channel and dump gates. Inside a pair, the group gates of
-a channel take the channel's gated clock, so their registers sit behind two gates.
+builds first, as it already did for the channel and dump gates. No register sits behind two
+gates: a channel's group gates hang on the pair's clock with the channel's awake state in their
+enables. With the groups behind the channel gate, the partition's latency came to 1.36 to 1.52 ns
+against its 1.15 ns budget, since each gate adds its own delay and a root buffer.
 
 - **Position.** The placer pulls each gate towards its registers through its output net. Before
   the tree is built, every gate that drives 16 registers or more is moved to the median place of
@@ -976,10 +978,12 @@ a channel take the channel's gated clock, so their registers sit behind two gate
   ones in the same budget as before (see Budget). What moves the skew is the spread inside the
   largest gated branches, which placement at the median keeps within a leaf's diameter.
 - **Enable timing.** A gate's enable is captured at its latch when the gate's clock rises, and
-  the gate's clock arrives early by its branch's latency, about 0.5 to 0.8 ns. With the enable
-  launched at the median register, the logic before a gate has at the slow corner
-  7.142 - 0.2 (uncertainty) - 0.8 (gate early) - 0.38 (clock to output) - 0.3 (the latch's
-  setup) - 0.15 (derates on the clock paths) = 5.3 ns. Enables are therefore taken from
+  the gate's clock arrives early by its branch's latency L, 0.5 to 0.8 ns for most gates and
+  about 1.0 ns for the metric gate's 640 registers. With the enable launched at the median
+  register, the logic before a gate has at the slow corner
+  7.142 - 0.2 (uncertainty) - L - 0.38 (clock to output) - 0.3 (the latch's setup) - 0.15
+  (derates on the clock paths) = 6.1 - L ns, 5.3 ns for L = 0.8, less another 0.3 ns where the
+  enable is launched by one of the latest registers. Enables are therefore taken from
   registers through a few gates. The deepest are each channel's window enables, which include
   the code NCO's carry out of its 34-bit sum, about 2.5 ns. In the loop sequencer, the state is
   decoded one cycle ahead into a register for each state, and the enables and operand selects use
@@ -1103,8 +1107,14 @@ A gated group is a set of registers with one load condition. Its gate (``clock_g
 ``sg13g2_slgcp_1``) takes that condition as its enable and ``scan_en`` as its test enable. The
 registers load on every edge that the gate passes, so the gate's enable is their only enable.
 Where a register loads under several conditions, the enable is their OR, and the register's
-next value selects among the loads with no hold branch. A fault in an enable is then a fault in
-function, which the testbench sees. The exceptions, registers that keep an enable of their own
+next value selects among the loads with no hold branch. Every clear, drop and take counts as a
+load. A fault in an enable is then a fault in function, which the testbench sees.
+
+A valid, pulse or request register either stays free, or its gate's enable includes the
+register's own value, so that the gate opens once more to clear it. Every register in an enable's
+fan-in is reset, since a gate's latch has none. Where a group takes its reset value only through
+the asynchronous reset, its gate also opens while reset is asserted, so that a simulation that
+starts in reset clears it on the first edges as silicon does. The exceptions, registers that keep an enable of their own
 inside a gated group, are listed below, and each needs an equivalence proof of the mutant that
 ties its gate's enable high.
 
@@ -1117,8 +1127,10 @@ The table gives each unit's registers, the most that any of its bits changes per
 the workload in release 1.1, the gates and their enables, and the register clock power. The
 power before is each unit's registers and gates in the sign-off power of release 1.1. The power
 after is the bits of each group times 6.0 uW times the fraction of cycles its gate opens, plus
-about 4 uW for each gate at the top (1.5 uW inside a channel, whose own gate opens in 36.5% of
-the cycles).
+about 4 uW for each gate. Every gate of a channel hangs on the pair's clock, and its enable
+includes the channel's awake state, so a channel's registers stop while it sleeps, as they did
+behind the channel gate of 1.1, and no register sits behind two gates. The channel gate now
+clocks only the channel's flags.
 
 .. list-table::
    :header-rows: 1
@@ -1134,8 +1146,8 @@ the cycles).
    * - sample FIFO read side
      - 69
      - 0.034
-     - one gate on the read pointer, enable "not empty" from the Gray pointers; pointers,
-       synchronizers, capture and valid stay free
+     - one gate on the binary read address, enable "not empty" from the Gray pointers; the Gray
+       pointers, synchronizers, capture and valid stay free
      - 0.034
      - 0.13
      - 0.11
@@ -1173,9 +1185,10 @@ the cycles).
    * - taps: mix, products, accumulators, dumps (each channel)
      - 442 + 352
      - 0.068
-     - mix gate on the accepted sample, product and accumulator gates on new one-bit valid
-       registers of the stage ahead; the dump gate on the epoch or clear (existing), which now
-       also serves the epoch count
+     - mix gate on the accepted sample or a clear, product and accumulator gates on new one-bit
+       valid registers of the stage ahead; a clear sends a slot of its own down the stages, empty
+       unless a sample is accepted with it, whose restart zeroes the accumulators; the dump gate
+       on the epoch or clear, which now also serves the epoch count
      - 0.034, dump 0.00002
      - 0.97
      - 0.10
@@ -1207,7 +1220,8 @@ the cycles).
      - 115
      - 0.0001
      - order, pending and start gates, enables "any epoch event", "any set or clear", "a start
-       command", from the channels' epoch strobes and the register bank
+       command or its take", from the channels' epoch strobes, the register bank and the
+       sequencer
      - 0.0001
      - 0.69
      - 0.04
@@ -1312,8 +1326,9 @@ the cycles).
    * - extractor
      - 173
      - 0
-     - the assembly on its own gate, enable "page taken"; the message and its count on the
-       existing gate with the exact enable "complete and identifier match"
+     - the assembly on its own gate, enable "page taken, or a drop at sleep or on a sync clear";
+       the message and its count on the existing gate with the exact enable "complete and
+       identifier match"; the five report bits stay free, which the power after counts
      - pages only
      - 0.00
      - 0.04
@@ -1372,13 +1387,16 @@ Memories
 ~~~~~~~~
 
 The SRAMs' Liberty prices a clock edge at zero only while ``A_MEN``, ``A_WEN`` and ``A_REN``
-are all low, and at 26 to 63 pJ with ``A_MEN`` high. Every memory already drives all three from
-registers that are high only in a cycle that reads or writes it: the state memory from the loop
-engine's pin registers, the deinterleaver memories and the survivor memory from their own
-request registers, and each pair's code memory from its port's grants. Their clock pins stay
-ungated. A gate would save only the leaf's share of one pin (3.8 fF) and would put the memory's
-clock a gate later, where its inputs need 0.85 to 1.04 ns of hold already. Where a memory's read
-registers are gated, its clock pin joins the nearest free leaf instead of theirs.
+are all low, and at 26 to 63 pJ with ``A_MEN`` high. Every memory drives all three high only in a
+cycle that reads or writes it: the state memory from the loop engine's pin registers, the
+deinterleaver memories and the survivor memory from their own request registers, and each pair's
+code memory from its port's grants, which registers feed. A register that drives one of these
+pins is free, or its gate also opens while it is high, so that it falls back after the access.
+The power breakdown gives each memory's power from the workload's activity on these pins. The
+clock pins stay ungated. A gate would save only the leaf's share of one pin (3.8 fF) and would put
+the memory's clock a gate later, where its inputs need 0.85 to 1.04 ns of hold already. Where a
+memory's read registers are gated, its clock pin gets a leaf buffer of its own at the pin, fed
+from the net above the nearest free leaf, since a long wire to the memory would delay that leaf.
 
 Registers with an own enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1396,10 +1414,16 @@ Registers with an own enable
    * - loop sequencer
      - the control group (``state``, ``step``, ``item``, counters and flags)
      - the state machine's waits inside a working state; the gate opens in every working state
-       and on the wake events
+       and, as levels, on the wake conditions of the quiet states, which have no hold branch
 
-For each, the mutant that ties the gate's enable high is proved equal to the unit by the
-equivalence tool (``tools/``), and the proof's run is recorded.
+For the scheduler's three groups, the mutant that ties the gate's enable high is proved equal to
+the unit from reset by the equivalence tool (``tools/prove_gate_enables.sh``). For the
+sequencer's control group the same mutant is not equal: the proof finds a difference at
+``accept_events``, since the quiet states rely on the gate to hold. Its enable is therefore seen
+in function, and only the waits inside working states remain as own enables. The runs are
+recorded in the run record of release 1.2. The channel's flags, the
+sequencer's pulses and the other registers left free are not in a gated group and keep their
+enables as before.
 
 Power grid
 ----------
