@@ -107,3 +107,48 @@ em-bad:
 		|| { echo "the EM check failed the narrowed strap for another reason"; tail -n 1 $(EM_LOGS)/em.bad.log; exit 1; }
 	@tail -n 1 $(EM_LOGS)/em.bad.log
 endif
+
+# LOCK-STEP COMPARISON
+# Release 1.1 and the RTL of this checkout run side by side on every bench
+# run. Every output and every register that both name is compared in every
+# core clock cycle, and a register that differs must stand in the don't-care
+# list with the reason why its value is never read. The kit's cell models
+# come from the sign-off command's bench step, run first in a folder of its
+# own. The bad input drops the forward-move term of one code window enable,
+# which the bench misses, and the comparison must name that register.
+.PHONY: lockstep lockstep-bad
+
+LOCKSTEP_RELEASE := b539607
+LOCKSTEP_JOBS ?= 3
+LOCKSTEP_DIR := $(BUILD_ROOT)/lockstep
+LOCKSTEP_MODELS := $(LOCKSTEP_DIR)/bench/bench/models.sv
+LOCKSTEP_BAD_DIR := $(LOCKSTEP_DIR)/bad
+LOCKSTEP_BREAK := rtl/track_channel.sv::assign window_prev_enable = write_code_chip || window_forward || prev_fill;::assign window_prev_enable = write_code_chip || prev_fill;
+
+$(LOCKSTEP_MODELS):
+	@mkdir -p $(LOCKSTEP_DIR)
+	signoff run signoff/tiller_rlr.toml -j $(LOCKSTEP_JOBS) --only design,bench --out $(LOCKSTEP_DIR)/bench \
+		> $(LOCKSTEP_DIR)/bench.log 2>&1 || { tail -n 5 $(LOCKSTEP_DIR)/bench.log; exit 1; }
+	@tail -n 1 $(LOCKSTEP_DIR)/bench.log
+
+# $(1) the run's folder, $(2) options of the copy
+define lockstep_build
+	python3 scripts/lockstep.py prepare --old $(LOCKSTEP_RELEASE) --models $(LOCKSTEP_MODELS) --out $(1) $(2)
+	python3 scripts/lockstep.py build --jobs $(LOCKSTEP_JOBS) --out $(1)
+endef
+
+lockstep: $(LOCKSTEP_MODELS)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/rtl)
+	python3 scripts/lockstep.py run --jobs $(LOCKSTEP_JOBS) --dont-care scripts/lockstep_dont_care.txt \
+		--out $(LOCKSTEP_DIR)/rtl
+
+lockstep-bad: $(LOCKSTEP_MODELS)
+	$(call lockstep_build,$(LOCKSTEP_BAD_DIR),--break '$(LOCKSTEP_BREAK)')
+	@rm -f $(LOCKSTEP_BAD_DIR)/new/track_channel.sv
+	@if python3 scripts/lockstep.py run --jobs $(LOCKSTEP_JOBS) --dont-care scripts/lockstep_dont_care.txt \
+		--out $(LOCKSTEP_BAD_DIR) > $(LOCKSTEP_BAD_DIR)/run.log; then \
+		echo "the lock-step comparison passed a code window without its forward-move enable"; exit 1; fi
+	@grep -m 3 -E '^FAIL: register .*u_channel_[01][.]window_prev differs' $(LOCKSTEP_BAD_DIR)/report.txt \
+		|| { echo "the lock-step comparison failed for another reason"; tail -n 3 $(LOCKSTEP_BAD_DIR)/report.txt; exit 1; }
+	@grep -E '^FAIL: .*bench' $(LOCKSTEP_BAD_DIR)/report.txt || echo "every bench run passed on the broken copy"
+	@tail -n 1 $(LOCKSTEP_BAD_DIR)/report.txt
