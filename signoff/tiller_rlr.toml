@@ -11,6 +11,15 @@ synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_chip.gds"         # the final layout with seal ring and fill
 
+# SECOND TESTBENCH
+# Directed cases at the pins: weak pages with an alert page, an SPI frame in test mode and
+# freezes on every cycle of a sample.
+[[extra_bench]]
+top = "edge_cases_tb"
+files = ["tests/benches/edge_cases_tb.sv"]
+inc = ["tb", "tests/benches"]
+plusargs = ["+test=weak_pages", "+test=test_mode", "+test=freeze"]
+
 # CORNERS
 # The kit's three, with the pads' views beside the cells'.
 [[corner]]
