@@ -941,8 +941,10 @@ in this order by ``flow/tiller_rlr/clock.tcl``.
 - **Register tree.** The tree builder hangs every flop, latch and pair clock pin from the tap, in
   leaves of at most eight sinks (the kit's fanout limit). The branches behind clock gates and
   multiplexers are built first and hung early by their own latency, and each pair's pin early by
-  its insertion, as its timing view gives it, so that its registers meet the top's. Every tree
-  net that drives no register and no block keeps to Metal4 and Metal5. On the lower layers the
+  its insertion, as its timing view gives it, so that its registers meet the top's. Every net of
+  the tap's tree that drives no register and no block and spans more than 100 um keeps to Metal4
+  and Metal5; the nets below the gates stay free, since held there too they crowded the thick
+  layers until detailed routing stalled. On the lower layers the
   longer ones detoured round the memories and the pair channel and came out up to twice the
   builder's estimate.
 - **Memories.** Each SRAM's ``A_CLK`` stays off the tree while it is built, and then joins the
@@ -1811,7 +1813,7 @@ Provision for the late change
 The long return-link message (160 bits over eight pages) is expected as an ECO after closure. The
 extractor therefore sits beside the deinterleaver memories with a reserved region of low placement
 density next to it, large enough for a second 160-bit message buffer and its control. Its
-registers hang on their own clock-gate leaf, which new registers join. The message is read through
+registers hang on clock gates of their own, whose branches new registers join. The message is read through
 an index and a data register, and the status register keeps spare bits, so the long form needs no
 new address. This version assembles a page with the long-message flag like any other page.
 
@@ -1848,10 +1850,12 @@ A short message reads exactly as in the closed design, in every register. The
 In the RTL the change stays inside ``rlm_extractor``, whose ports do not change. It adds an 80-bit assembly
 register for pages five to eight, an 80-bit store for the stored message's second half, the form
 of the open and of the stored message, and a third bit of the page count, 163 registers in all.
-They join the extractor's own clock-gate leaf, whose enable does not change, and are placed in the
-reserved region between the deinterleaver memories. The kit's fanout limit of 8 binds the clock
-tree too, so the 163 new sinks get about 21 leaf buffers of their own below the extractor's gate,
-placed in the region and balanced to the insertion of the existing extractor registers. The skew
+The stored half and the stored form join the extractor's message gate, whose enable does not
+change, the third count bit joins the page count's gate, and the assembly for pages five to eight
+gets a gate of its own beside the head's, whose enable then takes pages one to four only. They are
+placed in the reserved region between the deinterleaver memories. The kit's fanout limit of 8
+binds the clock tree too, so the new sinks get leaf buffers of their own below their gates, placed
+in the region, and the new gate's clock pin joins a free leaf with room. The skew
 left for them was 0.012 ns, from the closed tree's flat skew of 0.588 ns (closing runs) to the
 0.6 ns limit; on release 1.1's closed tree it is 0.059 ns (0.541 ns), and the ECO's flat skew is
 0.543 ns.

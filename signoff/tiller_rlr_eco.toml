@@ -19,6 +19,14 @@ gds = "$results/6_chip.gds"         # with seal ring and fill
 # below, which are those of the closed design, because the change moves no
 # macro and no pad.
 
+# The closed design's second bench runs on the patched RTL too: a short
+# message reads as in the closed design.
+[[extra_bench]]
+top = "edge_cases_tb"
+files = ["tests/benches/edge_cases_tb.sv"]
+inc = ["tb", "tests/benches"]
+plusargs = ["+test=weak_pages", "+test=test_mode", "+test=freeze"]
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"

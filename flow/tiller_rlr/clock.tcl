@@ -286,9 +286,10 @@ foreach term $memory_clock_pins {
     }
 
     # Read registers behind a clock gate can't share the memory's leaf, since
-    # the memory's clock must run free. It gets a leaf buffer of its own at
-    # its clock pin, fed from the net above the nearest ungated leaf, so that
-    # the long wire to it delays neither that leaf's registers nor itself.
+    # the memory's clock must run free. It gets a leaf buffer of its own
+    # beside the nearest ungated leaf's, fed from the net above it, so that
+    # the long wire to the memory delays none of that leaf's registers. At
+    # the memory's pin row the buffer crowded the wires into the macro.
     lassign [$term getAvgXY] placed pin_x pin_y
     set chosen NULL
     set chosen_distance Inf
@@ -313,7 +314,7 @@ foreach term $memory_clock_pins {
     [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
     [$buffer findITerm X] connect $net
     $term connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setLocation {*}[$chosen getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "%s/A_CLK on its own leaf %s beside %s, %.1f um away, its read registers gated" [$memory getName] \
         $name [$chosen getName] [expr {$chosen_distance / $dbu}]]
@@ -324,12 +325,38 @@ detailed_placement
 # UPPER TREE LEVELS ON METAL4 AND METAL5
 # Routed on the lower layers, the longer tree nets detoured round the
 # memories and the pair channel and came out up to twice the estimate, so
-# every tree net that drives no register stays on the two thick layers.
+# every net of the tap's tree that drives no register and spans more than
+# 100 um stays on the two thick layers. The nets below the gates stay free:
+# held on the thick layers too, they doubled the count of such nets, and
+# detailed routing stalled on shorts on Metal4 and Metal5.
+set upper_span [expr {100.0 * $dbu}]
+set tap_tree_nets [dict create]
+set pending [list [$block findNet $tap_net]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    dict set tap_tree_nets [$net getName] 1
+    foreach term [loads_of $net] {
+        set cell [library_cell [$term getInst]]
+        if {$cell ne "" && [get_property $cell is_buffer]} {
+            lappend pending [[[$term getInst] findITerm X] getNet]
+        }
+    }
+}
 set upper_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} continue
+    if {![dict exists $tap_tree_nets [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] placed x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $upper_span} continue
     set drives_registers 0
     foreach term [loads_of $net] {
         if {[is_register [library_cell [$term getInst]]] || [[$term getInst] isBlock]} {

@@ -162,10 +162,18 @@ for {set round 0} {$round < 4} {incr round} {
 
 # CLOCKS OF THE NEW REGISTERS
 # The update hangs new registers on the leaves of the closed tree, which
-# are full. Those behind the extractor's gate come off them and get leaves
-# of their own once they are placed; the others move to a leaf with room.
+# are full. Those behind one of the extractor's gates, old or new, come off
+# them and get leaves of their own once they are placed; the others, new
+# gates included, move to a leaf with room.
 set gate [$block findInst u_core.u_rlm_extractor.u_clock_gate.u_cell]
 set gate_net [[$gate findITerm GCLK] getNet]
+set extractor_gates [dict create]
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_rlm_extractor.*.u_cell [$inst getName]]
+            && [[$inst getMaster] getName] eq [[$gate getMaster] getName]} {
+        dict set extractor_gates [[[$inst findITerm GCLK] getNet] getName] $inst
+    }
+}
 
 proc clock_root {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -182,18 +190,21 @@ proc clock_root {net} {
 }
 
 set gated_sinks {}
+set sinks_by_gate [dict create]
 set other_sinks {}
 foreach inst $added {
     if {![is_register $inst]} continue
     set term [$inst findITerm CLK]
-    if {[clock_root [$term getNet]] eq $gate_net} {
+    set root [clock_root [$term getNet]]
+    if {[dict exists $extractor_gates [$root getName]]} {
         $term disconnect
         lappend gated_sinks $inst
+        dict lappend sinks_by_gate [$root getName] $inst
     } else {
         lappend other_sinks $inst
     }
 }
-puts "eco: [llength $gated_sinks] new sinks behind the extractor's gate, [llength $other_sinks] on other clocks"
+puts "eco: [llength $gated_sinks] new sinks behind [dict size $sinks_by_gate] of the extractor's gates, [llength $other_sinks] on other clocks"
 
 # LEGAL PLACES
 set spots [dict create]
@@ -239,24 +250,24 @@ proc mean_center {insts} {
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# The branch net is the first net below the gate that feeds several
-# buffers; the new leaves copy the master of an old leaf.
+# The branch net is the first net below a gate that feeds several buffers;
+# the new leaves copy the masters of the message gate's tree. A new gate's
+# registers hang on leaves below a branch buffer on its own output.
 proc loads_of {net} {
     return [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
 }
-set branch_net $gate_net
-while {[llength [set loads [loads_of $branch_net]]] == 1} {
-    set branch_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+
+proc branch_below {net} {
+    while {[llength [set loads [loads_of $net]]] == 1} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
 }
-set branch_loads [llength $loads]
-set branch_master [[[lindex $loads 0] getInst] getMaster]
-set first_branch [[lindex $loads 0] getInst]
+
+set message_branch [branch_below $gate_net]
+set first_branch [[lindex [loads_of $message_branch] 0] getInst]
+set branch_master [$first_branch getMaster]
 set leaf_master [[[lindex [loads_of [[$first_branch findITerm X] getNet]] 0] getInst] getMaster]
-set leaf_count [expr {([llength $gated_sinks] + $fanout_limit - 1) / $fanout_limit}]
-set branch_count [expr {($leaf_count + $fanout_limit - 1) / $fanout_limit}]
-if {$branch_loads + $branch_count > $fanout_limit} {
-    error "clock: [$branch_net getName] has $branch_loads loads, no room for $branch_count branches"
-}
 
 proc add_clock_buffer {master name input loads} {
     set buffer [odb::dbInst_create $::block $master $name]
@@ -277,17 +288,29 @@ proc add_clock_buffer {master name input loads} {
 }
 
 set leaves {}
-foreach sinks [split_by_place $gated_sinks $leaf_count] {
-    set name u_core.u_rlm_extractor.eco_clock_leaf_[llength $leaves]
-    lappend leaves [add_clock_buffer $leaf_master $name "" $sinks]
-}
 set branches {}
-foreach group_leaves [split_by_place $leaves $branch_count] {
-    set name u_core.u_rlm_extractor.eco_clock_branch_[llength $branches]
-    set branch [add_clock_buffer $branch_master $name $branch_net $group_leaves]
-    lappend branches $branch
+dict for {net_name sinks} $sinks_by_gate {
+    set branch_net [branch_below [$block findNet $net_name]]
+    set branch_loads [llength [loads_of $branch_net]]
+    set leaf_count [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+    set branch_count [expr {($leaf_count + $fanout_limit - 1) / $fanout_limit}]
+    if {$branch_loads + $branch_count > $fanout_limit} {
+        error "clock: [$branch_net getName] has $branch_loads loads, no room for $branch_count branches"
+    }
+    set gate_leaves {}
+    foreach group [split_by_place $sinks $leaf_count] {
+        set name u_core.u_rlm_extractor.eco_clock_leaf_[llength $leaves]
+        set leaf [add_clock_buffer $leaf_master $name "" $group]
+        lappend leaves $leaf
+        lappend gate_leaves $leaf
+    }
+    foreach group [split_by_place $gate_leaves $branch_count] {
+        set name u_core.u_rlm_extractor.eco_clock_branch_[llength $branches]
+        lappend branches [add_clock_buffer $branch_master $name $branch_net $group]
+    }
+    puts "clock: [llength $sinks] sinks on [llength $gate_leaves] leaf buffers below [$branch_net getName]"
 }
-puts "clock: [llength $leaves] leaf buffers ([$leaf_master getName]) and [llength $branches] branch buffers ([$branch_master getName]) on [$branch_net getName]"
+puts "clock: [llength $leaves] leaf buffers ([$leaf_master getName]) and [llength $branches] branch buffers ([$branch_master getName])"
 
 # The sinks on ungated clocks go to the nearest leaf of their tree that has
 # room.
