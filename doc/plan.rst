@@ -949,8 +949,9 @@ in this order by ``flow/tiller_rlr/clock.tcl``.
   builder's estimate.
 - **Memories.** Each SRAM's ``A_CLK`` stays off the tree while it is built, and then joins the
   leaf that clocks most of its read registers, so that the read path shares most of its clock
-  with them. Where its read registers are gated, it joins the nearest free leaf, since a
-  memory's clock must run in every cycle.
+  with them. Where its read registers are gated, it gets a leaf buffer of its own beside
+  the nearest free leaf's, fed from the net above it, since a memory's clock must run in every
+  cycle and a long wire to it would delay that leaf.
 - **Resets.** Every reset net with more than 16 register pins is rebuilt as a balanced tree by
   the tree builder at placement, in leaves of six pins, and kept as built until the antenna repair
   on the global routes. Left to repair, the core reset became a chain of 30 to 40 buffers that
@@ -1397,8 +1398,8 @@ pins is free, or its gate also opens while it is high, so that it falls back aft
 The power breakdown gives each memory's power from the workload's activity on these pins. The
 clock pins stay ungated. A gate would save only the leaf's share of one pin (3.8 fF) and would put
 the memory's clock a gate later, where its inputs need 0.85 to 1.04 ns of hold already. Where a
-memory's read registers are gated, its clock pin gets a leaf buffer of its own at the pin, fed
-from the net above the nearest free leaf, since a long wire to the memory would delay that leaf.
+memory's read registers are gated, its clock pin gets a leaf buffer of its own beside the nearest
+free leaf's, fed from the net above it, since a long wire to the memory would delay that leaf.
 
 Registers with an own enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
