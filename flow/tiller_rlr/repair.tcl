@@ -93,17 +93,29 @@ if {$before_setup < $routed_setup_margin} {
     }
     puts "5_2_repair: $changed cells added or resized, [expr {[llength [$block getInsts]] - $cells_before}] added"
 
-    # The same detailed route and antenna rounds as the route stage
+    # The same detailed route and antenna rounds as the route stage; another
+    # call of the router clears what one call leaves along the memories' pins.
     set diode_cell sg13g2_antennanp
     set antenna_margin 20
-    set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    set ::route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
         -output_drc $reports/5_2_repair.drc.rpt -verbose 1]
-    detailed_route {*}$route_options
+    set route_options $::route_options
+    proc route_until_clean {} {
+        detailed_route {*}$::route_options
+        for {set round 1} {$round <= 3} {incr round} {
+            set channel [open [lindex $::route_options [expr {[lsearch $::route_options -output_drc] + 1}]]]
+            set count [regexp -all -line {^\s*violation type:} [read $channel]]
+            close $channel
+            if {$count == 0} break
+            detailed_route {*}$::route_options
+        }
+    }
+    route_until_clean
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
         global_connect
         check_placement
-        detailed_route {*}$route_options
+        route_until_clean
     }
     check_antennas -report_file $reports/5_2_repair.antenna.txt
     global_connect
