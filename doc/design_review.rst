@@ -541,7 +541,7 @@ patched RTL only, not on its netlists.
        hold padding; in the north-west corner that leaf can be far.
      - Seen: the state memory's pin landed on a leaf 313 um away and became the latest sink. The
        state memory's read register is gated, so its clock pin now gets a leaf buffer of its own
-       at the pin, fed from above the nearest free leaf. The other top memories keep their read
+       beside the nearest free leaf's, fed from the net above it. The other top memories keep their read
        registers free and share their leaf. Keeping the state memory's read register free instead
        crowded the channel beside it until global routing overflowed.
      - ``make clock-report``; sign-off timing.
@@ -566,10 +566,14 @@ patched RTL only, not on its netlists.
      - moderate
      - The list of registers with an own enable was incomplete, a tie-high proof fails on states
        that cannot be reached, and no check tied 1.2 to 1.1.
-     - The list names every such register. The link to 1.1 is a lock-step simulation of both RTL
-       versions over the bench's runs, comparing outputs and every register of the same name.
-     - Lock-step run of 1.1 and 1.2 (run record "Release 1.2").
-     - open: see the run record
+     - The list names every such register, and the sequencer's tie-high mutant is shown to change
+       the unit. The link to 1.1 is a lock-step simulation of both RTL versions over the bench's
+       eleven runs, comparing the outputs and the memories in every cycle and the 669 registers
+       that both name at every edge (``make lockstep``).
+     - ``tools/prove_gate_enables.sh``; ``make lockstep``, which fails on a copy with one term
+       taken out of a window gate's enable, a fault that the bench's runs do not see.
+     - fixed: outputs and memories agree in every cycle of every run; 65 registers differ, each
+       a listed value that nothing reads while it differs
    * - DR-50
      - moderate
      - The ECO section described the 1.1 extractor with one gate, and its figures came from the 1.1
