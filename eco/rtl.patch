@@ -1,5 +1,4 @@
 diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
-index 6e3969d..3bc2ec1 100644
 --- a/rtl/rlm_extractor.sv
 +++ b/rtl/rlm_extractor.sv
 @@ -1,4 +1,4 @@
@@ -8,7 +7,7 @@ index 6e3969d..3bc2ec1 100644
  module rlm_extractor (
      input  logic        clk,
      input  logic        rst_n,
-@@ -16,29 +16,51 @@ module rlm_extractor (
+@@ -16,29 +16,51 @@
      logic        gated_clk;              // message store
      logic        gate_enable;
      logic        assembly_clk;
@@ -68,7 +67,7 @@ index 6e3969d..3bc2ec1 100644
  
      clock_gate u_page_gate (
          .clk         (clk),
-@@ -50,18 +72,22 @@ module rlm_extractor (
+@@ -50,18 +72,22 @@
      always_ff @(posedge page_clk or negedge rst_n) begin
          if (!rst_n) begin
              pages <= '0;
@@ -90,12 +89,12 @@ index 6e3969d..3bc2ec1 100644
 +
      clock_gate u_assembly_gate (
          .clk         (clk),
--        .enable      (take_page),
-+        .enable      (assembly_enable),
+-        .enable      (take_page || !rst_n),
++        .enable      (assembly_enable || !rst_n),
          .test_enable (scan_en),
          .gclk        (assembly_clk)
      );
-@@ -74,7 +100,25 @@ module rlm_extractor (
+@@ -74,7 +100,25 @@
          end
      end
  
@@ -103,7 +102,7 @@ index 6e3969d..3bc2ec1 100644
 +
 +    clock_gate u_tail_gate (
 +        .clk         (clk),
-+        .enable      (tail_enable),
++        .enable      (tail_enable || !rst_n),
 +        .test_enable (scan_en),
 +        .gclk        (tail_clk)
 +    );
@@ -121,7 +120,7 @@ index 6e3969d..3bc2ec1 100644
      assign identifier_match = assembly[79:20] == beacon_id;
  
      // REPORTS
-@@ -95,7 +139,7 @@ module rlm_extractor (
+@@ -95,7 +139,7 @@
              msg_ready   <= 1'b0;
              id_mismatch <= 1'b0;
          end else begin
@@ -130,7 +129,7 @@ index 6e3969d..3bc2ec1 100644
              msg_ready   <= complete & identifier_match;
              id_mismatch <= complete & ~identifier_match;
          end
-@@ -115,20 +159,28 @@ module rlm_extractor (
+@@ -115,20 +159,28 @@
      always_ff @(posedge gated_clk or negedge rst_n) begin
          if (!rst_n) begin
              message       <= '0;

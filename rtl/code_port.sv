@@ -95,7 +95,7 @@ module code_port (
 
     clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (capture_enable),
+        .enable      (capture_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (capture_clk)
     );
@@ -130,7 +130,7 @@ module code_port (
 
     clock_gate u_issued_gate (
         .clk         (clk),
-        .enable      (issued_enable),
+        .enable      (issued_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (issued_clk)
     );
@@ -147,7 +147,7 @@ module code_port (
 
     clock_gate u_returning_gate (
         .clk         (clk),
-        .enable      (returning_enable),
+        .enable      (returning_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (returning_clk)
     );

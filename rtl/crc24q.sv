@@ -20,7 +20,7 @@ module crc24q (
 
     clock_gate u_crc_gate (
         .clk         (clk),
-        .enable      (crc_enable),
+        .enable      (crc_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (crc_clk)
     );

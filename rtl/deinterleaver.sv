@@ -64,7 +64,7 @@ module deinterleaver (
 
     clock_gate u_pin_gate (
         .clk         (clk),
-        .enable      (pin_enable),
+        .enable      (pin_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (pin_clk)
     );
@@ -92,7 +92,7 @@ module deinterleaver (
 
     clock_gate u_a_address_gate (
         .clk         (clk),
-        .enable      (a_address_enable),
+        .enable      (a_address_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (a_address_clk)
     );
@@ -109,7 +109,7 @@ module deinterleaver (
 
     clock_gate u_a_write_gate (
         .clk         (clk),
-        .enable      (write_a),
+        .enable      (write_a || !rst_n),
         .test_enable (scan_en),
         .gclk        (a_write_clk)
     );
@@ -129,7 +129,7 @@ module deinterleaver (
 
     clock_gate u_b_address_gate (
         .clk         (clk),
-        .enable      (b_address_enable),
+        .enable      (b_address_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (b_address_clk)
     );
@@ -146,7 +146,7 @@ module deinterleaver (
 
     clock_gate u_b_write_gate (
         .clk         (clk),
-        .enable      (write_b),
+        .enable      (write_b || !rst_n),
         .test_enable (scan_en),
         .gclk        (b_write_clk)
     );

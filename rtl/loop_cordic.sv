@@ -57,7 +57,7 @@ module loop_cordic (
 
     clock_gate u_rotate_gate (
         .clk         (clk),
-        .enable      (rotate_enable),
+        .enable      (rotate_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (rotate_clk)
     );

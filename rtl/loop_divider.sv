@@ -48,7 +48,7 @@ module loop_divider (
 
     clock_gate u_serial_gate (
         .clk         (clk),
-        .enable      (serial_enable),
+        .enable      (serial_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (serial_clk)
     );

@@ -97,7 +97,7 @@ module loop_engine #(
 
     clock_gate u_pin_gate (
         .clk         (clk),
-        .enable      (pin_enable),
+        .enable      (pin_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (pin_clk)
     );
@@ -161,7 +161,7 @@ module loop_engine #(
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_enable),
+        .enable      (read_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (read_clk)
     );
@@ -297,7 +297,7 @@ module loop_engine #(
 
     clock_gate u_sync_gate (
         .clk         (clk),
-        .enable      (sync_enable),
+        .enable      (sync_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (sync_clk)
     );

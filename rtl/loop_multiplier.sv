@@ -31,7 +31,7 @@ module loop_multiplier (
 
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (stage_enable),
+        .enable      (stage_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (stage_clk)
     );

@@ -49,7 +49,7 @@ module loop_scheduler (
 
     clock_gate u_pending_gate (
         .clk         (clk),
-        .enable      (pending_enable),
+        .enable      (pending_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (pending_clk)
     );
@@ -73,7 +73,7 @@ module loop_scheduler (
 
     clock_gate u_order_gate (
         .clk         (clk),
-        .enable      (order_enable),
+        .enable      (order_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (order_clk)
     );
@@ -141,7 +141,7 @@ module loop_scheduler (
 
     clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (start_enable),
+        .enable      (start_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (start_clk)
     );

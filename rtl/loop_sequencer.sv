@@ -642,14 +642,14 @@ module loop_sequencer (
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (request_enable),
+        .enable      (request_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (request_clk)
     );
 
     clock_gate u_write_data_gate (
         .clk         (clk),
-        .enable      (write_data_enable),
+        .enable      (write_data_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (write_data_clk)
     );
@@ -1151,7 +1151,7 @@ module loop_sequencer (
 
     clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (control_enable),
+        .enable      (control_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (control_clk)
     );
@@ -1251,14 +1251,14 @@ module loop_sequencer (
 
     clock_gate u_bump_count_gate (
         .clk         (clk),
-        .enable      (bump_count_enable),
+        .enable      (bump_count_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (bump_count_clk)
     );
 
     clock_gate u_lock_count_gate (
         .clk         (clk),
-        .enable      (lock_count_enable),
+        .enable      (lock_count_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (lock_count_clk)
     );
@@ -1326,7 +1326,7 @@ module loop_sequencer (
 
     clock_gate u_integrator_gate (
         .clk         (clk),
-        .enable      (integrator_enable),
+        .enable      (integrator_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (integrator_clk)
     );
@@ -1367,35 +1367,35 @@ module loop_sequencer (
 
     clock_gate u_previous_gate (
         .clk         (clk),
-        .enable      (previous_enable),
+        .enable      (previous_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (previous_clk)
     );
 
     clock_gate u_filter_i_gate (
         .clk         (clk),
-        .enable      (filter_i_enable),
+        .enable      (filter_i_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (filter_i_clk)
     );
 
     clock_gate u_filter_q_gate (
         .clk         (clk),
-        .enable      (filter_q_enable),
+        .enable      (filter_q_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (filter_q_clk)
     );
 
     clock_gate u_filter_p_gate (
         .clk         (clk),
-        .enable      (filter_p_enable),
+        .enable      (filter_p_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (filter_p_clk)
     );
 
     clock_gate u_filter_n_gate (
         .clk         (clk),
-        .enable      (filter_n_enable),
+        .enable      (filter_n_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (filter_n_clk)
     );
@@ -1478,21 +1478,21 @@ module loop_sequencer (
 
     clock_gate u_stage_i_gate (
         .clk         (clk),
-        .enable      (stage_i_enable),
+        .enable      (stage_i_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (stage_i_clk)
     );
 
     clock_gate u_stage_q_gate (
         .clk         (clk),
-        .enable      (stage_q_enable),
+        .enable      (stage_q_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (stage_q_clk)
     );
 
     clock_gate u_prompt_gate (
         .clk         (clk),
-        .enable      (prompt_enable),
+        .enable      (prompt_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (prompt_clk)
     );
@@ -1538,14 +1538,14 @@ module loop_sequencer (
 
     clock_gate u_magnitude_gate (
         .clk         (clk),
-        .enable      (magnitude_enable),
+        .enable      (magnitude_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (magnitude_clk)
     );
 
     clock_gate u_phase_error_gate (
         .clk         (clk),
-        .enable      (phase_error_enable),
+        .enable      (phase_error_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (phase_error_clk)
     );
@@ -1586,21 +1586,21 @@ module loop_sequencer (
 
     clock_gate u_freq_error_gate (
         .clk         (clk),
-        .enable      (freq_error_enable),
+        .enable      (freq_error_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (freq_error_clk)
     );
 
     clock_gate u_fll_cross_gate (
         .clk         (clk),
-        .enable      (fll_cross_enable),
+        .enable      (fll_cross_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (fll_cross_clk)
     );
 
     clock_gate u_fll_dot_gate (
         .clk         (clk),
-        .enable      (fll_dot_enable),
+        .enable      (fll_dot_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (fll_dot_clk)
     );
@@ -1653,7 +1653,7 @@ module loop_sequencer (
 
     clock_gate u_operand_gate (
         .clk         (clk),
-        .enable      (operand_enable),
+        .enable      (operand_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (operand_clk)
     );
@@ -1698,14 +1698,14 @@ module loop_sequencer (
 
     clock_gate u_discriminator_gate (
         .clk         (clk),
-        .enable      (discriminator_enable),
+        .enable      (discriminator_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (discriminator_clk)
     );
 
     clock_gate u_code_error_gate (
         .clk         (clk),
-        .enable      (code_error_enable),
+        .enable      (code_error_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (code_error_clk)
     );
@@ -1744,14 +1744,14 @@ module loop_sequencer (
 
     clock_gate u_carrier_step_gate (
         .clk         (clk),
-        .enable      (carrier_step_enable),
+        .enable      (carrier_step_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (carrier_step_clk)
     );
 
     clock_gate u_doppler_gate (
         .clk         (clk),
-        .enable      (doppler_enable),
+        .enable      (doppler_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (doppler_clk)
     );
@@ -1782,7 +1782,7 @@ module loop_sequencer (
 
     clock_gate u_code_next_gate (
         .clk         (clk),
-        .enable      (code_next_enable),
+        .enable      (code_next_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (code_next_clk)
     );
@@ -1806,7 +1806,7 @@ module loop_sequencer (
 
     clock_gate u_filter_term_gate (
         .clk         (clk),
-        .enable      (filter_term_enable),
+        .enable      (filter_term_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (filter_term_clk)
     );
@@ -1833,14 +1833,14 @@ module loop_sequencer (
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (count_enable),
+        .enable      (count_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (count_clk)
     );
 
     clock_gate u_saved_chip_gate (
         .clk         (clk),
-        .enable      (saved_chip_enable),
+        .enable      (saved_chip_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (saved_chip_clk)
     );
@@ -1871,7 +1871,7 @@ module loop_sequencer (
 
     clock_gate u_symbol_gate (
         .clk         (clk),
-        .enable      (symbol_enable),
+        .enable      (symbol_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (symbol_clk)
     );

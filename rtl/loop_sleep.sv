@@ -78,7 +78,7 @@ module loop_sleep (
 
     clock_gate u_ticks_gate (
         .clk         (clk),
-        .enable      (ticks_enable),
+        .enable      (ticks_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (ticks_clk)
     );
@@ -100,7 +100,7 @@ module loop_sleep (
 
     clock_gate u_window_gate (
         .clk         (clk),
-        .enable      (window_enable),
+        .enable      (window_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (window_clk)
     );
@@ -120,7 +120,7 @@ module loop_sleep (
 
     clock_gate u_ratio_gate (
         .clk         (clk),
-        .enable      (ratio_enable),
+        .enable      (ratio_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (ratio_clk)
     );
@@ -160,7 +160,7 @@ module loop_sleep (
 
     clock_gate u_timer_gate (
         .clk         (clk),
-        .enable      (timer_enable),
+        .enable      (timer_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (timer_clk)
     );
@@ -208,7 +208,7 @@ module loop_sleep (
 
     clock_gate u_lead_gate (
         .clk         (clk),
-        .enable      (lead_enable),
+        .enable      (lead_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (lead_clk)
     );

@@ -58,7 +58,7 @@ module page_check (
 
     clock_gate u_part_gate (
         .clk         (clk),
-        .enable      (part_enable),
+        .enable      (part_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (part_clk)
     );
@@ -78,7 +78,7 @@ module page_check (
 
     clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (even_enable),
+        .enable      (even_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (even_clk)
     );
@@ -104,7 +104,7 @@ module page_check (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .clear   (crc_clear),
-        .enable  (crc_enable),
+        .enable  (crc_enable || !rst_n),
         .data    (crc_data),
         .crc     (crc)
     );
@@ -145,7 +145,7 @@ module page_check (
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (count_enable),
+        .enable      (count_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (count_clk)
     );
@@ -194,7 +194,7 @@ module page_check (
 
     clock_gate u_failure_gate (
         .clk         (clk),
-        .enable      (failure_enable),
+        .enable      (failure_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (failure_clk)
     );

@@ -76,7 +76,7 @@ module pair_bus (
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (request_enable),
+        .enable      (request_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (request_clk)
     );
@@ -190,7 +190,7 @@ module pair_bus (
 
     clock_gate u_load_prev_gate (
         .clk         (clk),
-        .enable      (load_prev_enable),
+        .enable      (load_prev_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (load_prev_clk)
     );
@@ -205,7 +205,7 @@ module pair_bus (
 
     clock_gate u_load_cur_gate (
         .clk         (clk),
-        .enable      (load_cur_enable),
+        .enable      (load_cur_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (load_cur_clk)
     );
@@ -274,7 +274,7 @@ module pair_bus (
 
     clock_gate u_rdata_gate (
         .clk         (clk),
-        .enable      (rdata_enable),
+        .enable      (rdata_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (rdata_clk)
     );

@@ -42,7 +42,7 @@ module rlm_extractor (
 
     clock_gate u_page_gate (
         .clk         (clk),
-        .enable      (page_enable),
+        .enable      (page_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (page_clk)
     );
@@ -61,7 +61,7 @@ module rlm_extractor (
 
     clock_gate u_assembly_gate (
         .clk         (clk),
-        .enable      (take_page),
+        .enable      (take_page || !rst_n),
         .test_enable (scan_en),
         .gclk        (assembly_clk)
     );
@@ -84,7 +84,7 @@ module rlm_extractor (
 
     clock_gate u_report_gate (
         .clk         (clk),
-        .enable      (report_enable),
+        .enable      (report_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (report_clk)
     );
@@ -107,7 +107,7 @@ module rlm_extractor (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (gate_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (gated_clk)
     );

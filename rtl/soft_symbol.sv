@@ -42,7 +42,7 @@ module soft_symbol (
 
     clock_gate u_valid_gate (
         .clk         (clk),
-        .enable      (valid_enable),
+        .enable      (valid_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (valid_clk)
     );
@@ -66,7 +66,7 @@ module soft_symbol (
     // INPUT REGISTERS
     clock_gate u_engine_gate (
         .clk         (clk),
-        .enable      (sym_valid),
+        .enable      (sym_valid || !rst_n),
         .test_enable (scan_en),
         .gclk        (engine_clk)
     );
@@ -81,7 +81,7 @@ module soft_symbol (
 
     clock_gate u_feed_gate (
         .clk         (clk),
-        .enable      (fifo_valid),
+        .enable      (fifo_valid || !rst_n),
         .test_enable (scan_en),
         .gclk        (feed_clk)
     );
@@ -97,7 +97,7 @@ module soft_symbol (
     // SHIFT
     clock_gate u_shift_gate (
         .clk         (clk),
-        .enable      (engine_valid),
+        .enable      (engine_valid || !rst_n),
         .test_enable (scan_en),
         .gclk        (shift_clk)
     );
@@ -112,7 +112,7 @@ module soft_symbol (
 
     clock_gate u_feed_delay_gate (
         .clk         (clk),
-        .enable      (feed_valid),
+        .enable      (feed_valid || !rst_n),
         .test_enable (scan_en),
         .gclk        (feed_delay_clk)
     );
@@ -133,7 +133,7 @@ module soft_symbol (
 
     clock_gate u_symbol_gate (
         .clk         (clk),
-        .enable      (symbol_enable),
+        .enable      (symbol_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (symbol_clk)
     );

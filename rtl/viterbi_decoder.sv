@@ -67,7 +67,7 @@ module viterbi_decoder (
 
     clock_gate u_tick_gate (
         .clk         (clk),
-        .enable      (tick_enable),
+        .enable      (tick_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (tick_clk)
     );
@@ -97,7 +97,7 @@ module viterbi_decoder (
 
     clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_enable),
+        .enable      (word_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (word_clk)
     );
@@ -126,7 +126,7 @@ module viterbi_decoder (
 
     clock_gate u_branch_gate (
         .clk         (clk),
-        .enable      (branch_enable),
+        .enable      (branch_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (branch_clk)
     );
@@ -161,7 +161,7 @@ module viterbi_decoder (
 
     clock_gate u_metric_gate (
         .clk         (clk),
-        .enable      (metric_enable),
+        .enable      (metric_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (metric_clk)
     );
@@ -215,7 +215,7 @@ module viterbi_decoder (
 
     clock_gate u_survivor_gate (
         .clk         (clk),
-        .enable      (survivor_enable),
+        .enable      (survivor_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (survivor_clk)
     );

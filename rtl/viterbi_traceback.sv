@@ -54,7 +54,7 @@ module viterbi_traceback (
 
     clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (address_enable),
+        .enable      (address_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (address_clk)
     );
@@ -83,7 +83,7 @@ module viterbi_traceback (
 
     clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (select_enable),
+        .enable      (select_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (select_clk)
     );
@@ -109,7 +109,7 @@ module viterbi_traceback (
 
     clock_gate u_state_gate (
         .clk         (clk),
-        .enable      (state_enable),
+        .enable      (state_enable || !rst_n),
         .test_enable (scan_en),
         .gclk        (state_clk)
     );
