@@ -521,10 +521,14 @@ patched RTL only, not on its netlists.
      - A gate's latch has no reset, so an enable made from registers without a known reset value
        opens or closes its group at random at reset release. In simulation a group whose gate is
        closed through reset never sees a clock edge to clear it.
-     - Every register in an enable's fan-in is reset. Gates whose registers take their reset value
-       only through the asynchronous reset open while reset is asserted (the register bank, SPI
-       slave, slow outputs, arbiter and sample path), so that simulation and silicon agree.
-     - Four-state simulation (``make four-state``); gate-level simulation of the sign-off command.
+     - Every register in an enable's fan-in is reset, and every gate also opens while its unit's
+       reset is asserted, so that a simulation that starts in reset clears the gated registers
+       as silicon does. At first only the register bank, SPI slave, slow outputs, arbiter and
+       sample path had that term, and the gate-level runs from random starts failed six runs in
+       the partition's sign-off (a channel's restored carrier phase, RATIO_CYCLES before any
+       measurement).
+     - Gate-level simulation of the sign-off command from random starts; four-state simulation
+       (``make four-state``).
      - fixed
    * - DR-45
      - moderate

@@ -1115,9 +1115,9 @@ load. A fault in an enable is then a fault in function, which the testbench sees
 
 A valid, pulse or request register either stays free, or its gate's enable includes the
 register's own value, so that the gate opens once more to clear it. Every register in an enable's
-fan-in is reset, since a gate's latch has none. Where a group takes its reset value only through
-the asynchronous reset, its gate also opens while reset is asserted, so that a simulation that
-starts in reset clears it on the first edges as silicon does. The exceptions, registers that keep an enable of their own
+fan-in is reset, since a gate's latch has none, and every gate also opens while its unit's reset
+is asserted, so that a simulation that starts in reset clears the gated registers on the first
+edges as silicon does. The exceptions, registers that keep an enable of their own
 inside a gated group, are listed below, and each needs an equivalence proof of the mutant that
 ties its gate's enable high.
 
