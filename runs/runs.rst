@@ -199,3 +199,33 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 588,212 / 3,183,227
      - 2026-12-21-release-1.1.rst
+   * - layout runs of release 1.2, partition
+     - track_pair
+     - final
+     - +0.569
+     - 0
+     - +0.122 / +0.132
+     - 0
+     - not run
+     - 588,212
+     - 2026-12-21-release-1.2-layout.rst
+   * - layout runs of release 1.2, first gated top
+     - tiller_rlr
+     - final, sign-off slack, clocks and power
+     - +0.055
+     - 0
+     - -0.010
+     - 0
+     - not run
+     - 3,183,227
+     - 2026-12-21-release-1.2-layout.rst
+   * - layout runs of release 1.2, congestion trials
+     - tiller_rlr
+     - global route or detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 12,081 to 18,313 tracks at global route
+     - 3 to 7,513 in detailed route
+     - 3,183,227
+     - 2026-12-21-release-1.2-layout.rst
