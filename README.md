@@ -21,9 +21,41 @@ The routed closed chip (`make chip-picture LEVEL=tiller_rlr`). The ECO's new cel
 extractor's region between the two deinterleaver memories on the east side
 ([picture of that region](doc/images/tiller_rlr_eco_region.png), `make eco-picture LEVEL=tiller_rlr`).
 
+## Release 1.2, in progress
+
+Release 1.2 is a power release: the chip's registers sit behind clock gates, with the function
+unchanged, to bring the power at the workload from 45.07 mW to at most 22 mW. It is **not signed
+off**. The signed-off release is still 1.1, commit b539607, and the targets table below gives its
+figures. What stands at the last commit of this release's work
+([record](runs/2026-12-21-release-1.2.rst)):
+
+- **Plan and review.** The plan's Power section gives every unit's gated groups, their enables
+  and the expected power, and its clock tree section the gated branches. An independent review
+  worked six cases through it (DR-39 to DR-52 in the [review table](doc/design_review.rst)).
+- **RTL.** 110 clock gates at the top (3 in 1.1) and 43 in each partition (4), each gate's
+  enable the only enable of its registers but in the groups that the plan lists; every gate also
+  opens while its unit's reset is asserted. The loop sequencer decodes its next state into one
+  register per state, so that no select or enable decodes the 5-bit state, the cause of the worst
+  setup path of 1.0.1 and 1.1. The page sync history has four gates of a quarter each.
+- **Function.** The bench passes at both levels and on the late change's copy. A lock-step
+  simulation of 1.1 and 1.2 over the bench's eleven runs (`make lockstep`) finds every output and
+  memory equal in every cycle. A second bench of the top (`tests/benches`, counted by the
+  sign-off command for coverage and mutants but not at a release) answers three mutant survivors
+  of the gated RTL: with it the top's draw caught 26 of 30, with the bench alone 23 of 30.
+- **Partition.** Laid out and run through the sign-off command's whole run
+  (see the record for its verdict). Its latency is 1.02 to 1.10 ns, within the plan's 1.15 ns,
+  with one gate level; its power at the workload fell from 6.61 mW to 1.46 mW.
+- **Chip.** A first layout of the gated top (before every gate took its reset term) measured
+  5.43 mW at the workload for the whole chip, against 45.04 mW, but missed skew (0.608 ns), setup
+  (+0.055 ns) and hold (-0.010 ns); the flow and the partition's constraints were changed for each
+  cause ([layout runs](runs/2026-12-21-release-1.2-layout.rst)). The final RTL does not route on
+  the present floorplan: global routing overflows at the north-west pair's lower corner and at the
+  state memory's pin row. The late change, the chips' sign-off runs and the release's checks have
+  not run at release 1.2.
+
 ## Release 1.1
 
-This is release 1.1. Its figures come from commit b539607, where one `make signoff` in a fresh
+Release 1.1 is the signed-off release. Its figures come from commit b539607, where one `make signoff` in a fresh
 clone with an empty `build/` built all three designs, gave SIGNOFF PASS on each, passed every
 project check on both chip databases, and ended with its verdict step
 ([record](runs/2026-12-21-release-1.1.rst)):
@@ -129,7 +161,11 @@ same build. The run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Closed: the specification with the late change, the reference model, the full RTL at six
+At release 1.2 the gated RTL, its plan and review, its function checks and the partition's
+layout have landed; the chip's layout of the gated RTL does not route, so nothing below has been
+measured on it, and the figures and the closed items are those of release 1.1 unless marked.
+
+Closed at release 1.1: the specification with the late change, the reference model, the full RTL at six
 channels, the testbench (eleven runs, and a twelfth for the long message on the ECO revision),
 the constraints of both modes, the partition, the closed chip and the ECO, each signed off with
 SIGNOFF PASS from one clean `make signoff` of release 1.1, and the project's own checks on both
@@ -151,6 +187,19 @@ extractor's region and on the register bank's read path, no closed cell moved, 1
 anew, with the outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
+- Release 1.2: the gated chip does not route on the present floorplan (global routing overflows
+  at the north-west pair's lower corner and at the state memory's pin row), so the chip, the late
+  change and their checks are not signed off at 1.2, and no routed figure of the final gated RTL
+  exists; the power target of 22 mW was met on a first gated layout (5.43 mW), before every gate
+  took its reset term. Listed in `signoff/pending`.
+- Release 1.2: the top's mutant bar of 26 of 30 is met only with the second bench, which the
+  sign-off command does not count at a release, so `make release` would fail the top's mutants
+  (23 of 30 with the bench alone). Three survivors are believed equivalent and are not proved
+  (the divider's `multiplying` and the multiplier's `product` never reset, a gate's test pin
+  stuck at 1), and one shows only when a ratio window's last sample lands in the first cycle of a
+  sleep freeze, which the specification does not decide.
+- Release 1.2: a broken term in a channel window gate's enable passes the bench's eleven runs;
+  only the lock-step comparison with release 1.1 sees it.
 - Release 1.1's clock and hold targets that the layout misses, each in `signoff/pending` with
   its figure: the flat skew is 0.541 ns (ECO 0.543) against 0.45 ns, 59 ps under the
   requirements' 0.6 ns; the top has 729 hold cells against 200; and every input of the top's
@@ -209,11 +258,15 @@ are never committed. `make release` runs the sign-off command with its release b
 Review runs outside sign-off: `make extra-drc` (the kit's extra DRC rules on both chips), `make
 strict-antenna` (a strict copy of the kit's antenna deck on the partition and both chips),
 `make eco-extractor-mutants` (a mutant draw from the ECO's extractor alone), `make
-power-breakdown` (each chip's power split into the clock network and the hold cells, from the
-whole sign-off runs; `BUILD_ROOT` names another build), and the mutant proofs in `tools/`. After
+power-breakdown` (each chip's power split into the clock network, with the clock gates, the
+memories and the hold cells, from the whole sign-off runs; `BUILD_ROOT` names another build),
+`make lockstep` (releases 1.1 and 1.2 side by side on the bench's runs; `make lockstep-bad` shows
+it failing on a copy with a broken gate enable), and the mutant and gate-enable proofs in
+`tools/`. After
 a change to the closed layout, `make LEVEL=tiller_rlr eco-layout` and then `make eco-frozen`
-write the ECO's list of removed cells and its moved-cell goal anew, and `make chip-fill-bad`
-shows the chip's GDS merge failing on a partition GDS without fill of its own.
+write the ECO's list of removed cells and its moved-cell goal anew, `make chip-fill-bad`
+shows the chip's GDS merge failing on a partition GDS without fill of its own, and `make
+LEVEL=tiller_rlr seal-ring-bad` shows the seal ring step failing on a die too small for it.
 
 Other targets, per level (`LEVEL=track_pair` or `LEVEL=tiller_rlr`): `synth`, `floorplan`,
 `place`, `cts`, `route`, `final`, `views` (the partition), `chip`, `check`, `early`, `fit`,
