@@ -42,6 +42,13 @@ the last sample of a ratio window lands in the first cycle of a freeze, which th
 does not decide; the other three are believed equivalent and are not proved. The partition's draw
 caught 28 of 30 and 14 of 20 in control logic, at its bar.
 
+With the reset term in every gate's enable (below), the enable expressions changed and with them
+the draw: the top's whole mutant check, with both benches, caught 24 of 30 and 20 of 20 in control
+logic, under its bar of 26 (``signoff run ... --only mutants``). The new survivors are a gate's
+reset term stuck at 1 in the soft symbol stage's enable, and the CRC's clear stuck at 1 in its
+gate's enable, both of which open a gate in more cycles. The four of the earlier draw that the
+second bench does not catch survive too.
+
 Reset term of every gate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
