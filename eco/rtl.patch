@@ -67,7 +67,7 @@ diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
  
      clock_gate u_page_gate (
          .clk         (clk),
-@@ -50,18 +72,22 @@
+@@ -51,19 +73,23 @@
      always_ff @(posedge page_clk or negedge rst_n) begin
          if (!rst_n) begin
              pages <= '0;
@@ -89,12 +89,13 @@ diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
 +
      clock_gate u_assembly_gate (
          .clk         (clk),
--        .enable      (take_page || !rst_n),
-+        .enable      (assembly_enable || !rst_n),
+         .rst_n       (rst_n),
+-        .enable      (take_page),
++        .enable      (assembly_enable),
          .test_enable (scan_en),
          .gclk        (assembly_clk)
      );
-@@ -74,7 +100,25 @@
+@@ -76,7 +102,26 @@
          end
      end
  
@@ -102,7 +103,8 @@ diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
 +
 +    clock_gate u_tail_gate (
 +        .clk         (clk),
-+        .enable      (tail_enable || !rst_n),
++        .rst_n       (rst_n),
++        .enable      (tail_enable),
 +        .test_enable (scan_en),
 +        .gclk        (tail_clk)
 +    );
@@ -120,7 +122,7 @@ diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
      assign identifier_match = assembly[79:20] == beacon_id;
  
      // REPORTS
-@@ -95,7 +139,7 @@
+@@ -98,7 +143,7 @@
              msg_ready   <= 1'b0;
              id_mismatch <= 1'b0;
          end else begin
@@ -129,7 +131,7 @@ diff --git a/rtl/rlm_extractor.sv b/rtl/rlm_extractor.sv
              msg_ready   <= complete & identifier_match;
              id_mismatch <= complete & ~identifier_match;
          end
-@@ -115,20 +159,28 @@
+@@ -119,20 +164,28 @@
      always_ff @(posedge gated_clk or negedge rst_n) begin
          if (!rst_n) begin
              message       <= '0;

@@ -95,7 +95,8 @@ module code_port (
 
     clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (capture_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (capture_enable),
         .test_enable (scan_en),
         .gclk        (capture_clk)
     );
@@ -130,7 +131,8 @@ module code_port (
 
     clock_gate u_issued_gate (
         .clk         (clk),
-        .enable      (issued_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (issued_enable),
         .test_enable (scan_en),
         .gclk        (issued_clk)
     );
@@ -147,7 +149,8 @@ module code_port (
 
     clock_gate u_returning_gate (
         .clk         (clk),
-        .enable      (returning_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (returning_enable),
         .test_enable (scan_en),
         .gclk        (returning_clk)
     );

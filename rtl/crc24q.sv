@@ -20,7 +20,8 @@ module crc24q (
 
     clock_gate u_crc_gate (
         .clk         (clk),
-        .enable      (crc_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (crc_enable),
         .test_enable (scan_en),
         .gclk        (crc_clk)
     );

@@ -64,7 +64,8 @@ module deinterleaver (
 
     clock_gate u_pin_gate (
         .clk         (clk),
-        .enable      (pin_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (pin_enable),
         .test_enable (scan_en),
         .gclk        (pin_clk)
     );
@@ -92,7 +93,8 @@ module deinterleaver (
 
     clock_gate u_a_address_gate (
         .clk         (clk),
-        .enable      (a_address_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (a_address_enable),
         .test_enable (scan_en),
         .gclk        (a_address_clk)
     );
@@ -109,7 +111,8 @@ module deinterleaver (
 
     clock_gate u_a_write_gate (
         .clk         (clk),
-        .enable      (write_a || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (write_a),
         .test_enable (scan_en),
         .gclk        (a_write_clk)
     );
@@ -129,7 +132,8 @@ module deinterleaver (
 
     clock_gate u_b_address_gate (
         .clk         (clk),
-        .enable      (b_address_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (b_address_enable),
         .test_enable (scan_en),
         .gclk        (b_address_clk)
     );
@@ -146,7 +150,8 @@ module deinterleaver (
 
     clock_gate u_b_write_gate (
         .clk         (clk),
-        .enable      (write_b || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (write_b),
         .test_enable (scan_en),
         .gclk        (b_write_clk)
     );

@@ -57,7 +57,8 @@ module loop_cordic (
 
     clock_gate u_rotate_gate (
         .clk         (clk),
-        .enable      (rotate_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (rotate_enable),
         .test_enable (scan_en),
         .gclk        (rotate_clk)
     );

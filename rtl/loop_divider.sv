@@ -48,7 +48,8 @@ module loop_divider (
 
     clock_gate u_serial_gate (
         .clk         (clk),
-        .enable      (serial_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (serial_enable),
         .test_enable (scan_en),
         .gclk        (serial_clk)
     );

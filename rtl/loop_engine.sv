@@ -97,7 +97,8 @@ module loop_engine #(
 
     clock_gate u_pin_gate (
         .clk         (clk),
-        .enable      (pin_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (pin_enable),
         .test_enable (scan_en),
         .gclk        (pin_clk)
     );
@@ -161,7 +162,8 @@ module loop_engine #(
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (read_enable),
         .test_enable (scan_en),
         .gclk        (read_clk)
     );
@@ -297,7 +299,8 @@ module loop_engine #(
 
     clock_gate u_sync_gate (
         .clk         (clk),
-        .enable      (sync_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (sync_enable),
         .test_enable (scan_en),
         .gclk        (sync_clk)
     );

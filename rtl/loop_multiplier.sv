@@ -31,7 +31,8 @@ module loop_multiplier (
 
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (stage_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (stage_enable),
         .test_enable (scan_en),
         .gclk        (stage_clk)
     );

@@ -49,7 +49,8 @@ module loop_scheduler (
 
     clock_gate u_pending_gate (
         .clk         (clk),
-        .enable      (pending_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (pending_enable),
         .test_enable (scan_en),
         .gclk        (pending_clk)
     );
@@ -73,7 +74,8 @@ module loop_scheduler (
 
     clock_gate u_order_gate (
         .clk         (clk),
-        .enable      (order_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (order_enable),
         .test_enable (scan_en),
         .gclk        (order_clk)
     );
@@ -141,7 +143,8 @@ module loop_scheduler (
 
     clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (start_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (start_enable),
         .test_enable (scan_en),
         .gclk        (start_clk)
     );

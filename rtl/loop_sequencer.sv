@@ -642,14 +642,16 @@ module loop_sequencer (
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (request_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (request_enable),
         .test_enable (scan_en),
         .gclk        (request_clk)
     );
 
     clock_gate u_write_data_gate (
         .clk         (clk),
-        .enable      (write_data_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (write_data_enable),
         .test_enable (scan_en),
         .gclk        (write_data_clk)
     );
@@ -1151,7 +1153,8 @@ module loop_sequencer (
 
     clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (control_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (control_enable),
         .test_enable (scan_en),
         .gclk        (control_clk)
     );
@@ -1251,14 +1254,16 @@ module loop_sequencer (
 
     clock_gate u_bump_count_gate (
         .clk         (clk),
-        .enable      (bump_count_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (bump_count_enable),
         .test_enable (scan_en),
         .gclk        (bump_count_clk)
     );
 
     clock_gate u_lock_count_gate (
         .clk         (clk),
-        .enable      (lock_count_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (lock_count_enable),
         .test_enable (scan_en),
         .gclk        (lock_count_clk)
     );
@@ -1326,7 +1331,8 @@ module loop_sequencer (
 
     clock_gate u_integrator_gate (
         .clk         (clk),
-        .enable      (integrator_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (integrator_enable),
         .test_enable (scan_en),
         .gclk        (integrator_clk)
     );
@@ -1367,35 +1373,40 @@ module loop_sequencer (
 
     clock_gate u_previous_gate (
         .clk         (clk),
-        .enable      (previous_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (previous_enable),
         .test_enable (scan_en),
         .gclk        (previous_clk)
     );
 
     clock_gate u_filter_i_gate (
         .clk         (clk),
-        .enable      (filter_i_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (filter_i_enable),
         .test_enable (scan_en),
         .gclk        (filter_i_clk)
     );
 
     clock_gate u_filter_q_gate (
         .clk         (clk),
-        .enable      (filter_q_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (filter_q_enable),
         .test_enable (scan_en),
         .gclk        (filter_q_clk)
     );
 
     clock_gate u_filter_p_gate (
         .clk         (clk),
-        .enable      (filter_p_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (filter_p_enable),
         .test_enable (scan_en),
         .gclk        (filter_p_clk)
     );
 
     clock_gate u_filter_n_gate (
         .clk         (clk),
-        .enable      (filter_n_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (filter_n_enable),
         .test_enable (scan_en),
         .gclk        (filter_n_clk)
     );
@@ -1478,21 +1489,24 @@ module loop_sequencer (
 
     clock_gate u_stage_i_gate (
         .clk         (clk),
-        .enable      (stage_i_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (stage_i_enable),
         .test_enable (scan_en),
         .gclk        (stage_i_clk)
     );
 
     clock_gate u_stage_q_gate (
         .clk         (clk),
-        .enable      (stage_q_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (stage_q_enable),
         .test_enable (scan_en),
         .gclk        (stage_q_clk)
     );
 
     clock_gate u_prompt_gate (
         .clk         (clk),
-        .enable      (prompt_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (prompt_enable),
         .test_enable (scan_en),
         .gclk        (prompt_clk)
     );
@@ -1538,14 +1552,16 @@ module loop_sequencer (
 
     clock_gate u_magnitude_gate (
         .clk         (clk),
-        .enable      (magnitude_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (magnitude_enable),
         .test_enable (scan_en),
         .gclk        (magnitude_clk)
     );
 
     clock_gate u_phase_error_gate (
         .clk         (clk),
-        .enable      (phase_error_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (phase_error_enable),
         .test_enable (scan_en),
         .gclk        (phase_error_clk)
     );
@@ -1586,21 +1602,24 @@ module loop_sequencer (
 
     clock_gate u_freq_error_gate (
         .clk         (clk),
-        .enable      (freq_error_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (freq_error_enable),
         .test_enable (scan_en),
         .gclk        (freq_error_clk)
     );
 
     clock_gate u_fll_cross_gate (
         .clk         (clk),
-        .enable      (fll_cross_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (fll_cross_enable),
         .test_enable (scan_en),
         .gclk        (fll_cross_clk)
     );
 
     clock_gate u_fll_dot_gate (
         .clk         (clk),
-        .enable      (fll_dot_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (fll_dot_enable),
         .test_enable (scan_en),
         .gclk        (fll_dot_clk)
     );
@@ -1653,7 +1672,8 @@ module loop_sequencer (
 
     clock_gate u_operand_gate (
         .clk         (clk),
-        .enable      (operand_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (operand_enable),
         .test_enable (scan_en),
         .gclk        (operand_clk)
     );
@@ -1698,14 +1718,16 @@ module loop_sequencer (
 
     clock_gate u_discriminator_gate (
         .clk         (clk),
-        .enable      (discriminator_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (discriminator_enable),
         .test_enable (scan_en),
         .gclk        (discriminator_clk)
     );
 
     clock_gate u_code_error_gate (
         .clk         (clk),
-        .enable      (code_error_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (code_error_enable),
         .test_enable (scan_en),
         .gclk        (code_error_clk)
     );
@@ -1744,14 +1766,16 @@ module loop_sequencer (
 
     clock_gate u_carrier_step_gate (
         .clk         (clk),
-        .enable      (carrier_step_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (carrier_step_enable),
         .test_enable (scan_en),
         .gclk        (carrier_step_clk)
     );
 
     clock_gate u_doppler_gate (
         .clk         (clk),
-        .enable      (doppler_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (doppler_enable),
         .test_enable (scan_en),
         .gclk        (doppler_clk)
     );
@@ -1782,7 +1806,8 @@ module loop_sequencer (
 
     clock_gate u_code_next_gate (
         .clk         (clk),
-        .enable      (code_next_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (code_next_enable),
         .test_enable (scan_en),
         .gclk        (code_next_clk)
     );
@@ -1806,7 +1831,8 @@ module loop_sequencer (
 
     clock_gate u_filter_term_gate (
         .clk         (clk),
-        .enable      (filter_term_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (filter_term_enable),
         .test_enable (scan_en),
         .gclk        (filter_term_clk)
     );
@@ -1833,14 +1859,16 @@ module loop_sequencer (
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (count_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (count_enable),
         .test_enable (scan_en),
         .gclk        (count_clk)
     );
 
     clock_gate u_saved_chip_gate (
         .clk         (clk),
-        .enable      (saved_chip_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (saved_chip_enable),
         .test_enable (scan_en),
         .gclk        (saved_chip_clk)
     );
@@ -1871,7 +1899,8 @@ module loop_sequencer (
 
     clock_gate u_symbol_gate (
         .clk         (clk),
-        .enable      (symbol_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_enable),
         .test_enable (scan_en),
         .gclk        (symbol_clk)
     );

@@ -78,7 +78,8 @@ module loop_sleep (
 
     clock_gate u_ticks_gate (
         .clk         (clk),
-        .enable      (ticks_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (ticks_enable),
         .test_enable (scan_en),
         .gclk        (ticks_clk)
     );
@@ -100,7 +101,8 @@ module loop_sleep (
 
     clock_gate u_window_gate (
         .clk         (clk),
-        .enable      (window_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (window_enable),
         .test_enable (scan_en),
         .gclk        (window_clk)
     );
@@ -120,7 +122,8 @@ module loop_sleep (
 
     clock_gate u_ratio_gate (
         .clk         (clk),
-        .enable      (ratio_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (ratio_enable),
         .test_enable (scan_en),
         .gclk        (ratio_clk)
     );
@@ -160,7 +163,8 @@ module loop_sleep (
 
     clock_gate u_timer_gate (
         .clk         (clk),
-        .enable      (timer_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (timer_enable),
         .test_enable (scan_en),
         .gclk        (timer_clk)
     );
@@ -208,7 +212,8 @@ module loop_sleep (
 
     clock_gate u_lead_gate (
         .clk         (clk),
-        .enable      (lead_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (lead_enable),
         .test_enable (scan_en),
         .gclk        (lead_clk)
     );

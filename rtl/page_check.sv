@@ -58,7 +58,8 @@ module page_check (
 
     clock_gate u_part_gate (
         .clk         (clk),
-        .enable      (part_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (part_enable),
         .test_enable (scan_en),
         .gclk        (part_clk)
     );
@@ -78,7 +79,8 @@ module page_check (
 
     clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (even_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (even_enable),
         .test_enable (scan_en),
         .gclk        (even_clk)
     );
@@ -104,7 +106,7 @@ module page_check (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .clear   (crc_clear),
-        .enable  (crc_enable || !rst_n),
+        .enable  (crc_enable),
         .data    (crc_data),
         .crc     (crc)
     );
@@ -145,7 +147,8 @@ module page_check (
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (count_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (count_enable),
         .test_enable (scan_en),
         .gclk        (count_clk)
     );
@@ -194,7 +197,8 @@ module page_check (
 
     clock_gate u_failure_gate (
         .clk         (clk),
-        .enable      (failure_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (failure_enable),
         .test_enable (scan_en),
         .gclk        (failure_clk)
     );

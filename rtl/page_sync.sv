@@ -65,28 +65,32 @@ module page_sync (
     // stale.
     clock_gate u_history_gate_0 (
         .clk         (clk),
-        .enable      (symbol_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_valid),
         .test_enable (scan_en),
         .gclk        (history_clk[0])
     );
 
     clock_gate u_history_gate_1 (
         .clk         (clk),
-        .enable      (symbol_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_valid),
         .test_enable (scan_en),
         .gclk        (history_clk[1])
     );
 
     clock_gate u_history_gate_2 (
         .clk         (clk),
-        .enable      (symbol_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_valid),
         .test_enable (scan_en),
         .gclk        (history_clk[2])
     );
 
     clock_gate u_history_gate_3 (
         .clk         (clk),
-        .enable      (symbol_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_valid),
         .test_enable (scan_en),
         .gclk        (history_clk[3])
     );
@@ -128,7 +132,8 @@ module page_sync (
 
     clock_gate u_fill_gate (
         .clk         (clk),
-        .enable      (fill_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (fill_enable),
         .test_enable (scan_en),
         .gclk        (fill_clk)
     );
@@ -185,7 +190,8 @@ module page_sync (
 
     clock_gate u_position_gate (
         .clk         (clk),
-        .enable      (position_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (position_enable),
         .test_enable (scan_en),
         .gclk        (position_clk)
     );
@@ -204,7 +210,8 @@ module page_sync (
 
     clock_gate u_column_gate (
         .clk         (clk),
-        .enable      (column_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (column_enable),
         .test_enable (scan_en),
         .gclk        (column_clk)
     );
@@ -241,7 +248,8 @@ module page_sync (
 
     clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (data_symbol || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (data_symbol),
         .test_enable (scan_en),
         .gclk        (write_clk)
     );

@@ -87,7 +87,7 @@ module pair_arbiter #(
 
     assign engine_request_enable = eng_req | in_reset;
 
-    clock_gate u_engine_request_gate (.clk(clk), .enable(engine_request_enable), .test_enable(scan_en), .gclk(engine_request_clk));
+    clock_gate u_engine_request_gate (.clk(clk), .rst_n(rst_n), .enable(engine_request_enable), .test_enable(scan_en), .gclk(engine_request_clk));
 
     always_ff @(posedge engine_request_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -149,7 +149,7 @@ module pair_arbiter #(
 
     assign bus_access_enable = grant | in_reset;
 
-    clock_gate u_bus_access_gate (.clk(clk), .enable(bus_access_enable), .test_enable(scan_en), .gclk(bus_access_clk));
+    clock_gate u_bus_access_gate (.clk(clk), .rst_n(rst_n), .enable(bus_access_enable), .test_enable(scan_en), .gclk(bus_access_clk));
 
     always_ff @(posedge bus_access_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -204,7 +204,7 @@ module pair_arbiter #(
 
     assign read_return_enable = ack_any | in_reset;
 
-    clock_gate u_read_return_gate (.clk(clk), .enable(read_return_enable), .test_enable(scan_en), .gclk(read_return_clk));
+    clock_gate u_read_return_gate (.clk(clk), .rst_n(rst_n), .enable(read_return_enable), .test_enable(scan_en), .gclk(read_return_clk));
 
     always_ff @(posedge read_return_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -76,7 +76,8 @@ module pair_bus (
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (request_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (request_enable),
         .test_enable (scan_en),
         .gclk        (request_clk)
     );
@@ -190,7 +191,8 @@ module pair_bus (
 
     clock_gate u_load_prev_gate (
         .clk         (clk),
-        .enable      (load_prev_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (load_prev_enable),
         .test_enable (scan_en),
         .gclk        (load_prev_clk)
     );
@@ -205,7 +207,8 @@ module pair_bus (
 
     clock_gate u_load_cur_gate (
         .clk         (clk),
-        .enable      (load_cur_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (load_cur_enable),
         .test_enable (scan_en),
         .gclk        (load_cur_clk)
     );
@@ -274,7 +277,8 @@ module pair_bus (
 
     clock_gate u_rdata_gate (
         .clk         (clk),
-        .enable      (rdata_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (rdata_enable),
         .test_enable (scan_en),
         .gclk        (rdata_clk)
     );

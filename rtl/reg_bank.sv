@@ -136,7 +136,7 @@ module reg_bank #(
 
     assign control_enable = write_select[ADDR_CONTROL] | in_reset;
 
-    clock_gate u_control_gate (.clk(clk), .enable(control_enable), .test_enable(scan_en), .gclk(control_clk));
+    clock_gate u_control_gate (.clk(clk), .rst_n(rst_n), .enable(control_enable), .test_enable(scan_en), .gclk(control_clk));
 
     always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,7 +156,7 @@ module reg_bank #(
 
     assign interrupt_mask_enable = write_select[ADDR_IRQ_ENABLE] | in_reset;
 
-    clock_gate u_interrupt_mask_gate (.clk(clk), .enable(interrupt_mask_enable), .test_enable(scan_en), .gclk(interrupt_mask_clk));
+    clock_gate u_interrupt_mask_gate (.clk(clk), .rst_n(rst_n), .enable(interrupt_mask_enable), .test_enable(scan_en), .gclk(interrupt_mask_clk));
 
     always_ff @(posedge interrupt_mask_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -172,7 +172,7 @@ module reg_bank #(
 
     assign channel_select_enable = write_select[ADDR_CHAN_SEL] | in_reset;
 
-    clock_gate u_channel_select_gate (.clk(clk), .enable(channel_select_enable), .test_enable(scan_en), .gclk(channel_select_clk));
+    clock_gate u_channel_select_gate (.clk(clk), .rst_n(rst_n), .enable(channel_select_enable), .test_enable(scan_en), .gclk(channel_select_clk));
 
     always_ff @(posedge channel_select_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,8 +191,8 @@ module reg_bank #(
     assign beacon_low_enable  = write_select[ADDR_BEACON_LO] | in_reset;
     assign beacon_high_enable = write_select[ADDR_BEACON_HI] | in_reset;
 
-    clock_gate u_beacon_low_gate (.clk(clk), .enable(beacon_low_enable), .test_enable(scan_en), .gclk(beacon_low_clk));
-    clock_gate u_beacon_high_gate (.clk(clk), .enable(beacon_high_enable), .test_enable(scan_en), .gclk(beacon_high_clk));
+    clock_gate u_beacon_low_gate (.clk(clk), .rst_n(rst_n), .enable(beacon_low_enable), .test_enable(scan_en), .gclk(beacon_low_clk));
+    clock_gate u_beacon_high_gate (.clk(clk), .rst_n(rst_n), .enable(beacon_high_enable), .test_enable(scan_en), .gclk(beacon_high_clk));
 
     always_ff @(posedge beacon_low_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -216,7 +216,7 @@ module reg_bank #(
 
     assign message_select_enable = write_select[ADDR_MSG_INDEX] | in_reset;
 
-    clock_gate u_message_select_gate (.clk(clk), .enable(message_select_enable), .test_enable(scan_en), .gclk(message_select_clk));
+    clock_gate u_message_select_gate (.clk(clk), .rst_n(rst_n), .enable(message_select_enable), .test_enable(scan_en), .gclk(message_select_clk));
 
     always_ff @(posedge message_select_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -232,7 +232,7 @@ module reg_bank #(
 
     assign symbol_control_enable = write_select[ADDR_SYM_CTRL] | in_reset;
 
-    clock_gate u_symbol_control_gate (.clk(clk), .enable(symbol_control_enable), .test_enable(scan_en), .gclk(symbol_control_clk));
+    clock_gate u_symbol_control_gate (.clk(clk), .rst_n(rst_n), .enable(symbol_control_enable), .test_enable(scan_en), .gclk(symbol_control_clk));
 
     always_ff @(posedge symbol_control_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -252,7 +252,7 @@ module reg_bank #(
 
     assign gain_enable = write_select[ADDR_LOOP_GAIN] | in_reset;
 
-    clock_gate u_gain_gate (.clk(clk), .enable(gain_enable), .test_enable(scan_en), .gclk(gain_clk));
+    clock_gate u_gain_gate (.clk(clk), .rst_n(rst_n), .enable(gain_enable), .test_enable(scan_en), .gclk(gain_clk));
 
     always_ff @(posedge gain_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,7 +268,7 @@ module reg_bank #(
 
     assign ratio_enable = write_select[ADDR_RATIO_LOG2] | in_reset;
 
-    clock_gate u_ratio_gate (.clk(clk), .enable(ratio_enable), .test_enable(scan_en), .gclk(ratio_clk));
+    clock_gate u_ratio_gate (.clk(clk), .rst_n(rst_n), .enable(ratio_enable), .test_enable(scan_en), .gclk(ratio_clk));
 
     always_ff @(posedge ratio_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -284,7 +284,7 @@ module reg_bank #(
 
     assign sleep_enable = write_select[ADDR_SLEEP_LIMIT] | in_reset;
 
-    clock_gate u_sleep_gate (.clk(clk), .enable(sleep_enable), .test_enable(scan_en), .gclk(sleep_clk));
+    clock_gate u_sleep_gate (.clk(clk), .rst_n(rst_n), .enable(sleep_enable), .test_enable(scan_en), .gclk(sleep_clk));
 
     always_ff @(posedge sleep_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -303,8 +303,8 @@ module reg_bank #(
     assign epoch_select_enable  = write_select[ADDR_EPOCH_SEL] | in_reset;
     assign status_select_enable = write_select[ADDR_STATUS_SEL] | in_reset;
 
-    clock_gate u_epoch_select_gate (.clk(clk), .enable(epoch_select_enable), .test_enable(scan_en), .gclk(epoch_select_clk));
-    clock_gate u_status_select_gate (.clk(clk), .enable(status_select_enable), .test_enable(scan_en), .gclk(status_select_clk));
+    clock_gate u_epoch_select_gate (.clk(clk), .rst_n(rst_n), .enable(epoch_select_enable), .test_enable(scan_en), .gclk(epoch_select_clk));
+    clock_gate u_status_select_gate (.clk(clk), .rst_n(rst_n), .enable(status_select_enable), .test_enable(scan_en), .gclk(status_select_clk));
 
     always_ff @(posedge epoch_select_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -330,7 +330,7 @@ module reg_bank #(
     assign command_enable = write_select[ADDR_CONTROL] | write_select[ADDR_CHAN_START] | write_select[ADDR_REACQ]
                             | soft_reset | (|chan_start) | (|reacq_clear) | in_reset;
 
-    clock_gate u_command_gate (.clk(clk), .enable(command_enable), .test_enable(scan_en), .gclk(command_clk));
+    clock_gate u_command_gate (.clk(clk), .rst_n(rst_n), .enable(command_enable), .test_enable(scan_en), .gclk(command_clk));
 
     always_ff @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -374,7 +374,7 @@ module reg_bank #(
         end
     end
 
-    clock_gate u_bus_request_gate (.clk(clk), .enable(bus_request_enable), .test_enable(scan_en), .gclk(bus_request_clk));
+    clock_gate u_bus_request_gate (.clk(clk), .rst_n(rst_n), .enable(bus_request_enable), .test_enable(scan_en), .gclk(bus_request_clk));
 
     always_ff @(posedge bus_request_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -408,7 +408,7 @@ module reg_bank #(
     assign code_channel_enable = code_write | in_reset;
     assign code_step           = reg_ack && bus_busy && bus_code;
 
-    clock_gate u_code_channel_gate (.clk(clk), .enable(code_channel_enable), .test_enable(scan_en), .gclk(code_channel_clk));
+    clock_gate u_code_channel_gate (.clk(clk), .rst_n(rst_n), .enable(code_channel_enable), .test_enable(scan_en), .gclk(code_channel_clk));
 
     always_ff @(posedge code_channel_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -421,7 +421,7 @@ module reg_bank #(
     // Index advances once per CODE_DATA access, read or write, 127 wraps to 0
     assign code_index_enable = code_write | code_step | in_reset;
 
-    clock_gate u_code_index_gate (.clk(clk), .enable(code_index_enable), .test_enable(scan_en), .gclk(code_index_clk));
+    clock_gate u_code_index_gate (.clk(clk), .rst_n(rst_n), .enable(code_index_enable), .test_enable(scan_en), .gclk(code_index_clk));
 
     always_ff @(posedge code_index_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -470,8 +470,8 @@ module reg_bank #(
     assign good_count_enable = page_good | in_reset;
     assign bad_count_enable  = page_bad | in_reset;
 
-    clock_gate u_good_count_gate (.clk(clk), .enable(good_count_enable), .test_enable(scan_en), .gclk(good_count_clk));
-    clock_gate u_bad_count_gate (.clk(clk), .enable(bad_count_enable), .test_enable(scan_en), .gclk(bad_count_clk));
+    clock_gate u_good_count_gate (.clk(clk), .rst_n(rst_n), .enable(good_count_enable), .test_enable(scan_en), .gclk(good_count_clk));
+    clock_gate u_bad_count_gate (.clk(clk), .rst_n(rst_n), .enable(bad_count_enable), .test_enable(scan_en), .gclk(bad_count_clk));
 
     always_ff @(posedge good_count_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -538,7 +538,7 @@ module reg_bank #(
         end
     end
 
-    clock_gate u_read_gate (.clk(clk), .enable(read_enable), .test_enable(scan_en), .gclk(read_clk));
+    clock_gate u_read_gate (.clk(clk), .rst_n(rst_n), .enable(read_enable), .test_enable(scan_en), .gclk(read_clk));
 
     always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -42,7 +42,8 @@ module rlm_extractor (
 
     clock_gate u_page_gate (
         .clk         (clk),
-        .enable      (page_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (page_enable),
         .test_enable (scan_en),
         .gclk        (page_clk)
     );
@@ -61,7 +62,8 @@ module rlm_extractor (
 
     clock_gate u_assembly_gate (
         .clk         (clk),
-        .enable      (take_page || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (take_page),
         .test_enable (scan_en),
         .gclk        (assembly_clk)
     );
@@ -84,7 +86,8 @@ module rlm_extractor (
 
     clock_gate u_report_gate (
         .clk         (clk),
-        .enable      (report_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (report_enable),
         .test_enable (scan_en),
         .gclk        (report_clk)
     );
@@ -107,7 +110,8 @@ module rlm_extractor (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (gate_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (gate_enable),
         .test_enable (scan_en),
         .gclk        (gated_clk)
     );

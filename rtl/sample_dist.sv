@@ -27,7 +27,7 @@ module sample_dist (
 
     assign sample_enable = fifo_valid | !rst_n;
 
-    clock_gate u_sample_gate (.clk(clk), .enable(sample_enable), .test_enable(scan_en), .gclk(sample_clk));
+    clock_gate u_sample_gate (.clk(clk), .rst_n(rst_n), .enable(sample_enable), .test_enable(scan_en), .gclk(sample_clk));
 
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin

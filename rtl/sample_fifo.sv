@@ -76,7 +76,7 @@ module sample_fifo (
 
     assign read_pointer_enable = !empty | !rst_n;
 
-    clock_gate u_read_pointer_gate (.clk(clk), .enable(read_pointer_enable), .test_enable(scan_en), .gclk(read_pointer_clk));
+    clock_gate u_read_pointer_gate (.clk(clk), .rst_n(rst_n), .enable(read_pointer_enable), .test_enable(scan_en), .gclk(read_pointer_clk));
 
     always_ff @(posedge read_pointer_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -76,7 +76,7 @@ module slow_outputs (
 
         assign hold_enable = change[k] | (hold_count[k] != 8'd0) | !rst_n;
 
-        clock_gate u_hold_gate (.clk(clk), .enable(hold_enable), .test_enable(scan_en), .gclk(hold_clk));
+        clock_gate u_hold_gate (.clk(clk), .rst_n(rst_n), .enable(hold_enable), .test_enable(scan_en), .gclk(hold_clk));
 
         always_ff @(posedge hold_clk or negedge rst_n) begin
             if (!rst_n) begin

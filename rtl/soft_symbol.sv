@@ -42,7 +42,8 @@ module soft_symbol (
 
     clock_gate u_valid_gate (
         .clk         (clk),
-        .enable      (valid_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (valid_enable),
         .test_enable (scan_en),
         .gclk        (valid_clk)
     );
@@ -66,7 +67,8 @@ module soft_symbol (
     // INPUT REGISTERS
     clock_gate u_engine_gate (
         .clk         (clk),
-        .enable      (sym_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (sym_valid),
         .test_enable (scan_en),
         .gclk        (engine_clk)
     );
@@ -81,7 +83,8 @@ module soft_symbol (
 
     clock_gate u_feed_gate (
         .clk         (clk),
-        .enable      (fifo_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (fifo_valid),
         .test_enable (scan_en),
         .gclk        (feed_clk)
     );
@@ -97,7 +100,8 @@ module soft_symbol (
     // SHIFT
     clock_gate u_shift_gate (
         .clk         (clk),
-        .enable      (engine_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (engine_valid),
         .test_enable (scan_en),
         .gclk        (shift_clk)
     );
@@ -112,7 +116,8 @@ module soft_symbol (
 
     clock_gate u_feed_delay_gate (
         .clk         (clk),
-        .enable      (feed_valid || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (feed_valid),
         .test_enable (scan_en),
         .gclk        (feed_delay_clk)
     );
@@ -133,7 +138,8 @@ module soft_symbol (
 
     clock_gate u_symbol_gate (
         .clk         (clk),
-        .enable      (symbol_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (symbol_enable),
         .test_enable (scan_en),
         .gclk        (symbol_clk)
     );

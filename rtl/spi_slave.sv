@@ -145,7 +145,7 @@ module spi_slave (
 
     assign request_enable = new_request | !rst_n;
 
-    clock_gate u_request_gate (.clk(clk), .enable(request_enable), .test_enable(scan_en), .gclk(request_clk));
+    clock_gate u_request_gate (.clk(clk), .rst_n(rst_n), .enable(request_enable), .test_enable(scan_en), .gclk(request_clk));
 
     always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -296,7 +296,8 @@ module track_channel (
 
     clock_gate u_carr_freq_gate (
         .clk         (clk),
-        .enable      ((awake && carr_freq_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && carr_freq_enable),
         .test_enable (test_enable),
         .gclk        (carr_freq_clk)
     );
@@ -317,7 +318,8 @@ module track_channel (
 
     clock_gate u_code_freq_gate (
         .clk         (clk),
-        .enable      ((awake && code_freq_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && code_freq_enable),
         .test_enable (test_enable),
         .gclk        (code_freq_clk)
     );
@@ -338,7 +340,8 @@ module track_channel (
 
     clock_gate u_carr_freq_next_gate (
         .clk         (clk),
-        .enable      ((awake && carr_freq_next_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && carr_freq_next_enable),
         .test_enable (test_enable),
         .gclk        (carr_freq_next_clk)
     );
@@ -359,7 +362,8 @@ module track_channel (
 
     clock_gate u_code_freq_next_gate (
         .clk         (clk),
-        .enable      ((awake && code_freq_next_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && code_freq_next_enable),
         .test_enable (test_enable),
         .gclk        (code_freq_next_clk)
     );
@@ -380,7 +384,8 @@ module track_channel (
 
     clock_gate u_code_adj_gate (
         .clk         (clk),
-        .enable      ((awake && code_adj_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && code_adj_enable),
         .test_enable (test_enable),
         .gclk        (code_adj_clk)
     );
@@ -403,7 +408,8 @@ module track_channel (
 
     clock_gate u_epoch_step_gate (
         .clk         (clk),
-        .enable      ((awake && epoch_step_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && epoch_step_enable),
         .test_enable (test_enable),
         .gclk        (epoch_step_clk)
     );
@@ -424,7 +430,8 @@ module track_channel (
 
     clock_gate u_carr_phase_gate (
         .clk         (clk),
-        .enable      ((awake && carr_phase_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && carr_phase_enable),
         .test_enable (test_enable),
         .gclk        (carr_phase_clk)
     );
@@ -445,7 +452,8 @@ module track_channel (
 
     clock_gate u_frac_gate (
         .clk         (clk),
-        .enable      ((awake && frac_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && frac_enable),
         .test_enable (test_enable),
         .gclk        (frac_clk)
     );
@@ -466,7 +474,8 @@ module track_channel (
 
     clock_gate u_chip_gate (
         .clk         (clk),
-        .enable      ((awake && chip_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && chip_enable),
         .test_enable (test_enable),
         .gclk        (chip_clk)
     );
@@ -554,7 +563,8 @@ module track_channel (
 
     clock_gate u_window_prev_gate (
         .clk         (clk),
-        .enable      ((awake && window_prev_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && window_prev_enable),
         .test_enable (test_enable),
         .gclk        (window_prev_clk)
     );
@@ -579,7 +589,8 @@ module track_channel (
 
     clock_gate u_window_cur_gate (
         .clk         (clk),
-        .enable      ((awake && window_cur_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && window_cur_enable),
         .test_enable (test_enable),
         .gclk        (window_cur_clk)
     );
@@ -604,7 +615,8 @@ module track_channel (
 
     clock_gate u_window_next_gate (
         .clk         (clk),
-        .enable      ((awake && window_next_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && window_next_enable),
         .test_enable (test_enable),
         .gclk        (window_next_clk)
     );
@@ -629,7 +641,8 @@ module track_channel (
 
     clock_gate u_line_gate (
         .clk         (clk),
-        .enable      ((awake && line_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && line_enable),
         .test_enable (test_enable),
         .gclk        (line_clk)
     );
@@ -672,7 +685,8 @@ module track_channel (
 
     clock_gate u_mix_gate (
         .clk         (clk),
-        .enable      ((awake && mix_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && mix_enable),
         .test_enable (test_enable),
         .gclk        (mix_clk)
     );
@@ -709,7 +723,8 @@ module track_channel (
 
     clock_gate u_product_gate (
         .clk         (clk),
-        .enable      ((awake && product_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && product_enable),
         .test_enable (test_enable),
         .gclk        (product_clk)
     );
@@ -757,7 +772,8 @@ module track_channel (
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
-        .enable      ((awake && accumulator_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && accumulator_enable),
         .test_enable (test_enable),
         .gclk        (accumulator_clk)
     );
@@ -784,7 +800,8 @@ module track_channel (
 
     clock_gate u_dump_gate (
         .clk         (clk),
-        .enable      ((awake && dump_enable) || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (awake && dump_enable),
         .test_enable (test_enable),
         .gclk        (dump_clk)
     );

@@ -113,14 +113,16 @@ module track_pair (
     // that no register sits behind two gates. This gate clocks the rest of its flags.
     clock_gate u_gate_0 (
         .clk         (clk),
-        .enable      (!channel_sleep[0] || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (!channel_sleep[0]),
         .test_enable (scan_en),
         .gclk        (channel_clk[0])
     );
 
     clock_gate u_gate_1 (
         .clk         (clk),
-        .enable      (!channel_sleep[1] || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (!channel_sleep[1]),
         .test_enable (scan_en),
         .gclk        (channel_clk[1])
     );

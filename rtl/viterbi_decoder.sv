@@ -67,7 +67,8 @@ module viterbi_decoder (
 
     clock_gate u_tick_gate (
         .clk         (clk),
-        .enable      (tick_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (tick_enable),
         .test_enable (scan_en),
         .gclk        (tick_clk)
     );
@@ -97,7 +98,8 @@ module viterbi_decoder (
 
     clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (word_enable),
         .test_enable (scan_en),
         .gclk        (word_clk)
     );
@@ -126,7 +128,8 @@ module viterbi_decoder (
 
     clock_gate u_branch_gate (
         .clk         (clk),
-        .enable      (branch_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (branch_enable),
         .test_enable (scan_en),
         .gclk        (branch_clk)
     );
@@ -161,7 +164,8 @@ module viterbi_decoder (
 
     clock_gate u_metric_gate (
         .clk         (clk),
-        .enable      (metric_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (metric_enable),
         .test_enable (scan_en),
         .gclk        (metric_clk)
     );
@@ -215,7 +219,8 @@ module viterbi_decoder (
 
     clock_gate u_survivor_gate (
         .clk         (clk),
-        .enable      (survivor_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (survivor_enable),
         .test_enable (scan_en),
         .gclk        (survivor_clk)
     );

@@ -54,7 +54,8 @@ module viterbi_traceback (
 
     clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (address_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (address_enable),
         .test_enable (scan_en),
         .gclk        (address_clk)
     );
@@ -83,7 +84,8 @@ module viterbi_traceback (
 
     clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (select_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (select_enable),
         .test_enable (scan_en),
         .gclk        (select_clk)
     );
@@ -109,7 +111,8 @@ module viterbi_traceback (
 
     clock_gate u_state_gate (
         .clk         (clk),
-        .enable      (state_enable || !rst_n),
+        .rst_n       (rst_n),
+        .enable      (state_enable),
         .test_enable (scan_en),
         .gclk        (state_clk)
     );
