@@ -1117,7 +1117,8 @@ A valid, pulse or request register either stays free, or its gate's enable inclu
 register's own value, so that the gate opens once more to clear it. Every register in an enable's
 fan-in is reset, since a gate's latch has none, and every gate also opens while its unit's reset
 is asserted, so that a simulation that starts in reset clears the gated registers on the first
-edges as silicon does. The exceptions, registers that keep an enable of their own
+edges as silicon does. The clock gate wrapper takes the unit's reset for that, so no instance can
+leave the term out. The exceptions, registers that keep an enable of their own
 inside a gated group, are listed below, and each needs an equivalence proof of the mutant that
 ties its gate's enable high.
 
