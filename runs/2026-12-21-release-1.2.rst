@@ -57,7 +57,7 @@ start in six runs (a channel's restored carrier phase, RATIO_CYCLES before any m
 page runs): a simulation that holds reset from its start clears a flop only on a clock edge, and
 a gate that stays closed through reset gives none. Every gate now also opens while its unit's
 reset is asserted, as the register bank's gates did from the start (DR-44). The term was first
-written into each of the 150 instances' enables, which moved the mutant draw (above), and then
+written into the enable of every instance outside the register bank's units, which moved the mutant draw (above), and then
 into the clock gate wrapper, which takes the unit's reset, so that no instance can leave it out.
 With the term in the wrapper the instances' enables read as before, and the draw is again the one
 that the second bench answers; the top's mutant check has not been run on this last form.
