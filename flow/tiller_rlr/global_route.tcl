@@ -69,7 +69,7 @@ check_placement
 puts "5_1_global: $diodes diodes at the pairs' edges"
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/5_1_global.congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $reports/5_1_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_before slow
 puts [format "5_1_global: worst hold slack %.3f ns before repair" [sta::worst_slack -min]]
