@@ -79,6 +79,11 @@ routing began with about 7,300 faults against 2,013 in release 1.1. The runs tha
      - global routing failed after its repair; dropped
    * - placement density 0.57 in place of 0.62
      - global routing overflowed; dropped
+   * - with every gate's reset term in its enable: placement density 0.62, then 0.68
+     - global routing overflowed, 23,452 and 25,516 tracks, tightest at 206 and 228% at the
+       north-west pair's lower right corner; dropped
+   * - the same at 0.62 with global routing allowed to end in overflow (26,150 tracks)
+     - six calls of the detailed router, 246 shorts left, extraction stopped; dropped
 
 The layout that stands routed the top in about an hour of detailed routing, to no fault, where
 release 1.1 took a few minutes. Its routed repair of setup changed 8 cells, and the one call of the

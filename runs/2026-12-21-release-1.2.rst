@@ -65,12 +65,23 @@ that the second bench answers; the top's mutant check has not been run on this l
 Partition sign-off
 ------------------
 
-``make signoff`` at commit COMMIT_SIGNOFF, on the working build whose partition layout was up to
-date at the same content, ran the partition's whole sign-off run:
+``make signoff`` at commit ceb56f5 (every gate's reset term in its instance) ran the partition's
+whole sign-off run on the working build, whose partition layout was up to date at that content,
+and stopped at the top's global routing. The partition passed 29 checks and failed only ``record``,
+whose figures moved with the design:
 
 .. code-block:: text
 
-   PAIR_VERDICT
+   PASS  gatesim      22 of 22 items passed, 1487 s
+   PASS  power        3 of 3 items passed (1.3827 mW against 6.61 mW in release 1.1)
+   PASS  slack        42 of 42 items passed (setup +0.512 ns, hold +0.073 ns)
+   fail synth_cells: 12067, recorded as 13026 (within 261)
+   fail wire_length_um: 6.6239e+05, recorded as 6.8611e+05 (within 1.37e+04)
+   SIGNOFF FAIL track_pair (not signed off): 29 passed; failed: record
+
+The partition's layout at the last commit, with the reset term in the wrapper, came out the same
+(latency 1.019 to 1.097 ns, setup +0.790 ns in the flow's own report), and its whole run with
+``--record`` renews its figures in ``runs/signoff.csv``: PAIR_RECORD_RUN
 
 Chip layout
 -----------
@@ -82,8 +93,9 @@ of what detailed routing can fill at the north-west pair's lower right corner, i
 between the pair rows, and at the state memory's pin row above the north-west pair. One layout of
 the gated RTL before the reset term routed to no fault after about an hour of detailed routing;
 its routed setup repair left 14 shorts at the state memory's pin row, which the repair stage now
-routes again. A layout of the final RTL with global routing allowed to end in overflow was still
-in detailed routing at the end of this record (TOP_ROUTE_STATE).
+routes again. A layout of the final RTL with global routing allowed to end in overflow (26,150
+tracks) went through six calls of the detailed router in about 25 minutes and ended with 246
+shorts, on which the extraction stops; the allowance is not kept.
 
 The first gated top, before the reset term, gave at the sign-off command's checks a chip power of
 5.433 mW at the workload (release 1.1: 45.037 mW), the pairs included, with the partition's own
