@@ -185,11 +185,14 @@ set tree_buffers [lsearch -all -inline -not $clock_buffers sg13g2_buf_2]
 # and each pair by the insertion of its view. Without -no_tree_balance the
 # builder delays the whole tree by 0.6 ns for hold at a few crossings, which
 # hold buffers mend for less. The skew bound leaves the rest of the 0.6 ns
-# target to the derates and to routing.
+# target to the derates and to routing. The branches behind the gates take no
+# non-default rule: with double spacing on the root net of each of some 110
+# gated branches, global routing overflowed by 23,000 to 26,000 tracks, and
+# by 14,000 without it.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $tree_buffers \
     -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew 0.15 -apply_ndr root_only -no_tree_balance]
-clock_tree_synthesis -clk_nets $branch_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $branch_nets {*}[lreplace $tree_options end-2 end -apply_ndr none -no_tree_balance]
 clock_tree_synthesis -clk_nets $tap_net {*}$tree_options
 
 # MEMORIES ON THE REGISTER TREE
