@@ -970,6 +970,9 @@ gates: a channel's group gates hang on the pair's clock with the channel's awake
 enables. With the groups behind the channel gate, the partition's latency came to 1.36 to 1.52 ns
 against its 1.15 ns budget, since each gate adds its own delay and a root buffer.
 
+- **No non-default rule.** The tap's tree keeps the double spacing of its root net, but the
+  gated branches are built without it: on some 110 gated root nets it doubled the global routing
+  overflow round the pair cluster and the state memory's pin row.
 - **Position.** The placer pulls each gate towards its registers through its output net. Before
   the tree is built, every gate that drives 16 registers or more is moved to the median place of
   its registers and legalized there, so that its branch starts among them. The page sync

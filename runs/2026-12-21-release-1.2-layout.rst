@@ -84,8 +84,18 @@ routing began with about 7,300 faults against 2,013 in release 1.1. The runs tha
        north-west pair's lower right corner; dropped
    * - the same at 0.62 with global routing allowed to end in overflow (26,150 tracks)
      - six calls of the detailed router, 246 shorts left, extraction stopped; dropped
+   * - the gated branches built without a non-default rule (the tap's tree keeps its own on
+       its root)
+     - global routing 14,185 tracks, tightest gcell 130% (1.9% of the die over 100%), and the
+       detailed router's passes 2,881, 691, 536, 315, 234, 13, 10 faults: kept
 
-The layout that stands routed the top in about an hour of detailed routing, to no fault, where
-release 1.1 took a few minutes. Its routed repair of setup changed 8 cells, and the one call of the
+The cause was the tree builder's non-default rule. It gives the root net of every tree it
+builds double spacing, and with some 110 gated branches built as trees of their own, 110 more
+such nets crossed the core, from each gate to its first buffers, where release 1.1 had four. Built
+without it, the gated branches took global routing back to 14,185 tracks of overflow and the
+detailed router's first pass to 2,881 faults, which it cut to 10 in six passes.
+
+Before that was found, one layout routed the top in about an hour of detailed routing, to no
+fault, where release 1.1 took a few minutes. Its routed repair of setup changed 8 cells, and the one call of the
 router after it left 14 shorts along the state memory's pin row, which stopped the extraction.
 The repair stage now calls the router again while faults remain, up to three times.
