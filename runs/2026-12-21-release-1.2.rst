@@ -86,7 +86,7 @@ The partition's layout at the last commit, with the reset term in the wrapper, c
 Chip layout
 -----------
 
-The gated top does not route on the present floorplan. Global routing of the final RTL overflows
+Up to commit 62282ab the gated top did not route on the present floorplan. Global routing of the final RTL overflows
 (16 / 19 gcell edges, 23,452 to 26,150 tracks at placement densities 0.62 and 0.68, against 12,081
 to 12,261 before the reset term and 8,529 in release 1.1), with the tightest gcells at 206 to 278%
 of what detailed routing can fill at the north-west pair's lower right corner, in the channel
@@ -95,7 +95,12 @@ the gated RTL before the reset term routed to no fault after about an hour of de
 its routed setup repair left 14 shorts at the state memory's pin row, which the repair stage now
 routes again. A layout of the final RTL with global routing allowed to end in overflow (26,150
 tracks) went through six calls of the detailed router in about 25 minutes and ended with 246
-shorts, on which the extraction stops; the allowance is not kept.
+shorts, on which the extraction stops; the allowance is not kept. The cause was the tree
+builder's double-spaced root net on each of some 110 gated branches. Built without it (commit
+b8bc23d), a trial of the same RTL took global routing to 14,185 tracks and detailed routing's
+passes down to 10 faults (record "Layout runs of release 1.2"). A whole ``make signoff`` of commit
+b8bc23d, with ``--record`` on the three sign-off runs since the design's figures moved, was
+started after that trial; it had not finished at this record.
 
 The first gated top, before the reset term, gave at the sign-off command's checks a chip power of
 5.433 mW at the workload (release 1.1: 45.037 mW), the pairs included, with the partition's own

@@ -51,10 +51,12 @@ figures. What stands at the last commit of this release's work
 - **Chip.** A first layout of the gated top (before every gate took its reset term) measured
   5.43 mW at the workload for the whole chip, against 45.04 mW, but missed skew (0.608 ns), setup
   (+0.055 ns) and hold (-0.010 ns); the flow and the partition's constraints were changed for each
-  cause ([layout runs](runs/2026-12-21-release-1.2-layout.rst)). The final RTL does not route on
-  the present floorplan: global routing overflows at the north-west pair's lower corner and at the
-  state memory's pin row. The late change, the chips' sign-off runs and the release's checks have
-  not run at release 1.2.
+  cause ([layout runs](runs/2026-12-21-release-1.2-layout.rst)). The final RTL first overflowed
+  global routing round the pair cluster and the state memory's pin row. The cause was the tree
+  builder's double-spaced root net on each of some 110 gated branches; built without it, the
+  layout's global and detailed routing came back near release 1.1's. A whole `make signoff` of
+  commit b8bc23d was started on that change; its results are not in this landing, so the late
+  change, the chips' sign-off runs and the release's checks stand as not run at 1.2.
 
 ## Release 1.1
 
@@ -165,7 +167,7 @@ same build. The run records are in [runs/](runs/runs.rst).
 ## Status
 
 At release 1.2 the gated RTL, its plan and review, its function checks and the partition's
-layout have landed; the chip's layout of the gated RTL does not route, so nothing below has been
+layout have landed; no sign-off run of the gated chip has finished, so nothing below has been
 measured on it, and the figures and the closed items are those of release 1.1 unless marked.
 
 Closed at release 1.1: the specification with the late change, the reference model, the full RTL at six
@@ -190,11 +192,9 @@ extractor's region and on the register bank's read path, no closed cell moved, 1
 anew, with the outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
-- Release 1.2: the gated chip does not route on the present floorplan (global routing overflows
-  at the north-west pair's lower corner and at the state memory's pin row), so the chip, the late
-  change and their checks are not signed off at 1.2, and no routed figure of the final gated RTL
-  exists; the power target of 22 mW was met on a first gated layout (5.43 mW), before every gate
-  took its reset term. Listed in `signoff/pending`.
+- Release 1.2: the chip, the late change and their checks are not signed off at 1.2, and no
+  routed figure of the final gated RTL exists yet; the power target of 22 mW was met on a first
+  gated layout (5.43 mW), before every gate took its reset term. Listed in `signoff/pending`.
 - Release 1.2: the top's mutant bar of 26 of 30 was met (26 of 30) only with the second bench,
   which the sign-off command does not count at a release (23 of 30 with the bench alone); with the
   reset term written into every instance's enable the draw caught 24 of 30. The term now sits in
