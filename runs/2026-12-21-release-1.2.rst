@@ -80,8 +80,9 @@ whose figures moved with the design:
    SIGNOFF FAIL track_pair (not signed off): 29 passed; failed: record
 
 The partition's layout at the last commit, with the reset term in the wrapper, came out the same
-(latency 1.019 to 1.097 ns, setup +0.790 ns in the flow's own report), and its whole run with
-``--record`` renews its figures in ``runs/signoff.csv``: PAIR_RECORD_RUN
+(latency 1.019 to 1.097 ns, setup +0.790 ns in the flow's own report). Its whole run with
+``--record``, which renews its figures in ``runs/signoff.csv``, is part of the ``make signoff`` of
+b8bc23d below.
 
 Chip layout
 -----------
