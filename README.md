@@ -45,8 +45,9 @@ figures. What stands at the last commit of this release's work
   the reset term written into every instance's enable, the draw moved and caught 24 of 30, under
   the bar; the term now sits in the clock gate wrapper, which leaves the instances' enables as the
   26 of 30 draw read them.
-- **Partition.** Laid out and run through the sign-off command's whole run
-  (see the record for its verdict). Its latency is 1.02 to 1.10 ns, within the plan's 1.15 ns,
+- **Partition.** Laid out and run through the sign-off command's whole run at commit ceb56f5:
+  29 checks passed, gate-level simulation from random starts included, and only `record` failed,
+  whose figures moved with the design. Its latency is 1.02 to 1.10 ns, within the plan's 1.15 ns,
   with one gate level; its power at the workload fell from 6.61 mW to 1.46 mW.
 - **Chip.** A first layout of the gated top (before every gate took its reset term) measured
   5.43 mW at the workload for the whole chip, against 45.04 mW, but missed skew (0.608 ns), setup
