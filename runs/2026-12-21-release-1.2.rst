@@ -101,7 +101,23 @@ builder's double-spaced root net on each of some 110 gated branches. Built witho
 b8bc23d), a trial of the same RTL took global routing to 14,185 tracks and detailed routing's
 passes down to 10 faults (record "Layout runs of release 1.2"). A whole ``make signoff`` of commit
 b8bc23d, with ``--record`` on the three sign-off runs since the design's figures moved, was
-started after that trial; it had not finished at this record.
+started after that trial. Its top layout reached the chip GDS in about eight minutes, with no
+router fault, but its own reports miss timing, so it is no candidate for sign-off:
+
+.. code-block:: text
+
+   5_2_repair: after, func worst setup slack -0.935 ns
+               (u_sequencer.magnitude[1][0] -> u_sequencer.difference[21])
+   6_final:    worst hold slack -0.370 ns at the fast corner, between gated groups of the loop
+               engine (u_multiplier.low_part[0] -> fll_shift[2], mul_a[11] -> integrator[8],
+               eng_wdata[4] -> pin_addr[6], read_data[42] -> pin_bm[42])
+   4_cts:      the state memory's own leaf buffer beside a free leaf 701.8 um from its pin
+
+Built without the non-default rule and off the thick layers, the gated branches of the loop
+engine came out of detailed routing far from the tree builder's balance, and hold between them,
+repaired on the global routes to +0.05 ns, fell to -0.37 ns. The sign-off run itself had not
+finished at this record, and the late change's frozen list has not been written for this
+layout.
 
 The first gated top, before the reset term, gave at the sign-off command's checks a chip power of
 5.433 mW at the workload (release 1.1: 45.037 mW), the pairs included, with the partition's own

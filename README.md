@@ -55,9 +55,12 @@ figures. What stands at the last commit of this release's work
   cause ([layout runs](runs/2026-12-21-release-1.2-layout.rst)). The final RTL first overflowed
   global routing round the pair cluster and the state memory's pin row. The cause was the tree
   builder's double-spaced root net on each of some 110 gated branches; built without it, the
-  layout's global and detailed routing came back near release 1.1's. A whole `make signoff` of
-  commit b8bc23d was started on that change; its results are not in this landing, so the late
-  change, the chips' sign-off runs and the release's checks stand as not run at 1.2.
+  layout's global and detailed routing came back near release 1.1's. The layout of commit
+  b8bc23d then routed to no fault in minutes, but its own reports miss setup (-0.935 ns on the
+  loop sequencer's discriminator) and hold (-0.37 ns between the loop engine's gated branches,
+  whose routed wires moved them off the tree builder's balance). No sign-off run of the gated chip
+  has finished, so the late change, the chips' sign-off runs and the release's checks stand as not
+  run at 1.2.
 
 ## Release 1.1
 
