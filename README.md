@@ -43,8 +43,8 @@ figures. What stands at the last commit of this release's work
   sign-off command for coverage and mutants but not at a release) answers three mutant survivors
   of the gated RTL: with it the top's draw caught 26 of 30, with the bench alone 23 of 30. With
   the reset term written into every instance's enable, the draw moved and caught 24 of 30, under
-  the bar; the term now sits in the clock gate wrapper, which leaves the instances' enables as the
-  26 of 30 draw read them.
+  the bar; the term now sits in the clock gate wrapper, and the continuous integration's run of commit
+  1e81658 passed the top's and the partition's mutant checks with both benches.
 - **Partition.** Laid out and run through the sign-off command's whole run at commit ceb56f5:
   29 checks passed, gate-level simulation from random starts included, and only `record` failed,
   whose figures moved with the design. Its latency is 1.02 to 1.10 ns, within the plan's 1.15 ns,
@@ -202,7 +202,8 @@ Open, or weaker than it looks:
 - Release 1.2: the top's mutant bar of 26 of 30 was met (26 of 30) only with the second bench,
   which the sign-off command does not count at a release (23 of 30 with the bench alone); with the
   reset term written into every instance's enable the draw caught 24 of 30. The term now sits in
-  the clock gate wrapper, and the continuous integration's mutant check is the run on that form. Three survivors are believed equivalent and are not proved
+  the clock gate wrapper, and the continuous integration's run of commit 1e81658 passed the mutant
+  checks on that form, which still count the second bench. Three survivors are believed equivalent and are not proved
   (the divider's `multiplying` and the multiplier's `product` never reset, a gate's test pin
   stuck at 1), and one shows only when a ratio window's last sample lands in the first cycle of a
   sleep freeze, which the specification does not decide.
