@@ -298,15 +298,15 @@ dict for {net_name sinks} $sinks_by_gate {
         error "clock: [$branch_net getName] has $branch_loads loads, no room for $branch_count branches"
     }
     set gate_leaves {}
-    foreach group [split_by_place $sinks $leaf_count] {
+    foreach members [split_by_place $sinks $leaf_count] {
         set name u_core.u_rlm_extractor.eco_clock_leaf_[llength $leaves]
-        set leaf [add_clock_buffer $leaf_master $name "" $group]
+        set leaf [add_clock_buffer $leaf_master $name "" $members]
         lappend leaves $leaf
         lappend gate_leaves $leaf
     }
-    foreach group [split_by_place $gate_leaves $branch_count] {
+    foreach members [split_by_place $gate_leaves $branch_count] {
         set name u_core.u_rlm_extractor.eco_clock_branch_[llength $branches]
-        lappend branches [add_clock_buffer $branch_master $name $branch_net $group]
+        lappend branches [add_clock_buffer $branch_master $name $branch_net $members]
     }
     puts "clock: [llength $sinks] sinks on [llength $gate_leaves] leaf buffers below [$branch_net getName]"
 }
