@@ -47,6 +47,23 @@ set_load 10.0 [all_outputs]
 # The board takes these levels and pulses asynchronously, so only the register-to-pad time is bounded.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports {irq epoch status[*] fe_en fe_gain}]
 
+# LOOP SEQUENCER: TWO-CYCLE PATHS FROM THE TAP MAGNITUDES
+# The six tap magnitudes load only in the dump state, on a CORDIC result,
+# and the cycle after such a load is always the dump state again. The
+# discriminator's difference and total load in the first step of the DLL
+# state and the bump counts in the record, idle and bump states, so none of
+# them ever loads in the cycle after a magnitude changed: their data paths
+# from the magnitudes have two cycles. The checker that `make
+# multicycle-check` binds into the loop sequencer for every run of the
+# bench fails on any capture in the cycle after a magnitude load. Only the
+# data pins are named, so the scan paths between these registers keep one
+# cycle.
+set sequencer u_core.u_loop_engine.u_sequencer
+set magnitude_ends [get_pins [list $sequencer.difference*/D $sequencer.total*/D \
+    $sequencer.early_count*/D $sequencer.late_count*/D]]
+set_multicycle_path -setup 2 -from [get_cells $sequencer.magnitude*] -to $magnitude_ends
+set_multicycle_path -hold 1 -from [get_cells $sequencer.magnitude*] -to $magnitude_ends
+
 # ASYNCHRONOUS INPUTS
 # rst_n asserts at any time and every domain releases it through a reset synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]

@@ -1627,6 +1627,19 @@ Port timing
 Every output is loaded with 10 pF. Uncertainty is 0.2 ns for setup and 0.05 ns for hold, with 5%
 OCV at every corner. Each timing exception has its reason beside it in the constraints.
 
+One exception lies inside a clock: the paths from the loop sequencer's six tap magnitudes to the
+discriminator's difference and total and to the early and late bump counts have two core cycles
+(``set_multicycle_path -setup 2``, hold at the launch edge). The magnitudes load only in the dump
+state, on a CORDIC result, and the state after such a load is the dump state again, while the
+discriminator loads in the first step of the DLL state and the bump counts in the record, idle and
+bump states. The routed layouts of release 1.2 missed these paths by 0.6 to 1.0 ns at the slow
+corner, where a 23-bit add and two 22-bit compares meet the congestion east of the pair channel.
+Only the data pins are named, so the scan paths between the same registers keep one cycle. The
+checker ``tests/benches/sequencer_multicycle_check.sv``, bound into the loop sequencer, runs with
+every run of the bench (``make multicycle-check``) and fails on a load of any of these registers in
+the cycle after a magnitude load; ``make multicycle-check-bad`` shows it failing on a copy whose
+discriminator also loads in the dump state.
+
 Timing after placement
 ~~~~~~~~~~~~~~~~~~~~~~
 

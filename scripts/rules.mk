@@ -152,3 +152,51 @@ lockstep-bad: $(LOCKSTEP_MODELS)
 		|| { echo "the lock-step comparison failed for another reason"; tail -n 3 $(LOCKSTEP_BAD_DIR)/report.txt; exit 1; }
 	@grep -E '^FAIL: .*bench' $(LOCKSTEP_BAD_DIR)/report.txt || echo "every bench run passed on the broken copy"
 	@tail -n 1 $(LOCKSTEP_BAD_DIR)/report.txt
+
+# MULTICYCLE PATHS
+# The constraints time the paths from the loop sequencer's tap magnitudes to
+# the discriminator and the bump counts over two cycles. A checker bound
+# into the loop sequencer runs with every run of the bench and fails on a
+# capture in the cycle after a magnitude load. The bad copy moves the
+# discriminator's load into the dump state, right behind the loads.
+.PHONY: multicycle-check multicycle-check-bad
+MULTICYCLE_DIR := $(BUILD_ROOT)/multicycle
+MULTICYCLE_CHECKER := tests/benches/sequencer_multicycle_check.sv
+MULTICYCLE_TESTS := workload restart pages page_errors sync_sleep core_resets spi_frames sleep sleep_limits channels bump
+MULTICYCLE_PERIOD := +period_ns=7.142
+MULTICYCLE_BREAK := assign discriminator_enable = in_state[S_DLL] & (step == 4'd0);
+MULTICYCLE_BROKEN := assign discriminator_enable = (in_state[S_DLL] & (step == 4'd0)) | in_state[S_DUMPS];
+
+# $(1) the run's folder, $(2) the tests
+define multicycle_runs
+	@printf '%s\n' $(2) | xargs -P $(THREADS) -I TEST sh -c '$(call BENCH_RUN,$(1)/files.f,+test=TEST $(MULTICYCLE_PERIOD),$(1)/TEST.log); echo $$? > $(1)/TEST.status'
+endef
+
+multicycle-check:
+	@mkdir -p $(MULTICYCLE_DIR)/rtl
+	python3 scripts/four_state.py prepare --design design.json --bench tb/tiller_tb.sv \
+		--out $(MULTICYCLE_DIR)/rtl --models $(SIM_MODELS)
+	@echo $(abspath $(MULTICYCLE_CHECKER)) >> $(MULTICYCLE_DIR)/rtl/files.f
+	$(call multicycle_runs,$(MULTICYCLE_DIR)/rtl,$(MULTICYCLE_TESTS))
+	@status=0; for test in $(MULTICYCLE_TESTS); do \
+		log=$(MULTICYCLE_DIR)/rtl/$$test.log; \
+		if [ "$$(cat $(MULTICYCLE_DIR)/rtl/$$test.status)" != 0 ] || grep -q 'MULTICYCLE FAIL' $$log \
+			|| ! grep -q 'MULTICYCLE CHECKED' $$log; then \
+			echo "FAIL $$test: exit $$(cat $(MULTICYCLE_DIR)/rtl/$$test.status), see $$log"; status=1; \
+		else \
+			echo "PASS $$test: $$(grep -m 1 -o 'MULTICYCLE CHECKED.*' $$log)"; \
+		fi; \
+	done; exit $$status
+
+multicycle-check-bad:
+	@mkdir -p $(MULTICYCLE_DIR)/bad
+	python3 scripts/four_state.py prepare --design design.json --bench tb/tiller_tb.sv \
+		--out $(MULTICYCLE_DIR)/bad --models $(SIM_MODELS)
+	python3 scripts/replace_line.py rtl/loop_sequencer.sv $(MULTICYCLE_DIR)/bad/loop_sequencer.sv \
+		"$(MULTICYCLE_BREAK)" "$(MULTICYCLE_BROKEN)"
+	@sed -i 's|$(abspath rtl/loop_sequencer.sv)|$(abspath $(MULTICYCLE_DIR)/bad/loop_sequencer.sv)|' $(MULTICYCLE_DIR)/bad/files.f
+	@echo $(abspath $(MULTICYCLE_CHECKER)) >> $(MULTICYCLE_DIR)/bad/files.f
+	$(call multicycle_runs,$(MULTICYCLE_DIR)/bad,workload)
+	@rm -f $(MULTICYCLE_DIR)/bad/loop_sequencer.sv
+	@grep -m 1 'MULTICYCLE FAIL' $(MULTICYCLE_DIR)/bad/workload.log \
+		|| { echo "the checker passed a discriminator that loads behind the magnitudes"; exit 1; }
