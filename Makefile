@@ -98,9 +98,11 @@ $(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v))
 $(eval $(call layout_stage,3_place,place,2_floorplan.odb))
 $(eval $(call layout_stage,4_cts,clock,3_place.odb))
 $(eval $(call layout_stage,5_route,route,4_cts.odb))
-# The top mends its last setup misses on the routed layout before the final stage.
+# The top mends its last setup and then hold misses on the routed layout
+# before the final stage.
 FINAL_INPUT_track_pair := 5_route.odb
-FINAL_INPUT_tiller_rlr := 5_2_repair.odb
+FINAL_INPUT_tiller_rlr := 5_3_hold.odb
+export FINAL_INPUT := $(basename $(FINAL_INPUT_$(LEVEL)))
 $(eval $(call layout_stage,6_final,final,$(FINAL_INPUT_$(LEVEL))))
 
 # The stage writes its DEF, and the last stage its netlist and parasitics,
@@ -193,7 +195,11 @@ include flow/power.mk
 # exit status under build/signoff/status, and the last step prints every
 # verdict and status and fails unless all three designs end SIGNOFF PASS and
 # every check passed. A missing log, report or status counts as a failure.
+# Each level's layout repeats exactly at its own pinned thread count: the
+# pair's at 8, the top's and the late change's at 7, which leaves a core to
+# the pair's sign-off run beside the top's layout.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 7
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
 SIGNOFF_DESIGNS := track_pair tiller_rlr tiller_rlr_eco
@@ -237,8 +243,8 @@ signoff-pair-run:
 	@cp $(SIGNOFF_STATUS)/track_pair.log $(SIGNOFF_DIR)/track_pair_whole.log
 
 signoff-layouts:
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) final chip check
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-layout eco-chip
+	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) final chip check
+	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) eco-layout eco-chip
 
 # Both tops side by side, on databases that are complete by now.
 signoff-tops-run:
@@ -253,10 +259,10 @@ signoff-tops-run:
 # The project's own checks, one make at a time, each with its status.
 signoff-checks:
 	@$(foreach check,flat-timing clock-report ir-total check-pads em scan-shift four-state,\
-		$(call signoff_step,$(check),$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) $(check));)
+		$(call signoff_step,$(check),$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) $(check));)
 	@$(foreach check,flat-timing clock-report ir-total check-pads em,\
-		$(call signoff_step,eco-$(check),$(MAKE) $(CHECK_ECO) THREADS=$(SIGNOFF_THREADS) $(check));)
-	@$(call signoff_step,eco-scan-shift,$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-scan-shift)
+		$(call signoff_step,eco-$(check),$(MAKE) $(CHECK_ECO) THREADS=$(SIGNOFF_TOP_THREADS) $(check));)
+	@$(call signoff_step,eco-scan-shift,$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) eco-scan-shift)
 
 signoff-verdict:
 	@status=0; \
@@ -395,8 +401,8 @@ HANDOFF_VIEWS := abstract slow typ fast func shift
 
 handoff:
 	$(MAKE) LEVEL=track_pair THREADS=$(SIGNOFF_THREADS) final gds views
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) final chip
-	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_THREADS) eco-chip
+	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) final chip
+	$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) eco-chip
 	$(MAKE) handoff-views
 
 # $(1) name, $(2) level, $(3) results folder, $(4) GDS

@@ -268,14 +268,46 @@ proc add {group early late nominal_min nominal_max} {
         [expr {min($low, $nominal_min)}] [expr {max($high, $nominal_max)}]]
 }
 
+# The clock gate nearest ahead of a sink, or "ungated": the latest and
+# earliest sinks are listed with it.
+proc clock_gate_of {term} {
+    set net [$term getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[[$other getMTerm] getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} break
+        set cell [liberty_cell [$driver getMaster]]
+        if {$cell ne "" && [get_property $cell is_clock_gate]} {
+            return [$driver getName]
+        }
+        set input ""
+        foreach other [$driver getITerms] {
+            set io [[$other getMTerm] getIoType]
+            if {$io ne "OUTPUT" && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                set input $other
+                break
+            }
+        }
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    return ungated
+}
+
 # A pair's sinks lie behind its pin by the early and late insertion at the
 # pin's slew. Their nominal spread is the pair's own where it was measured.
 set pair_figures {}
+set sink_arrivals {}
 foreach {term pin inverted} $sinks {
     lassign [arrivals $pin $inverted] early late
     set nominal [expr {($early + $late) / 2.0}]
     set group [group_of $term]
     add $group $early $late $nominal $nominal
+    if {$group ne "pair_pins"} {
+        lappend sink_arrivals [list [get_full_name $pin] $early $late [clock_gate_of $term]]
+    }
     if {$group eq "pair_pins"} {
         set inside_early [table_at [dict get $pair_arcs min] [get_property $pin slew_min_rise]]
         set inside_late [table_at [dict get $pair_arcs max] [get_property $pin slew_max_rise]]
@@ -316,6 +348,18 @@ foreach group {flops latches srams pair_pins pair_flat} {
 puts [format "Trunk end %s at %.3f to %.3f ns" [get_full_name $common_pin] $common_early $common_late]
 puts [format "Insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f), nominal skew %.3f ns" \
     $latest $insertion_limit $skew $skew_limit [expr {$nominal_max - $nominal_min}]]
+
+set listed [setting CLOCK_REPORT_LISTED 8]
+puts "Latest sinks (late arrival, ns, and the clock gate ahead):"
+foreach entry [lrange [lsort -real -decreasing -index 2 $sink_arrivals] 0 [expr {$listed - 1}]] {
+    lassign $entry name early late gate
+    puts [format "  late  %7.3f  %s  (%s)" $late $name $gate]
+}
+puts "Earliest sinks (early arrival, ns, and the clock gate ahead):"
+foreach entry [lrange [lsort -real -increasing -index 1 $sink_arrivals] 0 [expr {$listed - 1}]] {
+    lassign $entry name early late gate
+    puts [format "  early %7.3f  %s  (%s)" $early $name $gate]
+}
 
 set failed 0
 if {$latest > $insertion_limit} {

@@ -18,53 +18,7 @@ load_stage 5_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The extraction is read as sign-off reads its slow corner: every
-# capacitance 12% above the nominal rules, and no wire on the ports' own
-# nets between the bond pads and the pad cells, whose load the SDC gives.
-# Read otherwise, the driving cell on spi_sclk met 1.9 pF there and the SPI
-# clock came 3 ns late.
-set slow_capacitance 1.12
-
-proc read_extraction {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set nominal $::results/$name.nominal.spef
-    set adjusted $::results/$name.spef
-    write_spef $nominal
-
-    set ports {}
-    foreach bterm [[ord::get_db_block] getBTerms] { dict set ports [$bterm getName] 1 }
-    set in [open $nominal]
-    set out [open $adjusted w]
-    set names [dict create]
-    set section ""
-    set skip 0
-    while {[gets $in line] >= 0} {
-        set first [lindex [split $line] 0]
-        if {$first eq "*NAME_MAP" || $first eq "*PORTS"} {
-            set section $first
-        } elseif {$first eq "*D_NET"} {
-            set section net
-            set net [lindex $line 1]
-            if {[dict exists $names $net]} { set net [dict get $names $net] }
-            set skip [dict exists $ports $net]
-            if {!$skip} {
-                set line "*D_NET [lindex $line 1] [expr {[lindex $line 2] * $::slow_capacitance}]"
-            }
-        } elseif {$first eq "*CAP" || $first eq "*RES" || $first eq "*CONN"} {
-            set section [expr {$first eq "*CAP" ? "cap" : "net"}]
-        } elseif {$section eq "*NAME_MAP" && [string match {\**} $first] && [llength $line] == 2} {
-            dict set names $first [lindex $line 1]
-        } elseif {$section eq "cap" && [string is integer -strict $first]} {
-            set line [lreplace $line end end [expr {[lindex $line end] * $::slow_capacitance}]]
-        }
-        if {!$skip} { puts $out $line }
-        if {$first eq "*END"} { set skip 0 }
-    }
-    close $in
-    close $out
-    read_spef $adjusted
-    file delete $nominal $adjusted
-}
+source flow/tiller_rlr/extraction.tcl
 
 read_extraction 5_2_repair.before
 set before_setup [sta::worst_slack -max]
@@ -79,6 +33,9 @@ if {$before_setup < $routed_setup_margin} {
     foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
     global_route -start_incremental
+    # The global route stage's setting does not carry over: on routed wires,
+    # repair that went on past the worst end ended worse than it began.
+    set_opt_config -close_reachable 0 -area_per_period 20
     repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
     detailed_placement
     check_placement

@@ -15,13 +15,29 @@ set antenna_margin 20
 set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $reports/5_route.drc.rpt -verbose 1]
 
-proc route_and_mend_antennas {} {
+# A call of the router that stops with faults left is followed by another,
+# up to three: after the routed hold repair, one call left 774 shorts and
+# spacing faults round the loop engine's state memory, where the next calls
+# go on from.
+proc route_until_clean {} {
     detailed_route {*}$::route_options
+    for {set round 1} {$round <= 3} {incr round} {
+        set channel [open [lindex $::route_options [expr {[lsearch $::route_options -output_drc] + 1}]]]
+        set count [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        if {$count == 0} break
+        puts "5_route: $count faults left, routing again"
+        detailed_route {*}$::route_options
+    }
+}
+
+proc route_and_mend_antennas {} {
+    route_until_clean
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas $::diode_cell -iterations 5 -ratio_margin $::antenna_margin
         global_connect
         check_placement
-        detailed_route {*}$::route_options
+        route_until_clean
     }
 }
 

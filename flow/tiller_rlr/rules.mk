@@ -18,6 +18,10 @@ global-route: $(RESULTS_DIR)/5_1_global.odb
 # Setup on the functional constraints, mended on the routed layout.
 $(eval $(call layout_stage,5_2_repair,repair,5_route.odb))
 
+# ROUTED HOLD
+# Hold at the fast corner, mended on the routed layout after the setup repair.
+$(eval $(call layout_stage,5_3_hold,hold,5_2_repair.odb))
+
 # CHANNEL-COUNT FIT
 # The top is synthesized at each count into a folder of its own, and the
 # floorplan's rules lay out the macros for each.
@@ -134,11 +138,11 @@ CLOCK_REPORT_SPEFS := CLOCK_REPORT_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/slow_1p08V
 clock-report: $(CHECK_DIR)/6_final.odb
 	CLOCK_REPORT_DB=$(CHECK_DIR)/6_final.odb $(CLOCK_REPORT_SPEFS) CLOCK_REPORT_PAIR_LIB=$(PAIR_DIR)/track_pair_slow.lib \
 		$(call LAYOUT,scripts/clock_report.tcl,$(CHECK_LOGS)/clock_report.views.log) || { tail -n 12 $(CHECK_LOGS)/clock_report.views.log; exit 1; }
-	@tail -n 9 $(CHECK_LOGS)/clock_report.views.log
+	@sed -n '/^Clock /,$$p' $(CHECK_LOGS)/clock_report.views.log
 	CLOCK_REPORT_DB=$(CHECK_DIR)/6_final.odb $(CLOCK_REPORT_SPEFS) CLOCK_REPORT_PAIR_LIB=$(PAIR_DIR)/track_pair_slow.lib \
 		CLOCK_REPORT_PAIR_DB=$(PAIR_DIR)/6_final.odb \
 		$(call LAYOUT,scripts/clock_report.tcl,$(CHECK_LOGS)/clock_report.trees.log) || { tail -n 12 $(CHECK_LOGS)/clock_report.trees.log; exit 1; }
-	@tail -n 9 $(CHECK_LOGS)/clock_report.trees.log
+	@sed -n '/^Clock /,$$p' $(CHECK_LOGS)/clock_report.trees.log
 
 ir-total: $(CHECK_DIR)/6_final.def
 	python3 scripts/ir_total.py $(TECH_LEF) $(SIGNOFF_TOP_IR) $(CHECK_DIR)/6_final.def \

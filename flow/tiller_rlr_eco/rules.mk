@@ -16,7 +16,8 @@ ECO_LOGS := $(ECO_RESULTS)/logs
 ifneq ($(abspath $(RESULTS_DIR)),$(abspath $(ECO_RESULTS)))
 
 ECO_ENV = LEVEL=tiller_rlr DESIGN=tiller_rlr RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-	LOGS_DIR=$(ECO_LOGS) SDC_FILE=constraints/tiller_rlr.sdc ECO_START=$(ECO_START) ECO_HOOKS=$(ECO_HOOKS)
+	LOGS_DIR=$(ECO_LOGS) SDC_FILE=constraints/tiller_rlr.sdc ECO_START=$(ECO_START) ECO_HOOKS=$(ECO_HOOKS) \
+	FINAL_INPUT=5_2_repair
 ECO_SETTINGS = THREADS=$(THREADS) NUM_CHANNELS=$(NUM_CHANNELS)
 ECO_COMMON_INPUTS = constraints/tiller_rlr.sdc $(KIT_FILES) $(BLOCK_VIEWS_tiller_rlr) tools/tools.mk
 
