@@ -98,10 +98,10 @@ $(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v))
 $(eval $(call layout_stage,3_place,place,2_floorplan.odb))
 $(eval $(call layout_stage,4_cts,clock,3_place.odb))
 $(eval $(call layout_stage,5_route,route,4_cts.odb))
-# The top mends its last setup and then hold misses on the routed layout
-# before the final stage.
+# The top mends its last setup, hold, load and slew misses on the routed
+# layout before the final stage.
 FINAL_INPUT_track_pair := 5_route.odb
-FINAL_INPUT_tiller_rlr := 5_3_hold.odb
+FINAL_INPUT_tiller_rlr := 5_4_fix.odb
 export FINAL_INPUT := $(basename $(FINAL_INPUT_$(LEVEL)))
 $(eval $(call layout_stage,6_final,final,$(FINAL_INPUT_$(LEVEL))))
 

@@ -2,8 +2,8 @@ source flow/tiller_rlr/setup.tcl
 source flow/tiller_rlr/clock_pair_views.tcl
 
 set ::clock_tree_built 1
-# The closed top's last routed stage is the hold repair; the late change
-# ends on its own routed repair.
+# The closed top's last routed stage is the last fixes; the late change ends
+# on its own routed repair.
 load_stage $::env(FINAL_INPUT)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -139,7 +139,7 @@ puts [format "5_1_global: worst hold slack %.3f ns before repair" [sta::worst_sl
 # 0.3 ns against them, so setup keeps that much in hand, and the limits of
 # slew and load a quarter. Hold keeps its margin for the SRAMs' inputs at
 # the fast corner.
-set routed_setup_margin 0.6
+set routed_setup_margin 0.45
 
 # CLOCK CELLS STAY
 # The first global route takes the tree's nets straight, but where the

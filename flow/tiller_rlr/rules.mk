@@ -22,6 +22,10 @@ $(eval $(call layout_stage,5_2_repair,repair,5_route.odb))
 # Hold at the fast corner, mended on the routed layout after the setup repair.
 $(eval $(call layout_stage,5_3_hold,hold,5_2_repair.odb))
 
+# LAST ROUTED FIXES
+# Setup, load and slew ends left at the slow corner, mended last.
+$(eval $(call layout_stage,5_4_fix,fix,5_3_hold.odb))
+
 # CHANNEL-COUNT FIT
 # The top is synthesized at each count into a folder of its own, and the
 # floorplan's rules lay out the macros for each.

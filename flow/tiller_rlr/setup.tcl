@@ -121,8 +121,8 @@ proc pad_core_net {port} {
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid.
 proc set_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal2 0.55
+    set_global_routing_layer_adjustment Metal3 0.4
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
 }

@@ -1,0 +1,164 @@
+source flow/tiller_rlr/setup.tcl
+source flow/tiller_rlr/clock_pair_views.tcl
+
+# LAST ROUTED FIXES AT THE SLOW CORNER
+# After the setup and hold repairs, sign-off's timing group still found on
+# a routed layout one setup miss (-0.076 ns, the loop sequencer's step to a
+# multiplier operand, read +0.053 ns by the setup repair's own extraction),
+# one memory data input over the memory's slew limit (0.72 ns for 0.595)
+# and one driver 1.3 fF over 300 fF. This stage mends such ends on the
+# extracted wires: setup with more in hand than the setup repair keeps,
+# every driver over its load limit with a larger cell, and every pin over
+# its slew limit, the memories' inputs included, with a larger driver or a
+# buffer in front of the pin. Only the nets round the changed cells are
+# routed again. The slow corner alone is loaded, on the functional
+# constraints, as in the setup repair.
+set ::env(SIGNOFF_MODE) func
+set corners {slow}
+set ::clock_tree_built 1
+load_stage 5_3_hold
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+source flow/tiller_rlr/extraction.tcl
+
+# Sign-off's timer read the long nets' loads and slews up to 14% above this
+# extraction (a memory input at 0.68 ns of slew, read under its 0.595 ns
+# limit here). Scanned on wires 16% heavier (scale 1.3), the limits took 14
+# drivers and 6 buffers, whose routes then moved a setup path of the loop
+# sequencer to -0.216 ns and another memory input over its slew limit; the
+# scan stays on sign-off's scale, and the one or two ends left are listed.
+set limit_scan_scale 1.12
+read_extraction 5_4_fix.scan $limit_scan_scale
+with_output_to_variable loads { report_check_types -max_capacitance -violators }
+with_output_to_variable slews { report_check_types -max_slew -violators }
+
+read_extraction 5_4_fix.before
+puts [format "5_4_fix: before, func worst setup slack %.3f ns" [sta::worst_slack -max]]
+
+set fix_setup_margin 0.2
+set slew_buffer sg13g2_buf_4
+
+# A larger cell of the same kind, or none
+proc larger_cell {inst} {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> kind size]} { return "" }
+    foreach larger [list [expr {2 * $size}] [expr {4 * $size}] [expr {8 * $size}]] {
+        if {[llength [get_lib_cells -quiet */${kind}_$larger]]} { return ${kind}_$larger }
+    }
+    return ""
+}
+
+proc net_driver {term} {
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+set resized {}
+set buffered {}
+foreach line [concat [split $loads \n] [split $slews \n]] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [lindex $line 0]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} continue
+    set term [$inst findITerm [file tail $pin]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set driver [expr {[$term isOutputSignal] ? $inst : [net_driver $term]}]
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] getType] ne "CORE"
+            || [$driver getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $resized [$driver getName]]} continue
+    set cell [larger_cell $driver]
+    if {$cell ne ""} {
+        dict set resized [$driver getName] $cell
+    } elseif {![$term isOutputSignal]} {
+        lappend buffered [list $term $pin]
+    }
+}
+puts "5_4_fix: [dict size $resized] drivers to make larger, [llength $buffered] pins to buffer"
+
+# Long nets on the paths within 0.4 ns of failing: where a weak logic cell
+# (drive 1 or 2) drives more than 0.12 pF, as the multiplier operand's
+# select did (an and2_2 into 0.29 pF, 1.04 ns, and an a21oi_2 into 0.19 pF,
+# 0.94 ns), a strong buffer goes beside the driver's pin and drives the net.
+# Setup repair had taken back its own steps on these (RSZ-9930), and this
+# extraction read that path 0.39 ns better than sign-off's timer, so the
+# paths are taken with that much in hand.
+set long_net_cap 0.12
+set long_net_slack 0.4
+set path_buffer sg13g2_buf_8
+set long_nets [dict create]
+foreach end [find_timing_paths -path_delay max -slack_max $long_net_slack -group_path_count 100 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {![regexp {_[12]$} [[$inst getMaster] getName]]} continue
+        set term [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+        if {[get_property [get_nets -of_objects $pin] capacitance] < $long_net_cap} continue
+        dict set long_nets [[$term getNet] getName] $term
+    }
+}
+puts "5_4_fix: [dict size $long_nets] long nets on failing paths to buffer at their drivers"
+
+global_route -start_incremental
+set count 0
+dict for {name term} $long_nets {
+    lassign [$term getAvgXY] placed x y
+    insert_buffer -net $name -buffer_cell $path_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name path_buffer_$count -net_name path_buffer_$count
+    incr count
+}
+set_opt_config -close_reachable 0 -area_per_period 20
+repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
+dict for {name cell} $resized {
+    replace_cell $name $cell
+}
+set count 0
+foreach entry $buffered {
+    lassign $entry term pin
+    lassign [$term getAvgXY] placed x y
+    set load [get_pins $pin]
+    insert_buffer -net [[$term getNet] getName] -load_pins $load -buffer_cell $slew_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_buffer_$count -net_name slew_buffer_$count
+    incr count
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+global_connect
+
+set diode_cell sg13g2_antennanp
+set antenna_margin 20
+set ::route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $reports/5_4_fix.drc.rpt -verbose 1]
+proc route_until_clean {} {
+    detailed_route {*}$::route_options
+    for {set round 1} {$round <= 3} {incr round} {
+        set channel [open [lindex $::route_options [expr {[lsearch $::route_options -output_drc] + 1}]]]
+        set count [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        if {$count == 0} break
+        puts "5_4_fix: $count faults left, routing again"
+        detailed_route {*}$::route_options
+    }
+}
+route_until_clean
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+    global_connect
+    check_placement
+    route_until_clean
+}
+check_antennas -report_file $reports/5_4_fix.antenna.txt
+global_connect
+
+save_stage 5_4_fix
+
+read_extraction 5_4_fix.after
+puts [format "5_4_fix: after, func worst setup slack %.3f ns" [sta::worst_slack -max]]
+report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $reports/5_4_fix.after.txt
+report_check_types -max_capacitance -max_slew -violators > $reports/5_4_fix.limits.txt
