@@ -216,28 +216,27 @@ reason = "the board's 10 pF lies beyond the output pads' Liberty limit but insid
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_25197_", "_25198_", "_42628_", "_44062_", "_44064_", "_44068_", "_44271_", "_44272_",
-    "_44273_", "_44300_", "_44511_", "_44517_", "_44524_", "_44525_", "_44529_", "_44546_",
-    "_44549_", "_44553_", "_44562_", "_44596_", "_44599_", "_44604_", "_44605_", "_44607_",
-    "_44608_", "_44609_", "_44621_", "_44622_", "_44623_", "_44624_", "_44625_", "_44629_",
-    "_44630_", "_44631_", "_44633_", "_44634_", "_44639_", "_44640_", "_44641_", "_44649_",
-    "_44650_", "_44662_", "_44664_", "_44666_", "_44667_", "_44668_", "_44690_", "_44691_",
-    "_44694_", "_44695_", "_44739_", "_44744_", "_44745_", "_44746_", "_44748_", "_44766_",
-    "_44767_", "_44768_", "_44775_", "_44804_", "_44805_", "_44807_", "_44808_", "_44814_",
-    "_44815_", "_44817_", "_44818_", "_44842_", "_44874_", "_44890_", "_44907_", "_44913_",
-    "_45924_", "fanout6362", "rebuffer220", "rebuffer1997", "rebuffer1998", "rebuffer1999",
-    "rebuffer2001", "rebuffer2002", "rebuffer2005", "rebuffer2006", "rebuffer2007", "rebuffer2008",
-    "rebuffer2009", "rebuffer2010", "rebuffer2011", "rebuffer2013", "rebuffer2014", "rebuffer2015",
-    "rebuffer2018", "rebuffer2019", "rebuffer2021", "rebuffer6936", "rebuffer6937", "rebuffer6938",
-    "rebuffer6939", "rebuffer6940", "rebuffer6941",
+    "_20020_", "_21284_", "_21285_", "_21532_", "_21535_", "_27220_", "_27221_", "_27232_",
+    "_27237_", "_27241_", "_27247_", "_29018_", "_38388_", "_38448_", "_38543_", "_38544_",
+    "_38552_", "_38559_", "_38568_", "_38570_", "_38571_", "_38572_", "_38575_", "_38578_",
+    "_38579_", "_38580_", "_38583_", "_38584_", "_38585_", "_38586_", "_38587_", "_38588_",
+    "_38591_", "_38592_", "_38593_", "_38596_", "_38597_", "_38598_", "_38606_", "_38607_",
+    "_38610_", "_38611_", "_38612_", "_38613_", "_38614_", "_38615_", "_38616_", "_38621_",
+    "_38623_", "_38627_", "_38628_", "_38631_", "_38632_", "_38633_", "_38637_", "_38638_",
+    "_38646_", "_38647_", "_38656_", "_38657_", "_38658_", "_38685_", "_38686_", "_38687_",
+    "_38705_", "_38708_", "_38714_", "_38722_", "_38723_", "_38729_", "_38730_", "_38731_",
+    "_38732_", "_38740_", "_38741_", "_38742_", "_38751_", "_38760_", "_38761_", "_38784_",
+    "_38789_", "_38791_", "_38792_", "_38794_", "_38798_", "_38800_", "_38801_", "_38804_",
+    "_38824_", "_38831_", "_38841_", "_38857_", "_38871_", "_39542_", "load_slew6115", "remap8334",
+    "remap8354",
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 
-# At most 3% of the closed top's 33,108 standard cells outside the changed
+# At most 3% of the closed top's 31,524 standard cells outside the changed
 # logic may move.
 [[goal]]
 figure = "cells_moved"
-max = 993
+max = 945
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the
