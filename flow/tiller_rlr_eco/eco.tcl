@@ -446,6 +446,35 @@ foreach {chain part} $parts {
     insert_after $chain [$best getName] $order
     puts [format "scan: %d new flops on chain %d behind %s, %.0f um away" [llength $order] $chain [$best getName] [expr {$best_gap / $dbu}]]
 }
+# Any other new scan flop (such as the extractor's long_form register, on
+# the core clock without a gate) goes behind the nearest flop of its own
+# clock tree on chain 3, so that no scan input stays open.
+set stitched_names [concat [list [$sar20 getName]] [lmap flop $gated_sinks { $flop getName }]]
+foreach flop $added {
+    if {![is_register $flop] || [[$flop getMaster] getName] ni $scan_masters} continue
+    if {[$flop getName] in $stitched_names} continue
+    set tree [clock_tree_of $flop]
+    set best ""
+    foreach member [dict get $chains 3 members] {
+        set candidate [$block findInst $member]
+        if {$candidate eq "NULL" || [[$candidate getMaster] getName] ni $scan_masters} continue
+        if {[is_first_synchronizer_stage $candidate] || [clock_tree_of $candidate] ne $tree} continue
+        set gap [distance $candidate $flop]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $candidate
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} { error "scan: no flop of [$flop getName]'s clock tree on chain 3" }
+    insert_after 3 [$best getName] [list $flop]
+    lappend stitched_names [$flop getName]
+    puts [format "scan: %s on chain 3 behind %s, %.0f um away" [$flop getName] [$best getName] [expr {$best_gap / $dbu}]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters && [[$inst findITerm SCD] getNet] eq "NULL"} {
+        error "scan: [$inst getName] has an open scan input"
+    }
+}
 dict for {chain entry} $chains {
     puts "scan: chain $chain, [dict get $entry length] flops, [dict get $entry cycles] shift cycles"
 }
