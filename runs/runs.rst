@@ -229,3 +229,33 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 3 to 7,513 in detailed route
      - 3,183,227
      - 2026-12-21-release-1.2-layout.rst
+   * - 1.2 top closing: clock cells locked, repair past scan paths, pair output buffers
+     - top
+     - routed, sign-off timing group
+     - -0.993 to -0.211
+     - n/a
+     - -0.029 to +0.067
+     - 14,185 tracks at global route
+     - 0 after routing
+     - 3,183,227
+     - 2026-12-22-release-1.2-closing.rst
+   * - 1.2 top: two-cycle magnitude paths, lighter Metal2/3 derating, last routed fixes
+     - top
+     - routed, sign-off timing group
+     - +0.192
+     - 0
+     - +0.014
+     - 7,708 tracks at global route
+     - 0 after routing
+     - 3,183,227
+     - 2026-12-22-release-1.2-closing.rst
+   * - 1.2 partition, whole sign-off run with --record
+     - partition
+     - SIGNOFF PASS
+     - +0.512
+     - 0
+     - +0.073
+     - n/a
+     - 0
+     - 576,582
+     - 2026-12-22-release-1.2-closing.rst

@@ -45,22 +45,23 @@ figures. What stands at the last commit of this release's work
   the reset term written into every instance's enable, the draw moved and caught 24 of 30, under
   the bar; the term now sits in the clock gate wrapper, and the continuous integration's run of commit
   1e81658 passed the top's and the partition's mutant checks with both benches.
-- **Partition.** Laid out and run through the sign-off command's whole run at commit ceb56f5:
-  29 checks passed, gate-level simulation from random starts included, and only `record` failed,
-  whose figures moved with the design. Its latency is 1.02 to 1.10 ns, within the plan's 1.15 ns,
-  with one gate level; its power at the workload fell from 6.61 mW to 1.46 mW.
-- **Chip.** A first layout of the gated top (before every gate took its reset term) measured
-  5.43 mW at the workload for the whole chip, against 45.04 mW, but missed skew (0.608 ns), setup
-  (+0.055 ns) and hold (-0.010 ns); the flow and the partition's constraints were changed for each
-  cause ([layout runs](runs/2026-12-21-release-1.2-layout.rst)). The final RTL first overflowed
-  global routing round the pair cluster and the state memory's pin row. The cause was the tree
-  builder's double-spaced root net on each of some 110 gated branches; built without it, the
-  layout's global and detailed routing came back near release 1.1's. The layout of commit
-  b8bc23d then routed to no fault in minutes, but its own reports miss setup (-0.935 ns on the
-  loop sequencer's discriminator) and hold (-0.37 ns between the loop engine's gated branches,
-  whose routed wires moved them off the tree builder's balance). No sign-off run of the gated chip
-  has finished, so the late change, the chips' sign-off runs and the release's checks stand as not
-  run at 1.2.
+- **Partition.** Signed off at 1.2: the sign-off command's whole run with `--record` on the
+  partition built from this release's sources gave SIGNOFF PASS (29 checks, gate-level simulation
+  22 of 22, mutants passed), setup +0.512 ns, hold +0.073 ns, and power at the workload 1.383 mW
+  against 6.613 mW in 1.1 ([record](runs/2026-12-22-release-1.2-closing.rst)). Its latency is 1.02
+  to 1.10 ns, within the plan's 1.15 ns, with one gate level.
+- **Chip.** Closing the gated top ([record](runs/2026-12-22-release-1.2-closing.rst)) found four
+  causes and mended each in the flow or the constraints: the legalizer after the global-route
+  repair moved tree buffers, whose nets were then routed round the pair cluster (the root net
+  4.6 mm for a span of 1.9 mm, the loop engine's half of the tree 0.7 ns late); repair stopped
+  at the scan_en paths that it cannot mend; pair outputs drove the top's long nets; and the
+  paths from the loop sequencer's tap magnitudes to its discriminator and bump counts, which
+  have two cycles, were timed in one. That exception is in the constraints with its reason and
+  a checker bound into every run of the bench (`make multicycle-check`, all 11 runs pass; `make
+  multicycle-check-bad` fails on a broken copy). The top's layout at commit 0ebecc5 (7 threads)
+  then meets setup (+0.192 ns) and hold (+0.014 ns) in the sign-off command's timing group, and
+  its clocks pass; two electrical ends are still over their limits (a state memory input's slew
+  0.68 ns for 0.595 ns, one load 301 fF for 300 fF), so the top is not signed off.
 
 ## Release 1.1
 
@@ -170,9 +171,9 @@ same build. The run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-At release 1.2 the gated RTL, its plan and review, its function checks and the partition's
-layout have landed; no sign-off run of the gated chip has finished, so nothing below has been
-measured on it, and the figures and the closed items are those of release 1.1 unless marked.
+At release 1.2 the gated RTL, its plan and review, its function checks, the partition (signed
+off) and a routed gated chip with its late change have landed; the gated chip is not signed off,
+and the figures and the closed items below are those of release 1.1 unless marked.
 
 Closed at release 1.1: the specification with the late change, the reference model, the full RTL at six
 channels, the testbench (eleven runs, and a twelfth for the long message on the ECO revision),
@@ -196,9 +197,14 @@ extractor's region and on the register bank's read path, no closed cell moved, 1
 anew, with the outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
-- Release 1.2: the chip, the late change and their checks are not signed off at 1.2, and no
-  routed figure of the final gated RTL exists yet; the power target of 22 mW was met on a first
-  gated layout (5.43 mW), before every gate took its reset term. Listed in `signoff/pending`.
+- Release 1.2: the closed chip and the late change are not signed off at 1.2 (figures and
+  misses in the release 1.2 section above and in `signoff/pending`); no clean `make signoff` of
+  the gated design has run, and `make extra-drc`, `make strict-antenna`, `make handoff` and `make
+  lockstep` have not run on the gated layouts or on the RTL since the reset term moved into the
+  clock gate wrapper.
+- Release 1.2: this flow's timer and the sign-off command's disagree on the long routes of the
+  congested strips round pair 2 (one path read 0.40 ns apart, a memory input's slew 14%), so the
+  flow's repairs stop short of the last one or two ends, and each round of fixes moves others.
 - Release 1.2: the top's mutant bar of 26 of 30 was met (26 of 30) only with the second bench,
   which the sign-off command does not count at a release (23 of 30 with the bench alone); with the
   reset term written into every instance's enable the draw caught 24 of 30. The term now sits in
@@ -270,8 +276,13 @@ strict-antenna` (a strict copy of the kit's antenna deck on the partition and bo
 power-breakdown` (each chip's power split into the clock network, with the clock gates, the
 memories and the hold cells, from the whole sign-off runs; `BUILD_ROOT` names another build),
 `make lockstep` (releases 1.1 and 1.2 side by side on the bench's runs; `make lockstep-bad` shows
-it failing on a copy with a broken gate enable), and the mutant and gate-enable proofs in
-`tools/`. After
+it failing on a copy with a broken gate enable), `make multicycle-check` (the checker of the
+constraints' two-cycle paths, bound into the loop sequencer for every run of the bench; `make
+multicycle-check-bad` shows it failing), and the mutant and gate-enable proofs in `tools/`. The
+top's routed stages after the detailed route are the setup repair (`5_2_repair`), the hold
+repair at the fast corner (`5_3_hold`) and the last fixes of setup, load and slew ends
+(`5_4_fix`); in `make signoff` the top and the late change are laid out at 7 threads
+(`SIGNOFF_TOP_THREADS`), the partition at 8, and each repeats exactly at its count. After
 a change to the closed layout, `make LEVEL=tiller_rlr eco-layout` and then `make eco-frozen`
 write the ECO's list of removed cells and its moved-cell goal anew, `make chip-fill-bad`
 shows the chip's GDS merge failing on a partition GDS without fill of its own, and `make
