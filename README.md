@@ -61,7 +61,29 @@ figures. What stands at the last commit of this release's work
   multicycle-check-bad` fails on a broken copy). The top's layout at commit 0ebecc5 (7 threads)
   then meets setup (+0.192 ns) and hold (+0.014 ns) in the sign-off command's timing group, and
   its clocks pass; two electrical ends are still over their limits (a state memory input's slew
-  0.68 ns for 0.595 ns, one load 301 fF for 300 fF), so the top is not signed off.
+  0.68 ns for 0.595 ns, one load 301 fF for 300 fF), so the top is not signed off. Its whole
+  sign-off run passed 29 checks and failed electrical and record (the figures moved; not
+  recorded while unsigned). The project's flat clock report misses insertion and skew, and the
+  late change laid on this top misses setup on reset-to-gate-enable paths.
+
+Release 1.1 (b539607, clean `make signoff`) against the gated design (the whole sign-off runs
+above, layouts from the sources of 0ebecc5; the top not signed off):
+
+| figure | 1.1 | 1.2 |
+|---|---|---|
+| sign-off, partition / top | PASS / PASS | PASS / FAIL (electrical, record) |
+| power at the workload, partition / chip | 6.61 / 45.04 mW | 1.383 / 9.879 mW (target 22) |
+| clock gates, top / each partition | 3 / 4 | 110 / 43 |
+| synthesized cells, partition / top | 13,026 / 27,124 | 12,067 / 23,980 |
+| cell area, partition / top | 285,020 / 542,012 um2 | 285,193 / 569,040 um2 |
+| setup, top (partition) | +0.189 (+0.553) ns | +0.192 (+0.512) ns |
+| hold, top (partition) | +0.059 (+0.045) ns | +0.014 (+0.073) ns |
+| flat insertion / skew (own report) | 3.114 / 0.541 ns | 4.125 / 1.531 ns (limits 3.5 / 0.6) |
+| hold cells at the top | 729 | 988 (target at most 729) |
+| IR drop, top's own grid | 0.48% | 0.124% |
+| throughput | 116.91 | 116.91 |
+| mutants, top (with the second bench) | 28/30, 20/20 | 26/30, 19/20 (23/30 by the bench alone) |
+| coverage, top lines / branches | 99.4 / 98.9% | 99.3 / 99.0% |
 
 ## Release 1.1
 
