@@ -117,8 +117,11 @@ partition as built before at 8), the sign-off command's whole runs:
                            run was not recorded, since the top is not signed off
 
 The late change was laid on that top (``make eco-layout``: 844 cells added, 97 removed, none
-moved; ``make eco-frozen``) and its whole run is recorded in the README once it ends. Its timing
-group missed setup by -0.441 ns on 12 paths from the core reset's synchronizer to clock gate
+moved; ``make eco-frozen``). Its whole run (``signoff run signoff/tiller_rlr_eco.toml -j 5``)
+was still in its mutant check at this stop, 42 minutes in; by then it had failed electrical and
+slack and passed lock, design, size, placement, structure, crossings, antenna, parasitics,
+corners, equiv, frozen, grid, bench, routing, constrained, clocks, exceptions, sdc, power, rtl,
+lvs, coverage, ir, macros, gatesim and drc. Its timing group missed setup by -0.441 ns on 12 paths from the core reset's synchronizer to clock gate
 enables, through the reset logic that the change rebuilds in an equal form, hold in shift by
 -0.011 ns (scan_en to four of its new extractor flops), and the same two electrical ends.
 
