@@ -974,15 +974,36 @@ against its 1.15 ns budget, since each gate adds its own delay and a root buffer
   gated branches are built without it: on some 110 gated root nets it doubled the global routing
   overflow round the pair cluster and the state memory's pin row.
 - **Position.** The placer pulls each gate towards its registers through its output net. Before
-  the tree is built, every gate that drives 16 registers or more is moved to the median place of
-  its registers and legalized there, so that its branch starts among them. The page sync
-  history, 259 registers that the placement spreads over about 1 mm, is split into four gates of
-  a quarter each, so that each gate serves a compact part of it.
+  the tree is built, every gate is moved to the median place of its registers and legalized
+  there, so that its branch starts among them. The page sync history, 259 registers that the
+  placement spreads over about 1 mm, is split into four gates of a quarter each in the RTL, so
+  that each gate serves a compact part of it.
+- **Split by location.** Some groups of the loop sequencer have registers both in the strip west
+  of the pair cluster and at the cluster's centre. On the first routed gated top their branches
+  spanned 1.0 to 2.0 mm, the magnitude gate's branch net was routed 6.2 mm, and those registers
+  came up to 1.0 ns after the rest (flat skew 1.53 ns). Before the tree is built, the layout
+  therefore splits every gate whose registers span more than 600 um: the registers are divided in
+  two by their places (two-means), again while a part spans more, and each further part gets a
+  copy of the gate, with the same clock, enable and test enable, at the part's median place. Each
+  register still has one gate with its group's enable, so the function, the gate's enable as the
+  group's only enable and the mutants' reach are unchanged. On the top this splits 18 gates into
+  26 more.
+- **Memory leaf.** The state memory's read registers are gated, so its clock pin has a leaf
+  buffer of its own beside the nearest free leaf, about 700 um away. A copy of that leaf's buffer
+  (``buf_4``) clocked the memory 0.2 ns after the latest register, so the memory's leaf is the
+  tree's strongest buffer.
 - **Insertion and skew.** A gate adds its own delay, 0.2 to 0.25 ns at the slow corner into
   its first buffer, to its branch, and the branch under it is two to three levels for 16 to 340
-  registers. The builder hangs the gate early by that much, so a gated register meets the free
-  ones in the same budget as before (see Budget). What moves the skew is the spread inside the
-  largest gated branches, which placement at the median keeps within a leaf's diameter.
+  registers. The builder hangs the gate early by the branch under it, but not by the gate's own
+  delay, and it hangs the branches west of the pair cluster one level deeper than those east of
+  it. On the global routes of the split tree, the groups' latest arrivals lay between 2.64 and
+  3.16 ns at the slow corner, the bulk between 2.70 and 2.90 ns. The global route stage
+  therefore balances the groups on the global routes' wire estimates: each gate, and each leaf
+  of the free tree that clocks registers directly, whose registers' latest arrival lies more than
+  0.28 ns before the latest group's gets one clock buffer (``buf_4``) ahead of its clock pin for
+  each 0.13 ns of the difference, at most two. Moving the late gates up the tree instead found no
+  net with room under the fanout limit but the tap's root. On the placement's wire estimates the
+  same groups lay within 0.24 ns of each other, so the balance is not made at the tree stage.
 - **Enable timing.** A gate's enable is captured at its latch when the gate's clock rises, and
   the gate's clock arrives early by its branch's latency L, 0.5 to 0.8 ns for most gates and
   about 1.0 ns for the metric gate's 640 registers. With the enable launched at the median

@@ -26,32 +26,177 @@ foreach inst [$block getInsts] {
 
 # GATES AMONG THEIR REGISTERS
 # The placer leaves a gate where its enable logic pulls it as much as where
-# its registers are. Each gate of 16 registers or more goes to the median
-# place of its registers, so that its branch starts among them.
+# its registers are. Each gate goes to the median place of its registers,
+# so that its branch starts among them: left where the placer put them,
+# gates of fewer than 16 registers drove branches of up to 0.6 ns over
+# 1 mm wires to eight registers.
+#
+# Some gated groups of the loop sequencer lie in two places, the strip west
+# of the pair cluster and the cluster's centre: on the routed layout of the
+# first gated top their branches spanned 1.0 to 2.0 mm, one branch net was
+# routed 6.2 mm, and their registers were clocked 0.1 to 1.0 ns after every
+# other group (flat skew 1.53 ns). A gate whose registers span more than
+# split_span is therefore split by location: its registers are cut in two
+# by a two-means division of their places, again while a part spans more
+# than split_span, and each further part gets a copy of the gate with the
+# same clock, enable and scan enable, at the part's median place. Each
+# register keeps one gate with the same enable, so the function and the
+# gate's enable as the registers' only enable are unchanged.
 set gate_cell sg13g2_slgcp_1
+set split_span 400.0
+set split_least 4
+
+proc place_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span_of {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [place_of [$term getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+}
+
+# Two-means on the places, seeded at the two ends of the longer side
+proc divide {terms} {
+    set points {}
+    foreach term $terms {
+        lappend points [place_of [$term getInst]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set along_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set key [expr {$along_x ? 0 : 1}]
+    set sorted [lsort -integer -index $key $points]
+    set centres [list [lindex $sorted 0] [lindex $sorted end]]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set sides {}
+        foreach point $points {
+            set near {}
+            foreach centre $centres {
+                lappend near [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+            }
+            lappend sides [expr {[lindex $near 1] < [lindex $near 0]}]
+        }
+        set moved {}
+        foreach side {0 1} {
+            set sx 0.0
+            set sy 0.0
+            set n 0
+            foreach point $points which $sides {
+                if {$which == $side} {
+                    set sx [expr {$sx + [lindex $point 0]}]
+                    set sy [expr {$sy + [lindex $point 1]}]
+                    incr n
+                }
+            }
+            lappend moved [expr {$n ? [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]] : [lindex $centres $side]}]
+        }
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    set parts {{} {}}
+    foreach term $terms which $sides {
+        lset parts $which [concat [lindex $parts $which] [list $term]]
+    }
+    return $parts
+}
+
+proc split_parts {terms} {
+    if {[llength $terms] < 2 || [span_of $terms] <= $::split_span} {
+        return [list $terms]
+    }
+    set halves [divide $terms]
+    foreach half $halves {
+        if {[llength $half] < $::split_least} {
+            return [list $terms]
+        }
+    }
+    set parts {}
+    foreach half $halves {
+        lappend parts {*}[split_parts $half]
+    }
+    return $parts
+}
+
+proc median_place {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [place_of [$term getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+proc put_at {inst place} {
+    lassign $place x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 set moved_gates 0
+set split_gates 0
+set gate_copies 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_cell} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
+    set loads {}
     foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set box [[$term getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![$term isOutputSignal]} {
+            lappend loads $term
+        }
     }
-    set count [llength $xs]
-    if {$count < 16} continue
-    set middle [expr {$count / 2}]
-    set x [lindex [lsort -integer $xs] $middle]
-    set y [lindex [lsort -integer $ys] $middle]
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    if {![llength $loads]} continue
+    set parts [split_parts $loads]
+    if {[llength $parts] > 1} {
+        incr split_gates
+        set spans [lmap part $parts {format %.0f [span_of $part]}]
+        puts [format "4_cts: %s, %d registers over %.0f um, split in %d parts (%s registers, spans %s um)" \
+            [$inst getName] [llength $loads] [span_of $loads] [llength $parts] \
+            [join [lmap part $parts {llength $part}] /] [join $spans /]]
+        set number 0
+        foreach part [lrange $parts 1 end] {
+            incr number
+            set name [$inst getName]_part$number
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+                [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            }
+            set part_net [odb::dbNet_create $block ${name}_clock]
+            $part_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $part_net
+            foreach term $part {
+                set pin [$term getMTerm]
+                set load [$term getInst]
+                $term disconnect
+                [$load findITerm [$pin getName]] connect $part_net
+            }
+            put_at $copy [median_place $part]
+            incr gate_copies
+        }
+        put_at $inst [median_place [lindex $parts 0]]
+        incr moved_gates
+        continue
+    }
+    put_at $inst [median_place $loads]
     incr moved_gates
 }
+global_connect
 detailed_placement
-puts "4_cts: $moved_gates clock gates moved among their registers"
+puts "4_cts: $moved_gates clock gates moved among their registers, $split_gates split by location into $gate_copies more"
 
 # TRUNK PATH
 # North along the strip between the core's west edge and the cluster, then
@@ -292,7 +437,10 @@ foreach term $memory_clock_pins {
     # the memory's clock must run free. It gets a leaf buffer of its own
     # beside the nearest ungated leaf's, fed from the net above it, so that
     # the long wire to the memory delays none of that leaf's registers. At
-    # the memory's pin row the buffer crowded the wires into the macro.
+    # the memory's pin row the buffer crowded the wires into the macro. It is
+    # the tree's strongest buffer, since the wire to the memory can be long:
+    # a copy of the leaf's own (buf_4) drove 700 um to the state memory and
+    # clocked it 0.2 ns after the latest register.
     lassign [$term getAvgXY] placed pin_x pin_y
     set chosen NULL
     set chosen_distance Inf
@@ -311,7 +459,7 @@ foreach term $memory_clock_pins {
         error "no leaf with room above it for the clock of [$memory getName]"
     }
     set name clock_memory_[incr memory_leaves]
-    set buffer [odb::dbInst_create $block [$chosen getMaster] $name]
+    set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] $clock_root_buffer] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$chosen findITerm A] getNet]

@@ -22,22 +22,21 @@ set block [ord::get_db_block]
 
 source flow/tiller_rlr/extraction.tcl
 
-# Sign-off's timer read the long nets' loads and slews up to 14% above this
-# extraction (a memory input at 0.68 ns of slew, read under its 0.595 ns
-# limit here). Scanned on wires 16% heavier (scale 1.3), the limits took 14
-# drivers and 6 buffers, whose routes then moved a setup path of the loop
-# sequencer to -0.216 ns and another memory input over its slew limit; the
-# scan stays on sign-off's scale, and the one or two ends left are listed.
+# Sign-off's slow corner scales the nominal capacitance by 1.12, and so
+# does this scan. Scanned on wires 16% heavier (scale 1.3), the limits took
+# 14 drivers and 6 buffers, whose routes then moved a setup path of the
+# loop sequencer to -0.216 ns and another memory input over its slew limit,
+# so the first scan stays on sign-off's scale. The routes of this stage's
+# own buffers then put a memory input (0.68 ns for 0.595) and a buffer's
+# load (301 fF for 300) over their limits, unseen until sign-off: the
+# limits are scanned again on the routed result, a little heavier (1.18),
+# and mended in rounds of their own.
 set limit_scan_scale 1.12
-read_extraction 5_4_fix.scan $limit_scan_scale
-with_output_to_variable loads { report_check_types -max_capacitance -violators }
-with_output_to_variable slews { report_check_types -max_slew -violators }
-
-read_extraction 5_4_fix.before
-puts [format "5_4_fix: before, func worst setup slack %.3f ns" [sta::worst_slack -max]]
+set limit_round_scale 1.18
+set limit_rounds 3
 
 set fix_setup_margin 0.2
-set slew_buffer sg13g2_buf_4
+set slew_buffer sg13g2_buf_8
 
 # A larger cell of the same kind, or none
 proc larger_cell {inst} {
@@ -55,27 +54,75 @@ proc net_driver {term} {
     return ""
 }
 
-set resized {}
-set buffered {}
-foreach line [concat [split $loads \n] [split $slews \n]] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [lindex $line 0]
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} continue
-    set term [$inst findITerm [file tail $pin]]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    set driver [expr {[$term isOutputSignal] ? $inst : [net_driver $term]}]
-    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] getType] ne "CORE"
-            || [$driver getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $resized [$driver getName]]} continue
-    set cell [larger_cell $driver]
-    if {$cell ne ""} {
-        dict set resized [$driver getName] $cell
-    } elseif {![$term isOutputSignal]} {
-        lappend buffered [list $term $pin]
+# The load and slew ends on the present extraction: drivers to make larger,
+# and nets to buffer where the driver has no larger cell or the end is a
+# memory's input, whose slew comes from the wire more than from the driver.
+# The buffer stands beside the driver and drives the whole net: put beside
+# the failing pin, it left the driver on the long wire, and three rounds
+# strung three buffers towards a memory input while an and-or cell with no
+# larger size drove 0.5 mm to the first at 2.55 ns of slew. Pads' pins,
+# whose loads the SDC gives, and drivers that are not standard cells are
+# left; a fixed register that drove 324 fF for 300 had been left too, and
+# now gets a buffer.
+proc limit_ends {} {
+    set block [ord::get_db_block]
+    with_output_to_variable loads { report_check_types -max_capacitance -violators }
+    with_output_to_variable slews { report_check_types -max_slew -violators }
+    set resized [dict create]
+    set buffered [dict create]
+    foreach line [concat [split $loads \n] [split $slews \n]] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [lindex $line 0]
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm [file tail $pin]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        set driver [expr {[$term isOutputSignal] ? $inst : [net_driver $term]}]
+        if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] getType] ne "CORE"} continue
+        if {[[$term getNet] getSigType] ne "SIGNAL"} continue
+        set net [[$term getNet] getName]
+        set cell [larger_cell $driver]
+        # A fixed or locked driver (the state memory's read registers stand
+        # fixed at its pins, the tree's cells locked) keeps its cell.
+        if {[$driver getPlacementStatus] ne "PLACED"} {
+            set cell ""
+        }
+        if {[$term isInputSignal] && [[$inst getMaster] isBlock] || $cell eq ""} {
+            dict set buffered $net [$driver getName]
+        } elseif {![dict exists $buffered $net]} {
+            dict set resized [$driver getName] $cell
+        }
+    }
+    dict for {net name} $buffered {
+        dict unset resized $name
+    }
+    return [list $resized $buffered]
+}
+
+proc mend_limits {resized buffered tag} {
+    set block [ord::get_db_block]
+    dict for {name cell} $resized {
+        replace_cell $name $cell
+    }
+    set count 0
+    dict for {net name} $buffered {
+        set driver [$block findInst $name]
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -net $net -buffer_cell $::slew_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${tag}_$count -net_name ${tag}_$count
+        incr count
     }
 }
-puts "5_4_fix: [dict size $resized] drivers to make larger, [llength $buffered] pins to buffer"
+
+read_extraction 5_4_fix.scan $limit_scan_scale
+lassign [limit_ends] resized buffered
+
+read_extraction 5_4_fix.before
+puts [format "5_4_fix: before, func worst setup slack %.3f ns" [sta::worst_slack -max]]
+puts "5_4_fix: [dict size $resized] drivers to make larger, [dict size $buffered] nets to buffer"
 
 # Long nets on the paths within 0.4 ns of failing: where a weak logic cell
 # (drive 1 or 2) drives more than 0.12 pF, as the multiplier operand's
@@ -102,7 +149,7 @@ foreach end [find_timing_paths -path_delay max -slack_max $long_net_slack -group
 }
 puts "5_4_fix: [dict size $long_nets] long nets on failing paths to buffer at their drivers"
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 set count 0
 dict for {name term} $long_nets {
     lassign [$term getAvgXY] placed x y
@@ -113,22 +160,10 @@ dict for {name term} $long_nets {
 }
 set_opt_config -close_reachable 0 -area_per_period 20
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
-dict for {name cell} $resized {
-    replace_cell $name $cell
-}
-set count 0
-foreach entry $buffered {
-    lassign $entry term pin
-    lassign [$term getAvgXY] placed x y
-    set load [get_pins $pin]
-    insert_buffer -net [[$term getNet] getName] -load_pins $load -buffer_cell $slew_buffer \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name slew_buffer_$count -net_name slew_buffer_$count
-    incr count
-}
+mend_limits $resized $buffered slew_buffer
 detailed_placement
 check_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 
 set diode_cell sg13g2_antennanp
@@ -146,12 +181,30 @@ proc route_until_clean {} {
         detailed_route {*}$::route_options
     }
 }
-route_until_clean
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-    global_connect
-    check_placement
+proc route_and_repair_antennas {} {
     route_until_clean
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas $::diode_cell -iterations 5 -ratio_margin $::antenna_margin
+        global_connect
+        check_placement
+        route_until_clean
+    }
+}
+route_and_repair_antennas
+
+# LIMIT ROUNDS ON THE ROUTED RESULT
+for {set round 1} {$round <= $limit_rounds} {incr round} {
+    read_extraction 5_4_fix.round $limit_round_scale
+    lassign [limit_ends] resized buffered
+    puts "5_4_fix: limit round $round, [dict size $resized] drivers to make larger, [dict size $buffered] nets to buffer"
+    if {![dict size $resized] && ![dict size $buffered]} break
+    global_route -start_incremental -allow_congestion
+    mend_limits $resized $buffered limit_buffer_$round
+    detailed_placement
+    check_placement
+    global_route -end_incremental -allow_congestion
+    global_connect
+    route_and_repair_antennas
 }
 check_antennas -report_file $reports/5_4_fix.antenna.txt
 global_connect

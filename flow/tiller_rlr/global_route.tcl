@@ -133,6 +133,14 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_before slow
 puts [format "5_1_global: worst hold slack %.3f ns before repair" [sta::worst_slack -min]]
 
+# CLOCK GROUPS BALANCED
+source flow/tiller_rlr/balance.tcl
+global_route -start_incremental
+balance_clock_groups 5_1_global
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_global.congestion.rpt
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTES
 # One round. The detailed wires come out longer than the global routes:
 # extracted, long logic paths such as the add-compare-select loop lost up to

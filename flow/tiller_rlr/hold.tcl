@@ -26,11 +26,15 @@ report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $repo
 set routed_hold_margin 0.03
 if {$before_hold < $routed_hold_margin} {
     set cells_before [llength [$block getInsts]]
-    global_route -start_incremental
+    # The global routes of the loop engine's north side overflow (up to 160%
+    # near the integrator and magnitude registers) from the first route on,
+    # and the detailed router closes them; without -allow_congestion the
+    # incremental update after repair stopped there (GRT-0232).
+    global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement
     check_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
     puts "5_3_hold: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 

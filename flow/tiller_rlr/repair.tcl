@@ -32,14 +32,18 @@ if {$before_setup < $routed_setup_margin} {
     set masters_before [dict create]
     foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
-    global_route -start_incremental
+    # The global routes of the loop engine's north side overflow (up to 160%
+    # near the integrator and magnitude registers) from the first route on,
+    # and the detailed router closes them; without -allow_congestion the
+    # incremental update after repair stopped there (GRT-0232).
+    global_route -start_incremental -allow_congestion
     # The global route stage's setting does not carry over: on routed wires,
     # repair that went on past the worst end ended worse than it began.
     set_opt_config -close_reachable 0 -area_per_period 20
     repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
     detailed_placement
     check_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
 
     foreach inst [$block getInsts] {
