@@ -982,12 +982,13 @@ against its 1.15 ns budget, since each gate adds its own delay and a root buffer
   of the pair cluster and at the cluster's centre. On the first routed gated top their branches
   spanned 1.0 to 2.0 mm, the magnitude gate's branch net was routed 6.2 mm, and those registers
   came up to 1.0 ns after the rest (flat skew 1.53 ns). Before the tree is built, the layout
-  therefore splits every gate whose registers span more than 600 um: the registers are divided in
-  two by their places (two-means), again while a part spans more, and each further part gets a
-  copy of the gate, with the same clock, enable and test enable, at the part's median place. Each
+  therefore splits every gate whose registers span more than 400 um: the registers are divided in
+  two by their places (two-means), again while a part spans more and each half keeps at least four
+  registers, and each further part gets a copy of the gate, with the same clock, enable and test
+  enable, at the part's median place. Each
   register still has one gate with its group's enable, so the function, the gate's enable as the
-  group's only enable and the mutants' reach are unchanged. On the top this splits 18 gates into
-  26 more.
+  group's only enable and the mutants' reach are unchanged. On the top this splits 27 gates into
+  45 more.
 - **Memory leaf.** The state memory's read registers are gated, so its clock pin has a leaf
   buffer of its own beside the nearest free leaf, about 700 um away. A copy of that leaf's buffer
   (``buf_4``) clocked the memory 0.2 ns after the latest register, so the memory's leaf is the
@@ -1000,8 +1001,9 @@ against its 1.15 ns budget, since each gate adds its own delay and a root buffer
   3.16 ns at the slow corner, the bulk between 2.70 and 2.90 ns. The global route stage
   therefore balances the groups on the global routes' wire estimates: each gate, and each leaf
   of the free tree that clocks registers directly, whose registers' latest arrival lies more than
-  0.28 ns before the latest group's gets one clock buffer (``buf_4``) ahead of its clock pin for
-  each 0.13 ns of the difference, at most two. Moving the late gates up the tree instead found no
+  0.20 ns before the latest group's gets one clock buffer (``buf_4``) ahead of its clock pin for
+  each 0.13 ns of the difference, at most three. On the global routes of the layout of the
+  release, 242 groups lay between 2.57 and 2.89 ns, and 159 of them got a buffer each. Moving the late gates up the tree instead found no
   net with room under the fanout limit but the tap's root. On the placement's wire estimates the
   same groups lay within 0.24 ns of each other, so the balance is not made at the tree stage.
 - **Enable timing.** A gate's enable is captured at its latch when the gate's clock rises, and

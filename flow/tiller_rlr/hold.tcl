@@ -63,6 +63,137 @@ if {$before_hold < $routed_hold_margin} {
     global_connect
 }
 
+# HOLD CELLS TAKEN BACK
+# The hold repair on the global routes works on estimated wires and both
+# corners, and on the routed layout many of its chains hold more than they
+# need: the state memory's data inputs, whose hold time at the fast corner
+# is 0.40 ns, got two delay cells and three small buffers each, and still
+# had 0.28 ns of hold in hand at sign-off (889 hold cells on the top, 660
+# of them ahead of memory inputs). Each chain of hold cells, in which every
+# cell drives only the next, gives back its cells of least delay, one by
+# one, while the worst hold slack through the chain stays above
+# hold_keep at this corner. Removing a cell only shortens its paths, so
+# setup does not get worse; only the merged nets are routed again.
+set hold_keep 0.08
+if {$before_hold < $routed_hold_margin} {
+    read_extraction 5_3_hold.recover 0.88
+}
+
+proc single_load {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} { lappend loads $term }
+    }
+    return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}]
+}
+
+proc is_hold_cell {inst} {
+    if {$inst eq "NULL" || ![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} { return 0 }
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# Chains: runs of the repair's hold cells (not the inputs' delay cells of
+# the tree stage), each cell's output the only load of the one
+# before; a chain starts at a cell whose input is not driven by such a cell.
+set chains {}
+foreach inst [$block getInsts] {
+    if {![is_hold_cell $inst]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [is_hold_cell [$driver getInst]] && [single_load $input_net] ne ""} continue
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+        set load [single_load [[$current findITerm X] getNet]]
+        if {$load eq "" || ![is_hold_cell [$load getInst]]} break
+        set current [$load getInst]
+        lappend chain $current
+    }
+    lappend chains $chain
+}
+
+proc cell_delay {inst} {
+    set name [$inst getName]
+    set delays {}
+    foreach edge {rise fall} {
+        set in [get_property [get_pins $name/A] arrival_min_$edge]
+        set out [get_property [get_pins $name/X] arrival_min_$edge]
+        if {[string is double -strict $in] && [string is double -strict $out]} {
+            lappend delays [expr {$out - $in}]
+        }
+    }
+    return [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : ""}]
+}
+
+# Chains can follow one another where a hold cell drives several, so each
+# chain's room is read after the chains before it have given their cells
+# back: the cells go at once, and the timing is read again for the next.
+set taken {}
+global_route -start_incremental -allow_congestion
+foreach chain $chains {
+    set last [lindex $chain end]
+    # Chains on paths from the chip's inputs keep their cells: sign-off's
+    # shift mode times scan_en apart from the flow's constraints, and with
+    # those chains shortened too, 11 scan enable pins missed hold there by
+    # up to 0.03 ns at the fast corner.
+    if {[llength [find_timing_paths -from [all_inputs] -through [get_pins [$last getName]/X] -path_delay min]]} continue
+    # One path comes for each path group; the least slack counts.
+    set slacks {}
+    foreach path [find_timing_paths -through [get_pins [$last getName]/X] -path_delay min -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack]} { lappend slacks $slack }
+    }
+    if {![llength $slacks]} continue
+    set room [expr {[tcl::mathfunc::min {*}$slacks] - $hold_keep}]
+    set cells {}
+    foreach inst $chain {
+        set delay [cell_delay $inst]
+        if {$delay ne ""} { lappend cells [list [$inst getName] $delay] }
+    }
+    set names {}
+    foreach entry [lsort -real -index 1 $cells] {
+        lassign $entry name delay
+        if {$delay > $room} break
+        set room [expr {$room - $delay}]
+        lappend names $name
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        lappend taken {*}$names
+    }
+}
+global_route -end_incremental -allow_congestion
+puts "5_3_hold: [llength $chains] hold chains, [llength $taken] hold cells taken back"
+if {[llength $taken]} {
+    global_connect
+    if {![info exists ::route_options]} {
+        set diode_cell sg13g2_antennanp
+        set antenna_margin 20
+        set ::route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+            -output_drc $reports/5_3_hold.drc.rpt -verbose 1]
+        proc route_until_clean {} {
+            detailed_route {*}$::route_options
+            for {set round 1} {$round <= 3} {incr round} {
+                set channel [open [lindex $::route_options [expr {[lsearch $::route_options -output_drc] + 1}]]]
+                set count [regexp -all -line {^\s*violation type:} [read $channel]]
+                close $channel
+                if {$count == 0} break
+                detailed_route {*}$::route_options
+            }
+        }
+    }
+    route_until_clean
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+        global_connect
+        check_placement
+        route_until_clean
+    }
+    check_antennas -report_file $reports/5_3_hold.antenna.txt
+    global_connect
+}
+
 save_stage 5_3_hold
 
 read_extraction 5_3_hold.after 0.88
