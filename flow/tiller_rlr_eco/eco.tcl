@@ -24,9 +24,82 @@ foreach inst [$block getInsts] {
     dict set closed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# SPLIT CLOCK GATES
+# The closed layout split the gates whose registers lie far apart into
+# copies named <gate>_partN, with the gate's clock, enable and test enable
+# (see the clock tree stage). The new netlist holds only the gates of
+# synthesis, so the update takes each copy for a duplicate and hangs its
+# branch on the original gate: on the first try the magnitude gate then
+# drove four branches over 2 mm (slew 3.5 ns) and setup missed by 1.26 ns.
+# Each copy is put back as it was, with its branch.
+set split_gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_part\d+$} [$inst getName] -> base]} continue
+    if {[$block findInst $base] eq "NULL"} continue
+    set pins [dict create]
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+            dict set pins [[$term getMTerm] getName] [[$term getNet] getName]
+        }
+    }
+    set loads {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$term isOutputSignal]} {
+            lappend loads [list [[$term getInst] getName] [[$term getMTerm] getName]]
+        }
+    }
+    lappend split_gates [list [$inst getName] $base [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] $pins $loads]
+}
+
 # NETLIST
 global_route -start_incremental
 set changed_nets [eco_take_netlist $results/eco_target.v]
+
+set restored 0
+foreach entry $split_gates {
+    lassign $entry name base master location orient pins loads
+    if {[$block findInst $name] ne "NULL"} continue
+    set original [$block findInst $base]
+    if {$original eq "NULL"} { error "clock: gate $base of copy $name is gone" }
+    set copy [odb::dbInst_create $block [$db findMaster $master] $name]
+    $copy setOrient $orient
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    # Each pin goes back on its closed net, whose buffers share the
+    # enable's and the scan enable's loads; an enable net that the update
+    # took away is replaced by the original gate's.
+    dict for {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || ($pin in {GATE SCE} && [$net getFirstOutput] eq "NULL")} {
+            if {$pin in {GATE SCE}} {
+                set net [[$original findITerm $pin] getNet]
+                puts "clock: $name/$pin on the original gate's net [$net getName]"
+            } else {
+                set net [odb::dbNet_create $block $net_name]
+            }
+        }
+        if {$net eq "NULL"} { error "clock: no net for $name/$pin" }
+        [$copy findITerm $pin] connect $net
+    }
+    set branch [[$copy findITerm GCLK] getNet]
+    foreach load $loads {
+        lassign $load load_name pin
+        set inst [$block findInst $load_name]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm $pin]
+        if {[$term getNet] ne $branch} {
+            $term disconnect
+            $term connect $branch
+        }
+    }
+    # The update moved these nets' pins twice: they are routed anew.
+    foreach net [list [[$original findITerm GCLK] getNet] $branch [[$copy findITerm CLK] getNet]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    incr restored
+}
+puts "clock: [llength $split_gates] split gate copies, $restored put back after the update"
 
 proc distance {a b} {
     lassign [center_of $a] ax ay

@@ -68,7 +68,11 @@ report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $repo
 report_checks -corner slow -path_delay min -group_path_count 5 -digits 3 >> $reports/5_2_repair.before.txt
 
 set routed_setup_margin 0.1
-set routed_hold_margin 0.05
+# Hold binds at the fast corner, which this session does not load: on an
+# earlier gated top, the scan enable's paths into the change's new flops
+# read +0.09 ns at the slow corner and -0.01 ns at the fast one, so hold
+# keeps 0.15 ns here.
+set routed_hold_margin 0.15
 if {$before_setup < $routed_setup_margin || $before_hold < $routed_hold_margin} {
     global_route -start_incremental
     hold_closed 1
