@@ -259,3 +259,33 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 576,582
      - 2026-12-22-release-1.2-closing.rst
+   * - 1.2 top, hold cells given back (577), sign-off slack, electrical and clocks
+     - top
+     - routed, chip GDS
+     - +0.360
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-22-release-1.2-top-and-change.rst
+   * - 1.2 partition, whole sign-off run on a new machine
+     - partition
+     - SIGNOFF PASS
+     - +0.512
+     - 0
+     - +0.073
+     - n/a
+     - 0
+     - 576,582
+     - 2026-12-22-release-1.2-top-and-change.rst
+   * - 1.2 late change, split gates put back (try 2)
+     - top
+     - routed, chip GDS
+     - -0.047
+     - -0.074
+     - +0.055
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-22-release-1.2-top-and-change.rst

@@ -52,34 +52,37 @@ figures. What stands at the last commit of this release's work
   to 1.10 ns, within the plan's 1.15 ns, with one gate level.
 - **Chip.** Closing the gated top ([record](runs/2026-12-22-release-1.2-closing.rst)) found four
   causes and mended each in the flow or the constraints: the legalizer after the global-route
-  repair moved tree buffers, whose nets were then routed round the pair cluster (the root net
-  4.6 mm for a span of 1.9 mm, the loop engine's half of the tree 0.7 ns late); repair stopped
-  at the scan_en paths that it cannot mend; pair outputs drove the top's long nets; and the
-  paths from the loop sequencer's tap magnitudes to its discriminator and bump counts, which
-  have two cycles, were timed in one. That exception is in the constraints with its reason and
-  a checker bound into every run of the bench (`make multicycle-check`, all 11 runs pass; `make
-  multicycle-check-bad` fails on a broken copy). The top's layout at commit 0ebecc5 (7 threads)
-  then meets setup (+0.192 ns) and hold (+0.014 ns) in the sign-off command's timing group, and
-  its clocks pass; two electrical ends are still over their limits (a state memory input's slew
-  0.68 ns for 0.595 ns, one load 301 fF for 300 fF), so the top is not signed off. Its whole
-  sign-off run passed 29 checks and failed electrical and record (the figures moved; not
-  recorded while unsigned). The project's flat clock report misses insertion and skew, and the
-  late change laid on this top misses setup on reset-to-gate-enable paths.
+  repair moved tree buffers; repair stopped at the scan_en paths that it cannot mend; pair
+  outputs drove the top's long nets; and the loop sequencer's two-cycle paths from its tap
+  magnitudes were timed in one. That exception is in the constraints with its reason and a
+  checker bound into every run of the bench (`make multicycle-check`; `make multicycle-check-bad`
+  fails on a broken copy). Commit 0f1413f splits every gate whose registers span more than
+  400 um, balances the gated groups on the global routes and gives the state memory's leaf the
+  strongest buffer; commit 56eca6c gives back the hold cells that the routed layout does not
+  need (889 to 577). On that top (7 threads) the sign-off command's slack, electrical and
+  clocks checks pass with setup +0.360 ns and hold +0.058 ns
+  ([record](runs/2026-12-22-release-1.2-top-and-change.rst)); its whole run with `--record` was
+  under way at this commit.
+- **Late change.** The netlist update had taken the top's 45 split gate copies for duplicates and
+  hung their branches on the original gates (setup -1.26 ns); commit acc09d0 puts them back. The
+  change then passes the frozen check (101 cells removed, none moved) and clocks, and still misses
+  setup by -0.047 ns on two reset-to-gate-enable paths and the magnitude gate's enable slew
+  (2.593 ns for 2.507): **not signed off** (pending row release-1.2:chip-signoff).
 
 Release 1.1 (b539607, clean `make signoff`) against the gated design (the whole sign-off runs
-above, layouts from the sources of 0ebecc5; the top not signed off):
+above and the subset runs of [this record](runs/2026-12-22-release-1.2-top-and-change.rst); partition at 1.2 signed off, top and change not yet):
 
 | figure | 1.1 | 1.2 |
 |---|---|---|
-| sign-off, partition / top | PASS / PASS | PASS / FAIL (electrical, record) |
+| sign-off, partition / top / change | PASS / PASS / PASS | PASS / slack, electrical, clocks pass (whole run under way) / FAIL (slack, electrical) |
 | power at the workload, partition / chip | 6.61 / 45.04 mW | 1.383 / 9.879 mW (target 22) |
 | clock gates, top / each partition | 3 / 4 | 110 / 43 |
 | synthesized cells, partition / top | 13,026 / 27,124 | 12,067 / 23,980 |
 | cell area, partition / top | 285,020 / 542,012 um2 | 285,193 / 569,040 um2 |
-| setup, top (partition) | +0.189 (+0.553) ns | +0.192 (+0.512) ns |
-| hold, top (partition) | +0.059 (+0.045) ns | +0.014 (+0.073) ns |
-| flat insertion / skew (own report) | 3.114 / 0.541 ns | 4.125 / 1.531 ns (limits 3.5 / 0.6) |
-| hold cells at the top | 729 | 988 (target at most 729) |
+| setup, top (partition) | +0.189 (+0.553) ns | +0.360 (+0.512) ns |
+| hold, top (partition) | +0.059 (+0.045) ns | +0.058 (+0.073) ns |
+| flat insertion / skew (own report) | 3.114 / 0.541 ns | 3.042 / 0.517 ns on the top of 0f1413f; not yet run on 56eca6c |
+| hold cells at the top | 729 | 577 (target at most 729) |
 | IR drop, top's own grid | 0.48% | 0.124% |
 | throughput | 116.91 | 116.91 |
 | mutants, top (with the second bench) | 28/30, 20/20 | 26/30, 19/20 (23/30 by the bench alone) |
