@@ -44,7 +44,17 @@ The top's whole run (``signoff run signoff/tiller_rlr.toml -j 7 --record``, firs
 machine before the partition's run existed) passed 25 checks and failed power, ir, drc, lvs
 and levels only because the partition's report was missing (``macro.report``); the partition's
 whole run then gave SIGNOFF PASS (30 passed; setup +0.512 ns, hold +0.073 ns, power
-1.383 mW), and the top's whole run was started again on it.
+1.383 mW), and the top's whole run, started again on it with ``--record``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tiller_rlr: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: bench_samples_per_kcycle=116.91 synth_cells=23980 cell_area_um2=5.6034e+05
+            power_mw=10.961 setup_slack_ns=0.36045 hold_slack_ns=0.058214
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed (all: 76.7% by the design's own bench alone;
+                      survivors 14, 16, 19, 21)
+   PASS  coverage     lines 99.3%, branches 99.0% by the design's own bench alone
 
 Late change: split gate copies (commit acc09d0)
 -----------------------------------------------

@@ -269,6 +269,16 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 3,076,200
      - 2026-12-22-release-1.2-top-and-change.rst
+   * - 1.2 top, whole sign-off run with --record
+     - top
+     - SIGNOFF PASS
+     - +0.360
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-22-release-1.2-top-and-change.rst
    * - 1.2 partition, whole sign-off run on a new machine
      - partition
      - SIGNOFF PASS

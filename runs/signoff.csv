@@ -1,18 +1,19 @@
 name,figure,value
 tiller_rlr,bench_samples_per_kcycle,116.91
-tiller_rlr,cell_area_um2,542012
-tiller_rlr,core_area_um2,3.18323e+06
-tiller_rlr,die_area_um2,6.03194e+06
-tiller_rlr,excepted_endpoints,231
-tiller_rlr,exceptions,18
-tiller_rlr,hold_slack_ns,0.058798
+tiller_rlr,cell_area_um2,560343
+tiller_rlr,core_area_um2,3.07624e+06
+tiller_rlr,die_area_um2,5.88548e+06
+tiller_rlr,excepted_endpoints,455
+tiller_rlr,exceptions,20
+tiller_rlr,hold_slack_ns,0.058214
 tiller_rlr,max_delays_ns,17.142
+tiller_rlr,multicycles,3
 tiller_rlr,period_ns,7.142
-tiller_rlr,power_mw,45.037
-tiller_rlr,setup_slack_ns,0.189417
-tiller_rlr,synth_cells,27124
-tiller_rlr,timed_endpoints,26412
-tiller_rlr,wire_length_um,2.31546e+06
+tiller_rlr,power_mw,10.9607
+tiller_rlr,setup_slack_ns,0.360452
+tiller_rlr,synth_cells,23980
+tiller_rlr,timed_endpoints,27056
+tiller_rlr,wire_length_um,2.24333e+06
 tiller_rlr_eco,bench_samples_per_kcycle,116.91
 tiller_rlr_eco,cell_area_um2,561680
 tiller_rlr_eco,core_area_um2,3.18323e+06

@@ -60,9 +60,11 @@ figures. What stands at the last commit of this release's work
   400 um, balances the gated groups on the global routes and gives the state memory's leaf the
   strongest buffer; commit 56eca6c gives back the hold cells that the routed layout does not
   need (889 to 577). On that top (7 threads) the sign-off command's slack, electrical and
-  clocks checks pass with setup +0.360 ns and hold +0.058 ns
-  ([record](runs/2026-12-22-release-1.2-top-and-change.rst)); its whole run with `--record` was
-  under way at this commit.
+  clocks checks pass with setup +0.360 ns and hold +0.058 ns, and the sign-off command's whole
+  run with `--record` gives **SIGNOFF PASS** (30 checks; power at the workload 10.961 mW;
+  mutants 23 of 30 by the design's bench alone, passed with the second bench; gate-level
+  simulation 22 of 22) ([record](runs/2026-12-22-release-1.2-top-and-change.rst)). Figures of
+  the top come from commit 56eca6c.
 - **Late change.** The netlist update had taken the top's 45 split gate copies for duplicates and
   hung their branches on the original gates (setup -1.26 ns); commit acc09d0 puts them back. The
   change then passes the frozen check (101 cells removed, none moved) and clocks, and still misses
@@ -70,12 +72,12 @@ figures. What stands at the last commit of this release's work
   (2.593 ns for 2.507): **not signed off** (pending row release-1.2:chip-signoff).
 
 Release 1.1 (b539607, clean `make signoff`) against the gated design (the whole sign-off runs
-above and the subset runs of [this record](runs/2026-12-22-release-1.2-top-and-change.rst); partition at 1.2 signed off, top and change not yet):
+above and the subset runs of [this record](runs/2026-12-22-release-1.2-top-and-change.rst); partition and top at 1.2 signed off, the change not yet):
 
 | figure | 1.1 | 1.2 |
 |---|---|---|
-| sign-off, partition / top / change | PASS / PASS / PASS | PASS / slack, electrical, clocks pass (whole run under way) / FAIL (slack, electrical) |
-| power at the workload, partition / chip | 6.61 / 45.04 mW | 1.383 / 9.879 mW (target 22) |
+| sign-off, partition / top / change | PASS / PASS / PASS | PASS / PASS / FAIL (slack, electrical) |
+| power at the workload, partition / chip | 6.61 / 45.04 mW | 1.383 / 10.961 mW (target 22) |
 | clock gates, top / each partition | 3 / 4 | 110 / 43 |
 | synthesized cells, partition / top | 13,026 / 27,124 | 12,067 / 23,980 |
 | cell area, partition / top | 285,020 / 542,012 um2 | 285,193 / 569,040 um2 |
