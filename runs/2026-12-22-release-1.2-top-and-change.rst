@@ -87,6 +87,17 @@ from the same cause; the closed-hold-cell mending written for it was not needed 
      - setup -0.047 ns (reset synchronizer to the pin gate's enable, 2 ends); slew of the
        magnitude gate's enable 2.593 ns (2.507); frozen, placement and clocks pass
 
+   * - 3
+     - as 2, with a new buf_4 at the copies' mean place driving the enables of the copies that
+       lost their closed buffers (3 of the magnitude gate, 4 of the metric gate), and the routed
+       repair's setup margin raised from 0.10 to 0.25 ns
+     - 101 / 0
+     - not judged: the change stage's limit repair strung 124 buffers (``eco_load_slew*``, up to
+       eight buf_16 in a row) on the reset synchronizer's net, and the flow read setup -1.676 ns
+       before the routed repair and -1.335 ns after it (reset synchronizer through the core
+       reset's tree to the pin gate's enable); the try was dropped and is not committed
+
 In try 2 the update had removed the closed repair buffers that shared the magnitude gate's and
 the metric gate's enables among their copies, so those seven copies sit on the original gate's
-enable net again: the miss is that net's load. Not mended at this stop.
+enable net again: the miss is that net's load. Try 3 did not converge and was stopped; the
+committed flow is that of try 2. Not mended at this stop.
