@@ -33,6 +33,8 @@ Ports
      - ``sg13g2_IOPadIn``
      - west
      - sample clock from the front end, 16.368 MHz, may stop while ``fe_en`` is low
+       and pause while it is high. A pause delays the samples, and one inside a ratio window
+       lengthens that window's RATIO_CYCLES
    * - ``smp_i[1:0]``
      - in
      - ``sg13g2_IOPadIn``
@@ -142,14 +144,14 @@ while samples arrive.
    :header-rows: 1
    :widths: 36 64
 
-   * - FIFO full
+   * - case
      - outcome
    * - samples that arrive while it is full
      - Dropped. The eight samples already held are kept.
    * - ``clk`` runs again
-     - The eight held samples reach the channels in order, one per cycle. The first two
-       ``smp_clk`` edges after the core's first read still drop their samples, because the write
-       side sees that read through its two-stage synchronizer.
+     - The held samples reach the channels in order, one per cycle. The write side sees the
+       core's first read two ``smp_clk`` edges late, so a sample on those two edges is dropped if
+       the FIFO then counts eight entries.
    * - what shows it
      - No register. Every NCO stays behind by the samples dropped, and the test feed loses the
        same symbols.
@@ -520,7 +522,7 @@ dropped.
      - 0x0A
      - STATUS
      - ro
-     - 0
+     - 0x0001_0000
      - [15:0] epoch count (wraps), [16] sleeping
    * - 0x50 to 0x5F
      - 0x10 to 0x1F
@@ -536,7 +538,9 @@ Every other window address reads 0 and ignores writes.
 A channel closes an epoch on the sample at which its prompt replica starts chip 0, while
 CTRL.ENABLE is 1. On that sample the dumps take the accumulated sums of the epoch, the
 accumulators restart, the epoch count increments, and the staged registers marked in NEXT_VALID
-take effect for the next sample. NEXT_VALID then reads 0. The
+take effect for the next sample. NEXT_VALID then reads 0. A start of chip 0 that follows a
+CODE_ADJ step back across chip 0 closes no epoch, so each net forward pass of chip 0 closes one.
+The
 `track pair specification <units/track_pair.rst>`_ gives the arithmetic exactly, with the sample at
 which a write takes effect.
 
@@ -544,7 +548,8 @@ Code loading
 ------------
 
 Each channel has a primary code of 4,092 chips in 128 words of 32 bits. Bit ``b`` of word ``w``
-is chip ``32w + b``, and a bit value 1 means chip value -1. Bits 28 to 31 of word 127 are unused.
+is chip ``32w + b``, and a bit value 1 means chip value -1. Bits 28 to 31 of word 127 are stored
+and read back but not used.
 A code is loaded with one write to CODE_ADDR (channel and word index 0) and 128 writes to
 CODE_DATA. After each CODE_DATA read or write the index advances by one, from 127 back to 0, and
 the channel stays. CODE_DATA can be read back the same way. A CODE_DATA access to a channel at or
@@ -739,18 +744,19 @@ When ``rx_en`` falls, the loop engine finishes the service in progress, stops th
 every channel on one sample and starts its sleep timer. It saves every channel's NCO state, then
 drops ``fe_en`` (STATUS.AWAKE falls, the pad follows after its hold) and gates the channel clocks,
 so every channel's STATUS[16] reads 1. Page sync, polarity, the page-part buffers and any partial
-message are dropped.
+message are dropped. If sync was held, PAGE_BAD is set and one bad page is counted, as for a change
+of SYM_CHAN.
 
 When ``rx_en`` rises, ``fe_en`` rises and the channel clocks run. The front end then starts
 ``smp_clk``. The first sample stops the sleep timer, whose count appears in SLEEP_CYCLES. The engine
 computes the elapsed samples ``G = floor(SLEEP_CYCLES x 2^L / RATIO_CYCLES)``, where ``L`` is the
 RATIO_LOG2 value of that measurement, discards the first 1,024 samples after the wake and
-restarts every channel on the 1,025th, with its carrier and code phases advanced by its
-frequencies times ``G + 1,024``. The accumulators and delay lines start empty, so the first epoch
-after a wake is shorter than 4 ms and its dumps are partial. A sleep longer than SLEEP_LIMIT, or
-any sleep while RATIO_CYCLES is still 0 (``G`` is then 0), sets the REACQ bit of every channel,
-which is still restarted. If ``rx_en`` falls again before the first sample arrives, the receiver
-goes back to sleep and the timer runs on.
+restarts every channel on the 1,025th, with its carrier and code phases advanced by its frequencies
+times ``G + 1,024``. The accumulators start at zero and the delay lines hold replica bit 0 (+1), so
+the first epoch after a wake is shorter than 4 ms and its dumps are partial. A sleep longer than
+SLEEP_LIMIT, or any sleep while RATIO_CYCLES is still 0 (``G`` is then 0), sets the REACQ bit of
+every channel, which is still restarted. If ``rx_en`` falls again before the first sample arrives,
+the receiver goes back to sleep and the timer runs on.
 
 After reset the receiver is asleep without a saved state. The first time ``rx_en`` is high,
 ``fe_en`` rises and the channels run from the first sample, with no propagation.
@@ -810,8 +816,9 @@ Two requests on one resource
        are requested in the same cycle, the SPI access goes first. Otherwise the earlier request
        goes first. The order between an SPI write and an engine write in the same service is
        therefore free. The register ends with one of the two values, and a read returns the value
-       before or after the engine's write, never a mix. The engine writes CARR_FREQ_NEXT,
-       CODE_FREQ_NEXT and CODE_ADJ in every service, CTRL and NEXT_VALID at a start command,
+       before or after the engine's write, never a mix. The engine writes CARR_FREQ_NEXT
+       and CODE_FREQ_NEXT in every service and CODE_ADJ only after a bump jump, CTRL and
+       NEXT_VALID at a start command,
        and CTRL, CARR_PHASE, CODE_FRAC and CODE_CHIP on wake. A write to CARR_FREQ or CODE_FREQ of a
        tracked channel is replaced by the loop at the epoch after its next service. Software
        changes the tracking point only as in `Starting a channel`_, and writes no channel
@@ -864,8 +871,8 @@ Two requests on one resource
    * - A change of SYM_CHAN
      - Page sync, polarity, the page-part buffers and any decode in progress are dropped a few
        cycles after the change, and a symbol that arrives in those cycles is discarded (the symbol
-       path specification gives the exact cycles). If sync was held, PAGE_BAD is set and the
-       partial message is dropped.
+       path specification gives the exact cycles). If sync was held, PAGE_BAD is set, one bad page
+       is counted and the partial message is dropped.
 
 Transfers during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -311,7 +311,7 @@ Loop engine
 The loop engine serves channels in the order in which their epoch events arrive, the lower channel
 first when events coincide. A service reads the sixteen dumps over the pair bus and the channel record from
 ``u_state``, runs the FLL-assisted Costas loop, the early-minus-late code loop, bump-jumping and
-lock detection, and writes the staged frequency and code-phase registers of the channel and its
+lock detection, and writes the staged frequency registers, and CODE_ADJ after a bump jump, of the channel and its
 record back. The staged values take effect on the channel's next epoch sample.
 
 A service takes 318 core cycles on average and at most 350. For ten channels

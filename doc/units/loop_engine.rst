@@ -503,9 +503,9 @@ carrier, adds less than 0.001 chip in 1.56 s.
 Concurrent access
 -----------------
 
-- Pair registers: the engine writes CARR_FREQ_NEXT, CODE_FREQ_NEXT and CODE_ADJ in every
-  service, CTRL and NEXT_VALID at a start command, and CTRL, CARR_PHASE, CODE_FRAC and CODE_CHIP
-  on wake. A window write from SPI to one of these registers and the engine's write are done in the
+- Pair registers: the engine writes CARR_FREQ_NEXT and CODE_FREQ_NEXT in every service and
+  CODE_ADJ only after a bump jump, CTRL and NEXT_VALID at a start command, and CTRL,
+  CARR_PHASE, CODE_FRAC and CODE_CHIP on wake. A window write from SPI to one of these registers and the engine's write are done in the
   arbiter's order and the later one stays. In the same cycle the SPI write is done first and
   the engine's value stays.
 - A window write to CARR_FREQ or CODE_FREQ of a channel whose valid flag is set is replaced at
