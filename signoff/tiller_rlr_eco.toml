@@ -228,7 +228,7 @@ except = [
     "_38730_", "_38731_", "_38732_", "_38740_", "_38741_", "_38742_", "_38751_", "_38760_",
     "_38761_", "_38784_", "_38789_", "_38791_", "_38792_", "_38794_", "_38798_", "_38800_",
     "_38801_", "_38824_", "_38831_", "_38841_", "_38857_", "_38871_", "_39542_", "load_slew8016",
-    "load_slew8081", "load_slew9332", "load_slew9483", "rebuffer368", "remap8399",
+    "load_slew9332", "rebuffer368", "remap8399",
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 

@@ -32,6 +32,69 @@ foreach inst [$block getInsts] {
 # branch on the original gate: on the first try the magnitude gate then
 # drove four branches over 2 mm (slew 3.5 ns) and setup missed by 1.26 ns.
 # Each copy is put back as it was, with its branch.
+#
+# The closed layout also shared each gate's enable and test enable among its
+# copies through repair buffers. The new netlist has no copies, so the update
+# removes the buffers that serve only copies; on the second try seven copies
+# then hung on the magnitude gate's own enable net (slew 2.593 ns for 2.507)
+# and two reset-to-enable paths missed setup by 0.047 ns. The buffers from
+# each copy's enable and test enable back to the first net that no buffer
+# drives are recorded with their nets, and those that the update removed
+# come back on their closed places.
+proc is_plain_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+set copy_buffers [dict create]
+proc record_copy_buffers {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} return
+        set buffer [$driver getInst]
+        if {![is_plain_buffer $buffer]} return
+        set name [$buffer getName]
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL"} return
+        if {![dict exists $::copy_buffers $name]} {
+            dict set ::copy_buffers $name [list [[$buffer getMaster] getName] [$buffer getLocation] \
+                [$buffer getOrient] [$input getName] [$net getName]]
+        }
+        set net $input
+    }
+}
+
+# The net of that name with its driver; a recorded buffer that the update
+# removed is created again, after the nets ahead of it. NULL when the net
+# has no driver and none can be put back.
+set restored_buffers {}
+proc restore_buffered_net {net_name} {
+    set net [$::block findNet $net_name]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} { return $net }
+    set driver_name ""
+    dict for {name entry} $::copy_buffers {
+        if {[lindex $entry 4] eq $net_name} {
+            set driver_name $name
+            break
+        }
+    }
+    if {$driver_name eq "" || [$::block findInst $driver_name] ne "NULL"} { return NULL }
+    lassign [dict get $::copy_buffers $driver_name] master location orient input output
+    set source [restore_buffered_net $input]
+    if {$source eq "NULL"} { return NULL }
+    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $net_name] }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $driver_name]
+    $buffer setOrient $orient
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach changed [list $source $net] {
+        if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+    }
+    lappend ::restored_buffers $driver_name
+    return $net
+}
+
 set split_gates {}
 foreach inst [$block getInsts] {
     if {![regexp {^(.*)_part\d+$} [$inst getName] -> base]} continue
@@ -40,6 +103,9 @@ foreach inst [$block getInsts] {
     foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
             dict set pins [[$term getMTerm] getName] [[$term getNet] getName]
+            if {[[$term getMTerm] getName] in {GATE SCE}} {
+                record_copy_buffers [$term getNet]
+            }
         }
     }
     set loads {}
@@ -50,6 +116,17 @@ foreach inst [$block getInsts] {
     }
     lappend split_gates [list [$inst getName] $base [[$inst getMaster] getName] [$inst getLocation] \
         [$inst getOrient] $pins $loads]
+}
+
+# Each closed net's driver and its place, for the new cells that take a
+# removed driver's net over.
+set closed_drivers [dict create]
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            dict set closed_drivers [[$term getNet] getName] [list [$inst getName] [$inst getLocation]]
+        }
+    }
 }
 
 # NETLIST
@@ -67,10 +144,14 @@ foreach entry $split_gates {
     $copy setLocation {*}$location
     $copy setPlacementStatus PLACED
     # Each pin goes back on its closed net, whose buffers share the
-    # enable's and the scan enable's loads; an enable net that the update
-    # took away is replaced by the original gate's.
+    # enable's and the scan enable's loads, with those buffers; an enable
+    # net that cannot be put back is replaced by the original gate's.
     dict for {pin net_name} $pins {
-        set net [$block findNet $net_name]
+        if {$pin in {GATE SCE}} {
+            set net [restore_buffered_net $net_name]
+        } else {
+            set net [$block findNet $net_name]
+        }
         if {$net eq "NULL" || ($pin in {GATE SCE} && [$net getFirstOutput] eq "NULL")} {
             if {$pin in {GATE SCE}} {
                 set net [[$original findITerm $pin] getNet]
@@ -100,6 +181,7 @@ foreach entry $split_gates {
     incr restored
 }
 puts "clock: [llength $split_gates] split gate copies, $restored put back after the update"
+puts "clock: [dict size $copy_buffers] buffers on the copies' enables, [llength $restored_buffers] put back: $restored_buffers"
 
 proc distance {a b} {
     lassign [center_of $a] ax ay
@@ -128,7 +210,10 @@ puts "eco: $changed_nets nets changed, [llength $added] cells added, [llength $r
 # UNITS OF THE NEW CELLS
 # A new gate belongs to the extractor when every register that it reaches
 # is the extractor's, and to the register bank's read path when it reaches
-# a register of the bank. The rest stays where the update put it.
+# a register of the bank and no register but the bank's and the extractor's.
+# The rest, such as the reset logic that the update rebuilt ahead of the
+# core's reset tree (taken for the read path on the second try, which put
+# it into the extractor's region, 0.1 ns late), is placed by its pins.
 proc reached_registers {inst} {
     set found {}
     set seen [dict create [$inst getName] 1]
@@ -161,9 +246,10 @@ foreach inst $added {
     } else {
         set reached [reached_registers $inst]
         set ours [lsearch -all -inline $reached u_core.u_rlm_extractor.*]
+        set bank [lsearch -all -inline $reached u_core.u_reg_bank.*]
         if {[llength $reached] && [llength $ours] == [llength $reached]} {
             set unit extractor
-        } elseif {[llength [lsearch -all -inline $reached u_core.u_reg_bank.*]]} {
+        } elseif {[llength $bank] && [llength $ours] + [llength $bank] == [llength $reached]} {
             set unit read
         } else {
             set unit other
@@ -226,12 +312,122 @@ foreach inst $extractor_cells {
     $group addInst $inst
     $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 }
+
+# TAPS OF THE NEW CELLS
+# The update takes a new gate's input from any copy of the signal in the
+# closed buffer trees. It took the sample FIFO read reset's new OR gate
+# input from a copy 900 um west of the reset tree that the gate drives, and
+# the repair then strung 40 buffers along the reset path (-1.13 ns). Each
+# new gate takes each input from the copy nearest to it in the same
+# buffer tree, among copies with room under the fanout limit of 8; clock,
+# scan and test pins keep theirs. The other new cells start at the place of
+# the removed cell whose net they take over, and move to the mean place of
+# their pins as the extractor's do, without a region.
+proc buffer_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {![dict exists $::closed [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+proc buffer_copies {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [buffer_driver $net]
+        if {$driver eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set copies [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach term [$current getITerms] {
+            if {[$term isOutputSignal] || [[$term getMTerm] getName] ne "A"} continue
+            set inst [$term getInst]
+            if {![dict exists $::closed [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend copies $out
+                lappend queue $out
+            }
+        }
+    }
+    return $copies
+}
+
+proc driver_distance {net inst} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1e12 }
+    return [distance [$driver getInst] $inst]
+}
+
+set retapped 0
+proc retap {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] || [$term getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$term getMTerm] getName] in {CLK SCE SCD SE}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK SCAN}} continue
+        if {[dict exists $::closed_nets [$net getName]] == 0} continue
+        set best $net
+        set best_distance [driver_distance $net $inst]
+        foreach copy [buffer_copies $net] {
+            if {$copy eq $net || [llength [loads_of_net $copy]] >= 8} continue
+            set d [driver_distance $copy $inst]
+            if {$d < $best_distance - 100 * $::dbu} {
+                set best $copy
+                set best_distance $d
+            }
+        }
+        if {$best ne $net} {
+            puts [format "eco: %s/%s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [[$term getMTerm] getName] \
+                [$net getName] [expr {[driver_distance $net $inst] / $::dbu}] [$best getName] [expr {$best_distance / $::dbu}]]
+            $term disconnect
+            $term connect $best
+            incr ::retapped
+        }
+    }
+}
+
+proc loads_of_net {net} {
+    return [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+}
+
+set closed_nets [dict create]
+dict for {net_name driver} $closed_drivers { dict set closed_nets $net_name 1 }
+
+set other_cells {}
+foreach inst [dict get $units other] {
+    if {![is_register $inst]} { lappend other_cells $inst }
+}
+foreach inst $other_cells {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set name [[$term getNet] getName]
+        if {[dict exists $closed_drivers $name]} {
+            lassign [dict get $closed_drivers $name] driver location
+            if {[$block findInst $driver] eq "NULL"} {
+                $inst setLocation {*}$location
+                puts "eco: [$inst getName] starts at the place of the removed $driver"
+            }
+        }
+    }
+}
+
 for {set round 0} {$round < 4} {incr round} {
     foreach inst $extractor_cells {
+        if {![is_register $inst]} { retap $inst }
         lassign [pin_mean $inst] x y
         $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
     }
+    foreach inst $other_cells {
+        retap $inst
+        $inst setLocation {*}[pin_mean $inst]
+    }
 }
+puts "eco: $retapped inputs of new cells moved to a nearer copy of their signal"
 
 # CLOCKS OF THE NEW REGISTERS
 # The update hangs new registers on the leaves of the closed tree, which
@@ -285,12 +481,17 @@ foreach inst $added { dict set spots [$inst getName] [$inst getLocation] }
 legalize_new
 check_placement
 set far 0
+set far_cell ""
 foreach inst $added {
     lassign [dict get $spots [$inst getName]] x y
     lassign [$inst getLocation] new_x new_y
-    set far [expr {max($far, abs($new_x - $x) + abs($new_y - $y))}]
+    set moved [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$moved > $far} {
+        set far $moved
+        set far_cell "[$inst getName] from ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    }
 }
-puts [format "eco: new cells legalized, at most %.1f um from their first places" [expr {double($far) / $dbu}]]
+puts [format "eco: new cells legalized, at most %.1f um from their first places (%s)" [expr {double($far) / $dbu}] $far_cell]
 
 # CLOCK LEAVES
 # The new sinks behind the extractor's gate get leaf buffers of their own,
