@@ -203,8 +203,8 @@ SIGNOFF_TOP_THREADS ?= 7
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
 SIGNOFF_DESIGNS := track_pair tiller_rlr tiller_rlr_eco
-SIGNOFF_CHECKS := flat-timing clock-report ir-total check-pads em scan-shift four-state \
-	eco-flat-timing eco-clock-report eco-ir-total eco-check-pads eco-em eco-scan-shift
+SIGNOFF_CHECKS := flat-timing clock-report ir-total check-pads em scan-shift four-state multicycle-check \
+	eco-flat-timing eco-clock-report eco-ir-total eco-check-pads eco-em eco-scan-shift eco-multicycle-check
 
 SIGNOFF_COMMAND_track_pair := signoff run signoff/track_pair.toml -j 6 -D results=$(BUILD_ROOT)/track_pair
 SIGNOFF_COMMAND_tiller_rlr := signoff run signoff/tiller_rlr.toml -j 7 -D results=$(BUILD_ROOT)/tiller_rlr \
@@ -263,6 +263,8 @@ signoff-checks:
 	@$(foreach check,flat-timing clock-report ir-total check-pads em,\
 		$(call signoff_step,eco-$(check),$(MAKE) $(CHECK_ECO) THREADS=$(SIGNOFF_TOP_THREADS) $(check));)
 	@$(call signoff_step,eco-scan-shift,$(MAKE) LEVEL=tiller_rlr THREADS=$(SIGNOFF_TOP_THREADS) eco-scan-shift)
+	@$(foreach check,multicycle-check eco-multicycle-check,\
+		$(call signoff_step,$(check),$(MAKE) THREADS=$(SIGNOFF_TOP_THREADS) $(check));)
 
 signoff-verdict:
 	@status=0; \
@@ -336,6 +338,8 @@ ci:
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) ci-early
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) four-state
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) eco-function
+	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) multicycle-check
+	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) eco-multicycle-check
 
 ci-function:
 	signoff run signoff/track_pair.toml -j $(CI_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/track_pair.function

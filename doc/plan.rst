@@ -1658,10 +1658,14 @@ discriminator loads in the first step of the DLL state and the bump counts in th
 bump states. The routed layouts of release 1.2 missed these paths by 0.6 to 1.0 ns at the slow
 corner, where a 23-bit add and two 22-bit compares meet the congestion east of the pair channel.
 Only the data pins are named, so the scan paths between the same registers keep one cycle. The
-checker ``tests/benches/sequencer_multicycle_check.sv``, bound into the loop sequencer, runs with
-every run of the bench (``make multicycle-check``) and fails on a load of any of these registers in
-the cycle after a magnitude load; ``make multicycle-check-bad`` shows it failing on a copy whose
-discriminator also loads in the dump state.
+checker ``tests/benches/sequencer_multicycle_check.sv`` is bound into the loop sequencer for every
+run of the bench by ``make multicycle-check``, on the closed design's RTL, and by ``make
+eco-multicycle-check``, on the late change's patched copy; ``make ci`` and ``make signoff`` run both,
+and the verdict step lists them. The check fails on a load of any of these registers in the cycle
+after a magnitude load, on a run that fails or lacks the checker's closing line, and on runs that
+count no magnitude load or no capture at all. The sign-off command's own bench, coverage, mutant
+and gate-level runs do not bind it. ``make multicycle-check-bad`` shows the check failing on a copy
+whose discriminator also loads in the dump state, and on runs that serve no channel.
 
 Timing after placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1966,10 +1970,10 @@ The base of that goal is the closed routed top's standard cells outside the chan
 left out, because the ECO lays it anew, and so are the pads, memories and pairs. The changed logic
 in the closed layout is the extractor's own cells and the cells that the change takes out. Flat
 synthesis names the extractor's gates by number, not by unit, so the 99 cells taken out are listed
-by name under [frozen]: the extractor's logic with the repair buffers on its paths (30), the read
-path behind ``rd_data`` (59), and ten cells of the reset logic ahead of the reset synchronizers,
-which the netlist update rebuilt from the new synthesis in an equal form. With the closed top
-routed for closure (``make final``):
+by name under [frozen] (``make eco-frozen`` writes the list from the change's own report): the
+extractor's logic with the repair buffers on its paths, the read path behind ``rd_data``, and a few
+cells of the reset and enable logic, which the netlist update rebuilt from the new synthesis in an
+equal form. With the gated closed top of release 1.2 routed for closure (``make final``):
 
 .. list-table::
    :header-rows: 1
@@ -1978,18 +1982,40 @@ routed for closure (``make final``):
    * - standard cells
      - count
    * - closed routed top, fill left out
-     - 33,269
-   * - extractor registers and clock gate
-     - 174
-   * - closed cells taken out by the change
+     - 30,578
+   * - the extractor's registers and clock gates
+     - 177
+   * - other closed cells taken out by the change
      - 99
    * - base, outside the changed logic
-     - 32,996
+     - 30,302
    * - moved cells allowed, 3% of the base
-     - 989
+     - 909
 
 New cells are not counted, wherever they stand. A rebuild of the closed top renumbers its gates,
 so the list under [frozen] has to follow it.
+
+The netlist update takes the new synthesis onto the closed database and keeps every cell and wire
+that still serves. On the gated top it meets three things that the new synthesis does not hold,
+and the change step handles each:
+
+- **Split gate copies.** The clock tree stage splits each gate whose registers lie far apart into
+  copies (``<gate>_partN``). The new netlist has only the gates of synthesis, so the update takes
+  each copy for a duplicate and hangs its branch on the original gate. The change step records
+  every copy with its pins and branch loads before the update and puts it back afterwards on its
+  closed nets.
+- **Enable buffers of the copies.** The closed repair buffers that share a gate's enable and test
+  enable among its copies serve no cell of the new netlist, so the update removes them. The
+  change step records the buffers from each copy's enable back to the first net that no buffer
+  drives, and creates those that the update removed again, with their masters, on their closed
+  places and nets.
+- **Rebuilt logic.** Where the update rebuilds logic in an equal form, it may take a new gate's
+  input from any buffered copy of the signal, however far. Each new gate takes each input from the
+  copy in the same closed buffer tree whose driver lies nearest, among copies with fewer than
+  eight loads; clock, scan and test pins keep theirs. A new gate that drives a net of a removed
+  cell starts at that cell's place. A new gate belongs to the register bank's read path, and
+  joins the extractor's region, only when every register that it reaches is the bank's or the
+  extractor's; the rebuilt reset logic reaches every unit and is placed by its pins.
 
 The frozen design's RTL, model, testbench and scripts stay as they are, so ``make`` rebuilds the
 closed database. The ECO's RTL, model and testbench changes are patches in ``eco/``, which

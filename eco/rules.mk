@@ -39,6 +39,12 @@ $(ECO_DESIGN): $(ECO_SOURCES) $(ECO_PATCHES) eco/rules.mk
 eco-function: $(ECO_DESIGN)
 	signoff run signoff/tiller_rlr_eco.toml -j $(THREADS) --only lock,design,bench --out $(ECO_FUNCTION_OUT)
 
+# The two-cycle path checker over every run of the patched copy's bench
+.PHONY: eco-multicycle-check
+
+eco-multicycle-check: $(ECO_DESIGN)
+	$(MAKE) multicycle-check MULTICYCLE_DESIGN=$(ECO_DESIGN) MULTICYCLE_OUT=$(MULTICYCLE_DIR)/eco BENCH_INC=$(ECO_DIR)/tb
+
 # EXTRACTOR MUTANTS
 # A draw of mutants from the ECO revision's extractor alone. The copy of the
 # sign-off configuration keeps every other module as written. A kept module

@@ -156,47 +156,54 @@ lockstep-bad: $(LOCKSTEP_MODELS)
 # MULTICYCLE PATHS
 # The constraints time the paths from the loop sequencer's tap magnitudes to
 # the discriminator and the bump counts over two cycles. A checker bound
-# into the loop sequencer runs with every run of the bench and fails on a
-# capture in the cycle after a magnitude load. The bad copy moves the
-# discriminator's load into the dump state, right behind the loads.
-.PHONY: multicycle-check multicycle-check-bad
+# into the loop sequencer runs with every run of a design's bench, the
+# closed design's (design.json) or the late change's patched copy, and the
+# check fails on a capture in the cycle after a magnitude load, on a run
+# that fails or lacks the checker's line, and on runs that count no
+# magnitude load or no capture at all. CI and make signoff run it on both.
+# The bad inputs: a copy whose discriminator also loads in the dump state,
+# right behind the loads, and the verdict over runs that serve no channel.
+.PHONY: multicycle-check multicycle-check-bad eco-multicycle-check
 MULTICYCLE_DIR := $(BUILD_ROOT)/multicycle
+MULTICYCLE_DESIGN ?= design.json
+MULTICYCLE_OUT ?= $(MULTICYCLE_DIR)/rtl
 MULTICYCLE_CHECKER := tests/benches/sequencer_multicycle_check.sv
-MULTICYCLE_TESTS := workload restart pages page_errors sync_sleep core_resets spi_frames sleep sleep_limits channels bump
 MULTICYCLE_PERIOD := +period_ns=7.142
+MULTICYCLE_IDLE_RUNS := pages sleep
 MULTICYCLE_BREAK := assign discriminator_enable = in_state[S_DLL] & (step == 4'd0);
 MULTICYCLE_BROKEN := assign discriminator_enable = (in_state[S_DLL] & (step == 4'd0)) | in_state[S_DUMPS];
 
-# $(1) the run's folder, $(2) the tests
+# $(1) the run's folder: every run that $(1)/runs.txt lists, $(THREADS) at a time
 define multicycle_runs
-	@printf '%s\n' $(2) | xargs -P $(THREADS) -I TEST sh -c '$(call BENCH_RUN,$(1)/files.f,+test=TEST $(MULTICYCLE_PERIOD),$(1)/TEST.log); echo $$? > $(1)/TEST.status'
+	@xargs -P $(THREADS) -L 1 sh -c '$(call BENCH_RUN,$(1)/files.f,$$* $(MULTICYCLE_PERIOD),$(1)/$$0.log); echo $$? > $(1)/$$0.status' \
+		< $(1)/runs.txt
+endef
+
+# $(1) the run's folder, $(2) the design description
+define multicycle_prepare
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/multicycle_check.py runs $(2) > $(1)/runs.txt
+	python3 scripts/four_state.py prepare --design $(2) --bench $$(python3 scripts/multicycle_check.py bench $(2)) \
+		--out $(1) --models $(SIM_MODELS)
 endef
 
 multicycle-check:
-	@mkdir -p $(MULTICYCLE_DIR)/rtl
-	python3 scripts/four_state.py prepare --design design.json --bench tb/tiller_tb.sv \
-		--out $(MULTICYCLE_DIR)/rtl --models $(SIM_MODELS)
-	@echo $(abspath $(MULTICYCLE_CHECKER)) >> $(MULTICYCLE_DIR)/rtl/files.f
-	$(call multicycle_runs,$(MULTICYCLE_DIR)/rtl,$(MULTICYCLE_TESTS))
-	@status=0; for test in $(MULTICYCLE_TESTS); do \
-		log=$(MULTICYCLE_DIR)/rtl/$$test.log; \
-		if [ "$$(cat $(MULTICYCLE_DIR)/rtl/$$test.status)" != 0 ] || grep -q 'MULTICYCLE FAIL' $$log \
-			|| ! grep -q 'MULTICYCLE CHECKED' $$log; then \
-			echo "FAIL $$test: exit $$(cat $(MULTICYCLE_DIR)/rtl/$$test.status), see $$log"; status=1; \
-		else \
-			echo "PASS $$test: $$(grep -m 1 -o 'MULTICYCLE CHECKED.*' $$log)"; \
-		fi; \
-	done; exit $$status
+	$(call multicycle_prepare,$(MULTICYCLE_OUT),$(MULTICYCLE_DESIGN))
+	@echo $(abspath $(MULTICYCLE_CHECKER)) >> $(MULTICYCLE_OUT)/files.f
+	$(call multicycle_runs,$(MULTICYCLE_OUT))
+	python3 scripts/multicycle_check.py verdict $(MULTICYCLE_OUT) $$(cut -d ' ' -f 1 $(MULTICYCLE_OUT)/runs.txt)
 
-multicycle-check-bad:
-	@mkdir -p $(MULTICYCLE_DIR)/bad
-	python3 scripts/four_state.py prepare --design design.json --bench tb/tiller_tb.sv \
-		--out $(MULTICYCLE_DIR)/bad --models $(SIM_MODELS)
+multicycle-check-bad: multicycle-check
+	$(call multicycle_prepare,$(MULTICYCLE_DIR)/bad,design.json)
 	python3 scripts/replace_line.py rtl/loop_sequencer.sv $(MULTICYCLE_DIR)/bad/loop_sequencer.sv \
 		"$(MULTICYCLE_BREAK)" "$(MULTICYCLE_BROKEN)"
 	@sed -i 's|$(abspath rtl/loop_sequencer.sv)|$(abspath $(MULTICYCLE_DIR)/bad/loop_sequencer.sv)|' $(MULTICYCLE_DIR)/bad/files.f
 	@echo $(abspath $(MULTICYCLE_CHECKER)) >> $(MULTICYCLE_DIR)/bad/files.f
-	$(call multicycle_runs,$(MULTICYCLE_DIR)/bad,workload)
+	@grep '^workload ' $(MULTICYCLE_DIR)/bad/runs.txt > $(MULTICYCLE_DIR)/bad/runs.workload && \
+		mv $(MULTICYCLE_DIR)/bad/runs.workload $(MULTICYCLE_DIR)/bad/runs.txt
+	$(call multicycle_runs,$(MULTICYCLE_DIR)/bad)
 	@rm -f $(MULTICYCLE_DIR)/bad/loop_sequencer.sv
-	@grep -m 1 'MULTICYCLE FAIL' $(MULTICYCLE_DIR)/bad/workload.log \
-		|| { echo "the checker passed a discriminator that loads behind the magnitudes"; exit 1; }
+	@if python3 scripts/multicycle_check.py verdict $(MULTICYCLE_DIR)/bad workload; then \
+		echo "the check passed a discriminator that loads behind the magnitudes"; exit 1; fi
+	@if python3 scripts/multicycle_check.py verdict $(MULTICYCLE_OUT) $(MULTICYCLE_IDLE_RUNS); then \
+		echo "the check passed runs that count no magnitude load"; exit 1; fi

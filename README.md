@@ -54,9 +54,10 @@ figures. What stands at the last commit of this release's work
   causes and mended each in the flow or the constraints: the legalizer after the global-route
   repair moved tree buffers; repair stopped at the scan_en paths that it cannot mend; pair
   outputs drove the top's long nets; and the loop sequencer's two-cycle paths from its tap
-  magnitudes were timed in one. That exception is in the constraints with its reason and a
-  checker bound into every run of the bench (`make multicycle-check`; `make multicycle-check-bad`
-  fails on a broken copy). Commit 0f1413f splits every gate whose registers span more than
+  magnitudes were timed in one. That exception is in the constraints with its reason, and a
+  checker bound into the loop sequencer runs with every run of the bench on the closed RTL and on
+  the late change's patched copy, in CI and in `make signoff` (`make multicycle-check`, `make
+  eco-multicycle-check`; `make multicycle-check-bad` fails on a broken copy). Commit 0f1413f splits every gate whose registers span more than
   400 um, balances the gated groups on the global routes and gives the state memory's leaf the
   strongest buffer; commit 56eca6c gives back the hold cells that the routed layout does not
   need (889 to 577). On that top (7 threads) the sign-off command's slack, electrical and
@@ -284,7 +285,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on both
 levels, the four-state simulation, the partition's flow through placement with its netlist proved
 equal to the RTL, the top's placement, the floorplan and scan checks and the early constraint
-checks of both levels, and the ECO revision's function checks on its patched copy. CI builds
+checks of both levels, the ECO revision's function checks on its patched copy, and the checker
+of the loop sequencer's two-cycle paths over every run of the bench on the closed RTL and on the
+patched copy. CI builds
 under `build/ci`, but for the ECO revision's patched copy and its function checks, which go to
 `build/eco` and `build/signoff`. A clean-checkout run of release 1.1 took 22 minutes (1,309 s) on 8 threads.
 
@@ -292,8 +295,9 @@ under `build/ci`, but for the ECO revision's patched copy and its function check
 closed chip and the ECO on it to chip GDS, the sign-off command's whole run on each of the three
 designs, and the project's own checks on both chip databases (flat timing in both modes at the
 slow and fast corners, flat clock insertion and skew, IR drop of both levels added, DC
-electromigration of both grids, the pad list, scan shift through every chain, and the four-state
-simulation). Its last step, `signoff-verdict`, prints every verdict and check and fails unless
+electromigration of both grids, the pad list, scan shift through every chain, the four-state
+simulation, and the two-cycle path checker over every run of the bench on the closed RTL and on the
+ECO's patched copy). Its last step, `signoff-verdict`, prints every verdict and check and fails unless
 all three designs end SIGNOFF PASS and every check passed. `make handoff` builds the hand-off views of the partition, the closed chip and the
 ECO into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode); they
 are never committed. `make release` runs the sign-off command with its release bars on all three.
@@ -303,9 +307,9 @@ strict-antenna` (a strict copy of the kit's antenna deck on the partition and bo
 power-breakdown` (each chip's power split into the clock network, with the clock gates, the
 memories and the hold cells, from the whole sign-off runs; `BUILD_ROOT` names another build),
 `make lockstep` (releases 1.1 and 1.2 side by side on the bench's runs; `make lockstep-bad` shows
-it failing on a copy with a broken gate enable), `make multicycle-check` (the checker of the
-constraints' two-cycle paths, bound into the loop sequencer for every run of the bench; `make
-multicycle-check-bad` shows it failing), and the mutant and gate-enable proofs in `tools/`. The
+it failing on a copy with a broken gate enable), `make multicycle-check-bad` (the two-cycle path
+check failing on a copy whose discriminator loads behind the magnitudes, and on runs that serve no
+channel), and the mutant and gate-enable proofs in `tools/`. The
 top's routed stages after the detailed route are the setup repair (`5_2_repair`), the hold
 repair at the fast corner (`5_3_hold`) and the last fixes of setup, load and slew ends
 (`5_4_fix`); in `make signoff` the top and the late change are laid out at 7 threads
