@@ -27,7 +27,8 @@ def removed_cells(path):
 
 
 def standard_cells(path):
-    count = 0
+    """Names of the closed layout's standard cells, fill and pads left out."""
+    names = []
     inside = False
     with open(path) as def_file:
         for line in def_file:
@@ -36,12 +37,18 @@ def standard_cells(path):
             elif line.startswith("END COMPONENTS"):
                 inside = False
             elif inside and line.lstrip().startswith("- "):
-                master = line.split()[2]
+                name, master = line.split()[1:3]
                 if master.startswith("sg13g2_") and not NOT_COUNTED.search(master):
-                    count += 1
-    if count == 0:
+                    names.append(name.replace("\\", ""))
+    if not names:
         raise ValueError(f"{path}: no standard cell")
-    return count
+    return names
+
+
+# The changed logic in the closed layout: the extractor's named cells and
+# the cells that the change takes out. The base of the moved-cell goal is
+# the rest.
+CHANGED_UNIT = "u_core.u_rlm_extractor."
 
 
 def main():
@@ -50,9 +57,15 @@ def main():
     changes, closed_def, toml = sys.argv[1:]
     try:
         names = removed_cells(changes)
-        cells = standard_cells(closed_def)
+        closed = standard_cells(closed_def)
     except (OSError, ValueError) as error:
         sys.exit(f"eco_frozen: {error}")
+    unit = {name for name in closed if name.startswith(CHANGED_UNIT)}
+    taken = set(names) - unit
+    missing = taken - set(closed)
+    if missing:
+        sys.exit(f"eco_frozen: removed cells not in {closed_def}: {sorted(missing)[:5]}")
+    cells = len(closed) - len(unit) - len(taken)
 
     rows = []
     row = "   "
@@ -79,7 +92,9 @@ def main():
         sys.exit(f"eco_frozen: no cells_moved goal in {toml}")
     with open(toml, "w") as target:
         target.write(text)
-    print(f"eco_frozen: {len(names)} removed cells, at most {limit} of {cells} cells may move")
+    print(f"eco_frozen: {len(names)} removed cells; closed top {len(closed)} standard cells, "
+          f"{len(unit)} of the extractor, {len(taken)} other removed; "
+          f"at most {limit} of {cells} cells may move")
 
 
 if __name__ == "__main__":

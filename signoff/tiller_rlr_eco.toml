@@ -232,11 +232,11 @@ except = [
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 
-# At most 3% of the closed top's 30,578 standard cells outside the changed
+# At most 3% of the closed top's 30,302 standard cells outside the changed
 # logic may move.
 [[goal]]
 figure = "cells_moved"
-max = 917
+max = 909
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the
