@@ -158,6 +158,7 @@ foreach entry $split_gates {
                 puts "clock: $name/$pin on the original gate's net [$net getName]"
             } else {
                 set net [odb::dbNet_create $block $net_name]
+                if {$pin in {CLK GCLK}} { $net setSigType CLOCK }
             }
         }
         if {$net eq "NULL"} { error "clock: no net for $name/$pin" }
@@ -458,11 +459,20 @@ proc clock_root {net} {
     return $net
 }
 
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
 set gated_sinks {}
 set sinks_by_gate [dict create]
 set other_sinks {}
+set new_gates {}
 foreach inst $added {
     if {![is_register $inst]} continue
+    if {[is_clock_gate $inst]} {
+        lappend new_gates $inst
+        continue
+    }
     set term [$inst findITerm CLK]
     set root [clock_root [$term getNet]]
     if {[dict exists $extractor_gates [$root getName]]} {
@@ -473,7 +483,7 @@ foreach inst $added {
         lappend other_sinks $inst
     }
 }
-puts "eco: [llength $gated_sinks] new sinks behind [dict size $sinks_by_gate] of the extractor's gates, [llength $other_sinks] on other clocks"
+puts "eco: [llength $gated_sinks] new sinks behind [dict size $sinks_by_gate] of the extractor's gates, [llength $other_sinks] on other clocks, [llength $new_gates] new clock gates"
 
 # LEGAL PLACES
 set spots [dict create]
@@ -561,9 +571,141 @@ proc add_clock_buffer {master name input loads} {
     return $buffer
 }
 
+# The registers below a gate, through its tree's buffers, and the buffer
+# levels from its output to the first of them.
+proc gate_registers {gate} {
+    set found {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [loads_of $net] {
+            set inst [$term getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[is_register $inst] && ![is_clock_gate $inst]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc gate_depth {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set loads [loads_of $net]
+        if {![llength $loads]} { return $depth }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $depth }
+        set net [[$inst findITerm X] getNet]
+    }
+    return $depth
+}
+
+# NEW CLOCK GATES
+# The update hangs a new gate on some leaf of the closed tree; on the
+# second try of release 1.2 the tail gate sat eight levels below the
+# extractor's branch, and its registers came 0.8 ns after the others
+# (flat skew 1.73 ns). A new gate of the extractor hangs on the clock net
+# of the closed gate whose registers lie nearest to its own, as long as that
+# net has room, and its registers get as many buffer levels as that gate's.
+set gate_levels [dict create]
+foreach gate $new_gates {
+    set name [[[$gate findITerm GCLK] getNet] getName]
+    if {![dict exists $sinks_by_gate $name]} {
+        error "clock: new gate [$gate getName] has no new registers"
+    }
+    set center [mean_center [dict get $sinks_by_gate $name]]
+    set best ""
+    dict for {gclk sibling} $extractor_gates {
+        if {![dict exists $closed [$sibling getName]]} continue
+        set clock_net [[$sibling findITerm CLK] getNet]
+        if {[llength [loads_of $clock_net]] >= $fanout_limit} continue
+        set registers [gate_registers $sibling]
+        if {![llength $registers]} continue
+        lassign [mean_center $registers] x y
+        set gap [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $sibling
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} { error "clock: no closed gate with room beside [$gate getName]" }
+    set term [$gate findITerm CLK]
+    set clock_net [[$best findITerm CLK] getNet]
+    $term disconnect
+    $term connect $clock_net
+    dict set gate_levels $name [gate_depth $best]
+    puts [format "clock: new gate %s on %s beside %s, whose registers lie %.0f um from its own, %d levels below it" \
+        [$gate getName] [$clock_net getName] [$best getName] [expr {$best_gap / $dbu}] [gate_depth $best]]
+}
+
 set leaves {}
 set branches {}
+set roots {}
 dict for {net_name sinks} $sinks_by_gate {
+    if {[dict exists $gate_levels $net_name]} {
+        # A new gate: leaves, branches and root buffers down from its output
+        set levels [dict get $gate_levels $net_name]
+        set gate_leaves {}
+        set leaf_count [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+        foreach members [split_by_place $sinks $leaf_count] {
+            set name u_core.u_rlm_extractor.eco_clock_leaf_[llength $leaves]
+            set leaf [add_clock_buffer $leaf_master $name "" $members]
+            lappend leaves $leaf
+            lappend gate_leaves $leaf
+        }
+        set level $gate_leaves
+        for {set depth 1} {$depth < max(2, $levels)} {incr depth} {
+            set count [expr {([llength $level] + $fanout_limit - 1) / $fanout_limit}]
+            set above {}
+            foreach members [split_by_place $level $count] {
+                set name u_core.u_rlm_extractor.eco_clock_branch_[expr {[llength $branches] + [llength $roots]}]
+                set buffer [add_clock_buffer $branch_master $name "" $members]
+                lappend above $buffer
+                lappend roots $buffer
+            }
+            set level $above
+        }
+        set gate_net [$block findNet $net_name]
+        $gate_net setSigType CLOCK
+        foreach buffer $level {
+            [$buffer findITerm A] connect $gate_net
+        }
+        puts "clock: [llength $sinks] sinks on [llength $gate_leaves] leaf buffers, [expr {max(2, $levels)}] levels below the new gate's [$gate_net getName]"
+        continue
+    }
+    # A few new sinks join the gate's own leaves where those have room, at
+    # the depth of its registers: on the second try of release 1.2 the page
+    # count's third bit got a branch and a leaf of its own below the page
+    # gate's only leaf and came 0.1 ns after every other register.
+    set owner [dict get $extractor_gates $net_name]
+    set room [dict create]
+    foreach register [gate_registers $owner] {
+        set leaf_net [[$register findITerm CLK] getNet]
+        dict set room [$leaf_net getName] [expr {$fanout_limit - [llength [loads_of $leaf_net]]}]
+    }
+    set free 0
+    dict for {leaf_name count} $room { incr free $count }
+    if {[llength $sinks] <= $fanout_limit && [llength $sinks] <= $free} {
+        foreach sink $sinks {
+            set best ""
+            dict for {leaf_name count} $room {
+                if {$count <= 0} continue
+                set leaf_net [$block findNet $leaf_name]
+                set gap [distance [[$leaf_net getFirstOutput] getInst] $sink]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $leaf_name
+                    set best_gap $gap
+                }
+            }
+            [$sink findITerm CLK] connect [$block findNet $best]
+            dict incr room $best -1
+            puts [format "clock: %s on %s, a leaf of %s, %.0f um from its buffer" [$sink getName] $best \
+                [$owner getName] [expr {$best_gap / $dbu}]]
+        }
+        continue
+    }
     set branch_net [branch_below [$block findNet $net_name]]
     set branch_loads [llength [loads_of $branch_net]]
     set leaf_count [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
@@ -579,15 +721,17 @@ dict for {net_name sinks} $sinks_by_gate {
         lappend gate_leaves $leaf
     }
     foreach members [split_by_place $gate_leaves $branch_count] {
-        set name u_core.u_rlm_extractor.eco_clock_branch_[llength $branches]
+        set name u_core.u_rlm_extractor.eco_clock_branch_[expr {[llength $branches] + [llength $roots]}]
         lappend branches [add_clock_buffer $branch_master $name $branch_net $members]
     }
     puts "clock: [llength $sinks] sinks on [llength $gate_leaves] leaf buffers below [$branch_net getName]"
 }
+set branches [concat $branches $roots]
 puts "clock: [llength $leaves] leaf buffers ([$leaf_master getName]) and [llength $branches] branch buffers ([$branch_master getName])"
 
 # The sinks on ungated clocks go to the nearest leaf of their tree that has
-# room.
+# room and clocks flops; a net that clocks only a gate lies a gate's latency
+# above the leaves (on the second try of release 1.2, 0.43 ns early).
 foreach flop $other_sinks {
     set term [$flop findITerm CLK]
     set root [clock_root [$term getNet]]
@@ -603,7 +747,9 @@ foreach flop $other_sinks {
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
         set has_register 0
         foreach other [$net getITerms] {
-            if {![$other isOutputSignal] && [is_register [$other getInst]]} { set has_register 1 }
+            if {![$other isOutputSignal] && [is_register [$other getInst]] && ![is_clock_gate [$other getInst]]} {
+                set has_register 1
+            }
         }
         if {!$has_register || [clock_root $net] ne $root} continue
         set gap [distance $driver $flop]
