@@ -1110,10 +1110,11 @@ The insertion is counted at the slow corner with the late derate (1.05), from th
   memories and the pairs' registers, the derates' spread on the shared trunk taken back. Below
   the tap the derates add about 0.16 ns over some 1.6 ns of tree. The requirements' 0.6 ns
   therefore leaves 0.44 ns for the nominal spread, and release 1.1's target of 0.45 ns leaves
-  0.29 ns. The latest registers alone come 0.3 ns after the median and the earliest 0.15 ns
-  before it, so this tree meets the requirements' limit but not the target. Meeting the target
-  would need the far branches shortened, for example by holding the spread gated branch's
-  registers together in placement, which is left for a later release.
+  0.29 ns. On the routed closed chip of release 1.2 the flat skew is 0.519 ns (the late
+  change's 0.521 ns), the latest registers the loop filter's behind the first copy of their gate
+  (3.044 ns) and the earliest the CORDIC's behind the rotate gate (2.354 ns). The tree meets the
+  requirements' 0.6 ns and release 1.2's target of 0.55 ns, but not release 1.1's 0.45 ns, which
+  would need the nominal spread cut from 0.37 ns to 0.29 ns.
 
 Power
 -----

@@ -93,3 +93,134 @@ of try 9 (commit 3c7bd83):
    PASS  mutants      2 of 2 items passed (all: 76.7% by the design's own bench alone)
    PASS  coverage     lines 99.3%, branches 99.0% by the design's own bench alone
 
+Two-cycle path checker in CI and sign-off (commit 01a3b18)
+------------------------------------------------------------
+
+The checker of the loop sequencer's two-cycle paths had been bound only by ``make
+multicycle-check``, which no automatic run called. ``make ci`` and ``make signoff`` now run it on
+every run of the bench of the closed RTL (11 runs) and of the late change's patched copy (12),
+and the verdict step lists both. The check also fails on a run without the checker's closing line
+and on runs that count no magnitude load or capture. On this machine (4 threads):
+
+.. code-block:: text
+
+   PASS two-cycle paths: 11 runs, 282 magnitude loads, 143 captures, 0 failures   (17 s)
+   PASS two-cycle paths: 12 runs, 282 magnitude loads, 143 captures, 0 failures   (26 s, patched copy)
+
+``make multicycle-check-bad`` fails the copy whose discriminator also loads in the dump state
+(``FAIL workload: ... MULTICYCLE FAIL ... loads the discriminator (1) ... one cycle after a
+magnitude load``) and the verdict over the ``pages`` and ``sleep`` runs alone (``FAIL: the runs
+count 0 magnitude loads and 0 captures, so nothing was checked``).
+
+``make ci`` in two fresh worktrees with an empty ``HOME`` and ``CI_THREADS=4``, side by side
+with other runs:
+
+- commit 01a3b18 with that broken line in ``rtl/loop_sequencer.sv``: every step before the checker passed (the
+  sign-off command's function checks with mutants on both levels, the flow, equivalence,
+  floorplan and early checks, the four-state simulation and the late change's function checks);
+  ``multicycle-check`` then failed five runs (workload, restart, pages, spi_frames, bump) and
+  ``make ci`` ended with exit 2, after 37 minutes;
+- commit 7cc2484 as committed (01a3b18 and the late change's recorded figures): every step passed, both checker runs included (``PASS two-cycle paths: 11 runs``
+  and ``12 runs``), exit 0, after 39 minutes.
+
+Clean sign-off of release 1.2 (commit 8dd134c)
+-----------------------------------------------
+
+``make signoff`` in a fresh worktree of commit 8dd134c, with an empty ``build/`` and an empty
+``HOME``. It rebuilt the partition, the closed top and the late change, which came out as in the
+runs above, ran the three whole sign-off runs and the project's checks:
+
+.. code-block:: text
+
+   track_pair: SIGNOFF PASS track_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   tiller_rlr: SIGNOFF PASS tiller_rlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: lock, rebuilt, faults
+   flat-timing: pass          eco-flat-timing: pass
+   clock-report: pass         eco-clock-report: pass
+   ir-total: pass             eco-ir-total: pass
+   check-pads: pass           eco-check-pads: pass
+   em: pass                   eco-em: pass
+   scan-shift: pass           eco-scan-shift: pass
+   four-state: pass
+   multicycle-check: pass     eco-multicycle-check: pass
+   SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
+
+The lock check has nothing to compare in a bare worktree. Figures of that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - closed chip
+     - late change
+   * - setup, slow corner, func / shift (ns)
+     - +0.512
+     - +0.360 / +1.262
+     - +0.288 / +1.270
+   * - setup, typical / fast corner (ns)
+     - +1.429 / +1.856
+     - +2.002 / +2.429
+     - +1.983 / +2.410
+   * - hold, fast corner (ns)
+     - +0.073
+     - +0.058
+     - +0.053
+   * - flat timing, setup / hold (ns)
+     -
+     - +0.261 / +0.058
+     - +0.251 / +0.053
+   * - flat insertion / skew (ns)
+     -
+     - 3.044 / 0.519
+     - 3.047 / 0.521
+   * - static IR drop, levels added, VDD / VSS
+     - 0.029% / 0.026%
+     - 0.164% / 0.096%
+     - 0.164% / 0.097%
+   * - DC electromigration, worst
+     - 7.1% (Metal1 cell pin)
+     - 35.8% (Metal1)
+     - 36.0% (Metal1)
+   * - scan chains (flops)
+     -
+     - 3,057 to 3,058
+     - 3,057 to 3,141
+   * - power at the workload (mW)
+     - 1.383
+     - 10.961
+     - 11.005
+   * - mutants, all / control
+     - 29/30, 14/20
+     - 26/30, 20/20 (23/30 by the bench alone)
+     - 26/30, 20/20 (23/30 by the bench alone)
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 99.3% / 99.0%
+     - 99.3% / 99.0%
+
+``make power-breakdown`` on the same build (typical corner, the workload's activity):
+
+.. code-block:: text
+
+   tiller_rlr                                top    3 pairs       chip
+   total (mW)                              6.812      4.148     10.960
+   clock network (mW)                      6.512      3.427      9.939
+     tree cells (mW)                       4.669      2.140      6.809
+       of them clock gates (mW)           0.3342     0.3049     0.6391
+     register clock pins (mW)              1.843      1.287      3.130
+   memories (mW)                          0.0008     0.0009     0.0016
+   hold cells (mW)                        0.0021     0.0003     0.0023
+   clock tree cells                         1694       1956       3650
+     of them clock gates                     155        129        284
+   hold cells (named hold*)                  577        114        691
+   sign-off total 10.961 mW, breakdown -0.01 %
+
+   tiller_rlr_eco: total 11.004 mW; clock network 9.984 (tree cells 6.842, of them clock gates
+   0.641, register clock pins 3.142); sign-off total 11.005 mW
+
+``make handoff`` on the same build wrote each design's GDS, LEF, Liberty at the three corners,
+netlist, SPEF and the SDC of both modes, and the pad list matched both chip layouts (48 listed, 48
+laid). ``make lockstep`` on the sources of 8dd134c ended LOCKSTEP PASS: every output and memory
+of 1.1 and 1.2 equal in every cycle of the bench's eleven runs, the differing registers all in
+the list of those not read then.

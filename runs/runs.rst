@@ -299,3 +299,53 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 3,076,200
      - 2026-12-22-release-1.2-top-and-change.rst
+   * - 1.2 late change, enable buffers put back (try 4)
+     - top
+     - routed, chip GDS
+     - -1.142 (flow)
+     - n/a
+     - +0.206 (flow)
+     - n/a
+     - n/a
+     - 3,076,200
+     - 2026-12-23-release-1.2-change-signed-off.rst
+   * - 1.2 late change, nearest copies and removed cells' places (try 5)
+     - top
+     - routed, chip GDS
+     - -0.101 (flow)
+     - n/a
+     - +0.216 (flow)
+     - n/a
+     - n/a
+     - 3,076,200
+     - 2026-12-23-release-1.2-change-signed-off.rst
+   * - 1.2 late change, reset logic out of the read path (try 6), whole run
+     - top
+     - sign-off, SIGNOFF PASS; flat skew 1.731 ns
+     - +0.304
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-23-release-1.2-change-signed-off.rst
+   * - 1.2 late change, new gate beside the head's, leaves of the gates (tries 7 to 9)
+     - top
+     - sign-off, SIGNOFF PASS; flat skew 0.521 ns
+     - +0.288
+     - 0
+     - +0.053
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-23-release-1.2-change-signed-off.rst
+   * - 1.2 clean make signoff, commit 8dd134c
+     - all
+     - SIGNOFF PASS on all three, verdict PASS
+     - +0.360 (ECO +0.288, pair +0.512)
+     - 0
+     - +0.058 (ECO +0.053, pair +0.073)
+     - n/a
+     - 0
+     - 3,076,200
+     - 2026-12-23-release-1.2-change-signed-off.rst

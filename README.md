@@ -21,35 +21,44 @@ The routed closed chip (`make chip-picture LEVEL=tiller_rlr`). The ECO's new cel
 extractor's region between the two deinterleaver memories on the east side
 ([picture of that region](doc/images/tiller_rlr_eco_region.png), `make eco-picture LEVEL=tiller_rlr`).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 is a power release: the chip's registers sit behind clock gates, with the function
-unchanged, to bring the power at the workload from 45.07 mW to at most 22 mW. It is **not signed
-off**. The signed-off release is still 1.1, commit b539607, and the targets table below gives its
-figures. What stands at the last commit of this release's work
-([record](runs/2026-12-21-release-1.2.rst)):
+unchanged, and the power at the workload falls from 45.07 mW to 10.96 mW (target at most 22 mW).
+It is **signed off at commit 8dd134c**: one `make signoff` in a fresh checkout of that commit,
+with an empty `build/` and an empty `HOME`, built all three designs, gave SIGNOFF PASS on each,
+passed every project check on both chip databases and ended with its verdict step
+([record](runs/2026-12-23-release-1.2-change-signed-off.rst)):
+
+    track_pair: SIGNOFF PASS track_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    tiller_rlr: SIGNOFF PASS tiller_rlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
+
+The lock check has nothing to compare in a bare checkout. The verdict step lists sixteen project
+checks, the two-cycle path checker on the closed RTL and on the late change's copy among them.
+`make power-breakdown`, `make strict-antenna`, `make extra-drc`, `make handoff` and `make
+lockstep` ran on the same build or sources; their results are in the record and below. The
+commits after 8dd134c change documents, records and the pending list only.
 
 - **Plan and review.** The plan's Power section gives every unit's gated groups, their enables
   and the expected power, and its clock tree section the gated branches. An independent review
   worked six cases through it (DR-39 to DR-52 in the [review table](doc/design_review.rst)).
 - **RTL.** 110 clock gates at the top (3 in 1.1) and 43 in each partition (4), each gate's
   enable the only enable of its registers but in the groups that the plan lists; every gate also
-  opens while its unit's reset is asserted. The loop sequencer decodes its next state into one
-  register per state, so that no select or enable decodes the 5-bit state, the cause of the worst
-  setup path of 1.0.1 and 1.1. The page sync history has four gates of a quarter each.
-- **Function.** The bench passes at both levels and on the late change's copy. A lock-step
-  simulation of 1.1 and 1.2 over the bench's eleven runs (`make lockstep`) finds every output and
-  memory equal in every cycle. A second bench of the top (`tests/benches`, counted by the
-  sign-off command for coverage and mutants but not at a release) answers three mutant survivors
-  of the gated RTL: with it the top's draw caught 26 of 30, with the bench alone 23 of 30. With
-  the reset term written into every instance's enable, the draw moved and caught 24 of 30, under
-  the bar; the term now sits in the clock gate wrapper, and the continuous integration's run of commit
-  1e81658 passed the top's and the partition's mutant checks with both benches.
-- **Partition.** Signed off at 1.2: the sign-off command's whole run with `--record` on the
-  partition built from this release's sources gave SIGNOFF PASS (29 checks, gate-level simulation
-  22 of 22, mutants passed), setup +0.512 ns, hold +0.073 ns, and power at the workload 1.383 mW
-  against 6.613 mW in 1.1 ([record](runs/2026-12-22-release-1.2-closing.rst)). Its latency is 1.02
-  to 1.10 ns, within the plan's 1.15 ns, with one gate level.
+  opens while its unit's reset is asserted, a term that sits in the clock gate wrapper. The loop
+  sequencer decodes its next state into one register per state, so that no select or enable
+  decodes the 5-bit state, the cause of the worst setup path of 1.0.1 and 1.1. The page sync
+  history has four gates of a quarter each.
+- **Function.** The bench passes at both levels and on the late change's copy. The lock-step
+  simulation of 1.1 and 1.2 over the bench's eleven runs (`make lockstep`, on the sources of
+  8dd134c) ends LOCKSTEP PASS: every output and memory equal in every cycle, the registers that
+  differ all listed with the reason that they are not read then. A second bench of the top
+  (`tests/benches`, counted by the sign-off command for coverage and mutants but not at a
+  release) answers three mutant survivors of the gated RTL: with it the top's draw caught 26 of
+  30, with the bench alone 23 of 30.
+- **Partition.** Latency at the top, by the flat clock report, 1.010 to 1.208 ns at the slow
+  corner, with one gate level.
 - **Chip.** Closing the gated top ([record](runs/2026-12-22-release-1.2-closing.rst)) found four
   causes and mended each in the flow or the constraints: the legalizer after the global-route
   repair moved tree buffers; repair stopped at the scan_en paths that it cannot mend; pair
@@ -57,43 +66,46 @@ figures. What stands at the last commit of this release's work
   magnitudes were timed in one. That exception is in the constraints with its reason, and a
   checker bound into the loop sequencer runs with every run of the bench on the closed RTL and on
   the late change's patched copy, in CI and in `make signoff` (`make multicycle-check`, `make
-  eco-multicycle-check`; `make multicycle-check-bad` fails on a broken copy). Commit 0f1413f splits every gate whose registers span more than
-  400 um, balances the gated groups on the global routes and gives the state memory's leaf the
-  strongest buffer; commit 56eca6c gives back the hold cells that the routed layout does not
-  need (889 to 577). On that top (7 threads) the sign-off command's slack, electrical and
-  clocks checks pass with setup +0.360 ns and hold +0.058 ns, and the sign-off command's whole
-  run with `--record` gives **SIGNOFF PASS** (30 checks; power at the workload 10.961 mW;
-  mutants 23 of 30 by the design's bench alone, passed with the second bench; gate-level
-  simulation 22 of 22) ([record](runs/2026-12-22-release-1.2-top-and-change.rst)). Figures of
-  the top come from commit 56eca6c.
-- **Late change.** The netlist update had taken the top's 45 split gate copies for duplicates and
-  hung their branches on the original gates (setup -1.26 ns); commit acc09d0 puts them back. The
-  change then passes the frozen check (101 cells removed, none moved) and clocks, and still misses
-  setup by -0.047 ns on two reset-to-gate-enable paths and the magnitude gate's enable slew
-  (2.593 ns for 2.507): **not signed off** (pending row release-1.2:chip-signoff).
+  eco-multicycle-check`; `make multicycle-check-bad` fails on a broken copy). The clock tree
+  stage splits every gate whose registers span more than 400 um and balances the gated groups on
+  the global routes; the hold stage gives back the hold cells that the routed layout does not
+  need (889 to 577).
+- **Late change.** The netlist update on the gated top removes what the new synthesis does not
+  hold: the split gate copies, the buffers that share their enables, and the logic that it
+  rebuilds in an equal form, whose inputs it takes from any copy of the signal. The change step
+  puts the copies and their enable buffers back, takes each new gate's inputs from the nearest
+  copy, hangs the new tail gate beside the head's with as many levels below it, and places the
+  rebuilt reset logic by its pins ([plan, late change](doc/plan.rst);
+  [record](runs/2026-12-23-release-1.2-change-signed-off.rst)): 643 cells added, 99 removed, none
+  moved (limit 909), flat skew 0.521 ns.
 
-Release 1.1 (b539607, clean `make signoff`) against the gated design (the whole sign-off runs
-above and the subset runs of [this record](runs/2026-12-22-release-1.2-top-and-change.rst); partition and top at 1.2 signed off, the change not yet):
+Release 1.1 (b539607) against release 1.2 (8dd134c), each from a clean `make signoff`; power from
+`make power-breakdown` at the workload's activity, typical corner, on each build; the late change
+in parentheses where it differs:
 
 | figure | 1.1 | 1.2 |
 |---|---|---|
-| sign-off, partition / top / change | PASS / PASS / PASS | PASS / PASS / FAIL (slack, electrical) |
-| power at the workload, partition / chip | 6.61 / 45.04 mW | 1.383 / 10.961 mW (target 22) |
-| clock gates, top / each partition | 3 / 4 | 110 / 43 |
-| synthesized cells, partition / top | 13,026 / 27,124 | 12,067 / 23,980 |
-| cell area, partition / top | 285,020 / 542,012 um2 | 285,193 / 569,040 um2 |
-| setup, top (partition) | +0.189 (+0.553) ns | +0.360 (+0.512) ns |
-| hold, top (partition) | +0.059 (+0.045) ns | +0.058 (+0.073) ns |
-| flat insertion / skew (own report) | 3.114 / 0.541 ns | 3.042 / 0.517 ns on the top of 0f1413f; not yet run on 56eca6c |
-| hold cells at the top | 729 | 577 (target at most 729) |
-| IR drop, top's own grid | 0.48% | 0.124% |
-| throughput | 116.91 | 116.91 |
-| mutants, top (with the second bench) | 28/30, 20/20 | 26/30, 19/20 (23/30 by the bench alone) |
+| sign-off, partition / top / change | PASS / PASS / PASS | PASS / PASS / PASS |
+| power at the workload, chip | 45.07 mW (45.09) | 10.96 mW (11.00), target at most 22 |
+| partition's power at the workload | 6.61 mW | 1.38 mW |
+| clock network: tree cells + register clock pins | 43.88 mW: 12.96 + 30.92 | 9.94 mW: 6.81 + 3.13 (ECO 9.98: 6.84 + 3.14); register clock pins target at most 12 |
+| clock gates' power, count and area, all levels | | 0.639 mW, 284 cells (155 at the top with the 45 split copies, 43 in each pair), 8,760 um2 |
+| memories' power | | 0.0016 mW (7 macros) |
+| hold cells: top / all levels, their power | 729 / 813, 2.3 uW | 577 / 691, 2.3 uW |
+| clock tree cells, all levels | 2,267, 39,075 um2 | 3,650, 102,907 um2 (gates included) |
+| synthesized cells, partition / top | 13,026 / 27,124 | 12,067 / 23,980 (ECO 24,826) |
+| cell area, partition / top | 285,020 / 542,012 um2 | 285,193 / 560,340 um2 (ECO 575,400) |
+| setup, slow corner, top (partition) | +0.189 (+0.553) ns | +0.360 (+0.512) ns, ECO +0.288 ns; flat +0.261 ns (ECO +0.251) |
+| hold, fast corner, top (partition) | +0.059 (+0.045) ns | +0.058 (+0.073) ns, ECO +0.053; flat +0.058 (ECO +0.053) |
+| flat insertion / skew (own report) | 3.114 / 0.541 ns (3.119 / 0.543) | 3.044 / 0.519 ns (3.047 / 0.521); targets at most 3.2 / 0.55 |
+| static IR drop, levels added, VDD / VSS | 0.52% / 0.29% | 0.164% / 0.096% (ECO 0.164% / 0.097%) |
+| throughput, samples per thousand core cycles | 116.91 | 116.91 |
+| mutants, top (second bench counted) | 28/30, 20/20 | 26/30, 20/20 (23/30 by the bench alone); ECO the same |
 | coverage, top lines / branches | 99.4 / 98.9% | 99.3 / 99.0% |
 
 ## Release 1.1
 
-Release 1.1 is the signed-off release. Its figures come from commit b539607, where one `make signoff` in a fresh
+Release 1.1 stays buildable from commit b539607 (`git checkout b539607`, then `make signoff`). Its figures come from that commit, where one `make signoff` in a fresh
 clone with an empty `build/` built all three designs, gave SIGNOFF PASS on each, passed every
 project check on both chip databases, and ended with its verdict step
 ([record](runs/2026-12-21-release-1.1.rst)):
@@ -199,59 +211,62 @@ same build. The run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-At release 1.2 the gated RTL, its plan and review, its function checks, the partition (signed
-off) and a routed gated chip with its late change have landed; the gated chip is not signed off,
-and the figures and the closed items below are those of release 1.1 unless marked.
-
-Closed at release 1.1: the specification with the late change, the reference model, the full RTL at six
-channels, the testbench (eleven runs, and a twelfth for the long message on the ECO revision),
-the constraints of both modes, the partition, the closed chip and the ECO, each signed off with
-SIGNOFF PASS from one clean `make signoff` of release 1.1, and the project's own checks on both
-chip databases. The main figures of all three designs are recorded in `runs/signoff.csv`.
-`signoff/pending` holds rows of the project's own only: the three clock and hold targets of
-release 1.1 that the layout misses, and the partition's density rule that only the top can
-meet. Every row of the review table is passed or fixed but DR-29 and DR-32, and DR-30 against
-the 0.45 ns target.
+Closed at release 1.2 (commit 8dd134c): the specification with the late change, the reference
+model, the gated RTL at six channels with its power plan and review, the testbench (eleven runs,
+and a twelfth for the long message on the ECO revision), the constraints of both modes, the
+partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from one clean `make
+signoff`, and the project's own checks on both chip databases, the two-cycle path checker
+included. Every release 1.2 target is met: power 10.96 mW (at most 22), register clock pin power
+3.13 mW (at most 12), flat skew 0.519 ns (at most 0.55), insertion 3.044 ns (at most 3.2), setup
+at least +0.10 ns and hold met in every mode and corner, flat included, 577 hold cells at the top
+(at most 729), throughput 116.91. The main figures of all three designs are recorded in
+`runs/signoff.csv`. `signoff/pending` holds rows of the project's own only: the clock and hold
+targets of release 1.1 that the layout still misses, the partition's density rule that only the
+top can meet, and the top's mutant draw. Every row of the review table is passed or fixed but
+DR-29 and DR-32, and DR-30 against the 0.45 ns target.
 
 The power grid as built: Metal1 rails reach vertical TopMetal1 straps through via stacks,
 TopMetal2 straps cross them, a ring on both top metals joins the core supply pads, and Metal5
 straps run only over the SRAMs, where they cross the macros' Metal4 supply pins. The plan's
 Metal5 straps across the core were not added: with the grid as built the worst drop of both
-levels added is 0.52% and every layer but Metal1 stays under 5% of its DC limit, and Metal5 stays
-free for signals ([plan, power grid](doc/plan.rst)).
+levels added is 0.164% and every layer but Metal1 stays under 5% of its DC limit, and Metal5
+stays free for signals ([plan, power grid](doc/plan.rst)).
 
-The late change was laid on the closed routed database: 1,191 cells added and 99 removed in the
-extractor's region and on the register bank's read path, no closed cell moved, 1,826 nets routed
-anew, with the outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
+The late change was laid on the closed routed database: 643 cells added and 99 removed in the
+extractor's region, on the register bank's read path and in the reset logic that the netlist
+update rebuilt, no closed cell moved, 1,711 nets routed anew, with the outline, pad ring, macro
+placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
-- Release 1.2: the closed chip and the late change are not signed off at 1.2 (figures and
-  misses in the release 1.2 section above and in `signoff/pending`); no clean `make signoff` of
-  the gated design has run, and `make extra-drc`, `make strict-antenna`, `make handoff` and `make
-  lockstep` have not run on the gated layouts or on the RTL since the reset term moved into the
-  clock gate wrapper.
+- Release 1.2: the flat clock report reads the pairs' latency at the top as 1.010 to 1.208 ns at
+  the slow corner, over the plan's budget of 1.15 ns for the partition; the insertion and skew
+  that it feeds are met.
 - Release 1.2: this flow's timer and the sign-off command's disagree on the long routes of the
   congested strips round pair 2 (one path read 0.40 ns apart, a memory input's slew 14%), so the
-  flow's repairs stop short of the last one or two ends, and each round of fixes moves others.
-- Release 1.2: the top's mutant bar of 26 of 30 was met (26 of 30) only with the second bench,
-  which the sign-off command does not count at a release (23 of 30 with the bench alone); with the
-  reset term written into every instance's enable the draw caught 24 of 30. The term now sits in
-  the clock gate wrapper, and the continuous integration's run of commit 1e81658 passed the mutant
-  checks on that form, which still count the second bench. Three survivors are believed equivalent and are not proved
-  (the divider's `multiplying` and the multiplier's `product` never reset, a gate's test pin
-  stuck at 1), and one shows only when a ratio window's last sample lands in the first cycle of a
-  sleep freeze, which the specification does not decide.
+  flow's repairs keep margin there.
+- Release 1.2: in the late change, one rebuilt OR gate of the sample FIFO's read reset takes an
+  input from a copy of its signal about 900 um west of the reset tree that it drives, and the
+  legalizer put it 527 um from its mean place; its recovery path meets with +1.39 ns over 20
+  repair buffers. The sign-off command's clocks check passed a layout of the change whose flat
+  skew was 1.731 ns; only the project's clock report, with the requirements' limits, failed it
+  ([record](runs/2026-12-23-release-1.2-change-signed-off.rst)).
+- Release 1.2: the top's and the ECO's mutant bar of 26 of 30 is met (26 of 30, control 20 of
+  20, in the clean run of 8dd134c) only with the second bench, which the sign-off command does not
+  count at a release (23 of 30 with the bench alone). Three survivors are believed equivalent and
+  are not proved (the divider's `multiplying` and the multiplier's `product` never reset, a
+  gate's test pin stuck at 1), and one shows only when a ratio window's last sample lands in the
+  first cycle of a sleep freeze, which the specification does not decide.
 - Release 1.2: a broken term in a channel window gate's enable passes the bench's eleven runs;
   only the lock-step comparison with release 1.1 sees it.
-- Release 1.1's clock and hold targets that the layout misses, each in `signoff/pending` with
-  its figure: the flat skew is 0.541 ns (ECO 0.543) against 0.45 ns, 59 ps under the
-  requirements' 0.6 ns; the top has 729 hold cells against 200; and every input of the top's
-  memories still carries hold delay, up to 0.651 ns on the survivor memory, against 0.15 ns,
-  because their clock pins sit on their read registers' leaf. Clocking them ahead broke the
-  requirements' skew (DR-32).
-- The worst setup path, from the loop sequencer's `state[3]`, keeps minimum-size drivers with
-  about 1 ns of slew; it meets the +0.10 ns target at +0.189 ns, and both attempts at its
-  cause were dropped.
+- Release 1.1's clock and hold targets that the layout still misses, each in `signoff/pending`
+  with its figure: the flat skew is 0.519 ns (ECO 0.521) against 0.45 ns (release 1.2's 0.55 ns
+  is met); the top has 577 hold cells against 200 (release 1.2's 729 is met); and every input of
+  the top's memories carries hold delay, up to 0.651 ns on the survivor memory at release 1.1
+  (not measured again at 1.2), against 0.15 ns, because their clock pins sit on their read
+  registers' leaf. Clocking them ahead broke the requirements' skew (DR-32).
+- The worst setup path of 1.0.1 and 1.1, from the loop sequencer's `state[3]`, is gone with the
+  state decode of 1.2; the top's worst path now runs from pair 1's `bus_ack` to the arbiter
+  (+0.360 ns), the ECO's from the sequencer's `in_state[15]` to `mul_b[1]` (+0.288 ns).
 - DR-29: a whole page lost while the symbol stream stops (loops disabled for exactly 500 epochs)
   is not reported; the specification leaves it to software to clear page sync after such a stop,
   in both the closed design and the ECO.
@@ -261,7 +276,8 @@ Open, or weaker than it looks:
 - The ECO's frozen table lists its 99 removed cells by gate name, written by `make eco-frozen`
   from the ECO's change list; a rebuild of the closed top repeats them exactly at a fixed thread
   count, and any changed closed layout needs the list written anew.
-- The ECO rebuilt ten cells of the core's reset logic in an equal form (listed under `[frozen]`).
+- The ECO's netlist update rebuilt a few cells of the reset and gate enable logic in an equal form
+  (listed under `[frozen]`).
 - Mutant survivors: at the top, the extractor's `assembly` register without its reset (proof
   inconclusive); in the partition, seven mutants that only samples faster than the chip's FIFO
   gives, the first cycle of a reset, or unused memory reads can show, none of them proved; in a
@@ -269,10 +285,9 @@ Open, or weaker than it looks:
   difference ([record](runs/2026-12-21-mutant-survivors.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The bench runs simulate 47.9 s (partition), 48.9 s (closed chip) and 72.7 s (the ECO's twelve)
-  together in the release 1.1 run on this machine, over the 40 s that the sign-off command asks
-  for (36.3, 32.0 and 46.8 s in the release 1.0.1 run on another); the gate-level and mutant
-  runs are slower for it.
+- The bench runs simulate 42 s (partition), 49 s (closed chip) and 75 s (the ECO's twelve)
+  together in the release 1.2 run, over the 40 s that the sign-off command asks for; the
+  gate-level and mutant runs are slower for it.
 - The closed top's and the ECO's worst strict antenna ratio is 199.5 against the limit of 200,
   on a Metal4 gate in the north-east of the core; the partition's is 194.4.
 
@@ -289,7 +304,8 @@ checks of both levels, the ECO revision's function checks on its patched copy, a
 of the loop sequencer's two-cycle paths over every run of the bench on the closed RTL and on the
 patched copy. CI builds
 under `build/ci`, but for the ECO revision's patched copy and its function checks, which go to
-`build/eco` and `build/signoff`. A clean-checkout run of release 1.1 took 22 minutes (1,309 s) on 8 threads.
+`build/eco` and `build/signoff`. The continuous integration's last run before the two-cycle path checker joined took 1,542 s, over
+the aim of 20 minutes; the checker's two sets of runs add about 45 s on 4 threads.
 
 `make signoff` rebuilds everything from a clean checkout: the partition to GDS and its views, the
 closed chip and the ECO on it to chip GDS, the sign-off command's whole run on each of the three
