@@ -224,3 +224,9 @@ netlist, SPEF and the SDC of both modes, and the pad list matched both chip layo
 laid). ``make lockstep`` on the sources of 8dd134c ended LOCKSTEP PASS: every output and memory
 of 1.1 and 1.2 equal in every cycle of the bench's eleven runs, the differing registers all in
 the list of those not read then.
+
+Review runs on the same build: ``make strict-antenna`` passed every gate under the ratio of 200
+(worst 178.4 in the partition, 199.3 on a Metal4 gate in the north-east of both chips' cores), and
+``make extra-drc`` passed the sign-off command's drc check with the kit's extra rules on both chips
+(1,057 s and 1,087 s), with the same 667 markers inside the kit's pad cells, where a bond pad meets
+its I/O cell, noted and not counted as in release 1.1.

@@ -182,32 +182,35 @@ verdict step and repeated its recorded insertion, skew, slack and memory figures
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-one `make signoff` in a clean checkout of commit b539607
-([its record](runs/2026-12-21-release-1.1.rst)), and the review rows from the review runs on the
-same build. The run records are in [runs/](runs/runs.rst).
+the one `make signoff` in a clean checkout of commit 8dd134c (release 1.2,
+[its record](runs/2026-12-23-release-1.2-change-signed-off.rst)), and the review rows from the
+review runs on the same build. Release 1.1's figures are in [its record](runs/2026-12-21-release-1.1.rst).
+The run records are in [runs/](runs/runs.rst).
 
 | target | requirement | `track_pair` | closed chip `tiller_rlr` | ECO `tiller_rlr_eco` |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 | +0.553 ns | func +0.189 ns, shift +1.683 ns | func +0.189 ns, shift +1.685 ns |
-| setup, typical / fast corner | slack >= 0 | +0.798 / +0.947 ns | func +1.973 / +2.391 ns | func +1.972 / +2.389 ns |
-| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.045 ns | +0.059 ns | +0.059 ns |
-| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.189 ns, hold +0.045 ns | setup +0.189 ns, hold +0.045 ns |
-| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (1.1 target 3.2 ns) | 0.96 to 1.13 ns inside | 3.114 ns | 3.119 ns |
-| clock skew (own script, flat) | at most 0.6 ns (1.1 target 0.45 ns) | | 0.541 ns | 0.543 ns |
-| static IR drop | 3% per rail: 1% partition + 2% top | 0.04% | 0.48%; levels added 0.52% VDD, 0.29% VSS | 0.48%; added 0.52% VDD, 0.29% VSS |
-| DC electromigration (own script, whole grid) | within the kit's DC limits | under 12% | worst 59.8% (Metal1 cell pin), rails 37.3% | same as closed |
-| DRC / LVS / router violations / antennas | clean | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 |
-| kit's extra DRC rules (review run) | clean | clean (in every run) | clean | clean |
-| strict antenna ratio (review run) | under 200 | 194.4 | 199.5 | 199.5 |
-| outline | square core at 53%, fixed at RTL freeze | 766.56 x 767.34 um | core 1,784.16 um at 53.0% flat, die 2,456 um | unchanged |
-| size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 12,453 logic cells | 25,980 logic cells; 63,339 in all levels at 6 channels | 27,032; 64,391 in all levels |
-| late change | at most 3% of other cells moved | | | 1,191 cells added, 99 removed, 0 moved (limit 993); 1,826 nets routed anew |
-| scan | four chains within 5% | segments of 1,319 and 1,320 | 3,044 to 3,045 flops, shift passes | 3,044 to 3,127 flops (2.7%), shift passes |
-| throughput | at least 116 samples per thousand core cycles | | 116.91 | 116.91 |
-| power at the workload | | 6.6 mW | 45.0 mW | 45.1 mW |
-| mutants caught (all / control) | 85% / 70% | 27/30, 16/20 | 28/30, 20/20 | 29/30, 20/20 |
-| coverage (lines / branches) | 90% | 100% / 100% | 99.4% / 98.9% | 99.4% / 98.9% |
+| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 (release target +0.10 ns) | +0.512 ns | func +0.360 ns, shift +1.262 ns | func +0.288 ns, shift +1.270 ns |
+| setup, typical / fast corner | slack >= 0 | +1.429 / +1.856 ns | func +2.002 / +2.429 ns | func +1.983 / +2.410 ns |
+| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.073 ns | +0.058 ns | +0.053 ns |
+| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.261 ns, hold +0.058 ns | setup +0.251 ns, hold +0.053 ns |
+| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (release target 3.2 ns) | 1.010 to 1.208 ns inside | 3.044 ns | 3.047 ns |
+| clock skew (own script, flat) | at most 0.6 ns (release target 0.55 ns) | | 0.519 ns | 0.521 ns |
+| static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.135%, VSS 0.071%; levels added 0.164% / 0.096% | VDD 0.136%, VSS 0.072%; added 0.164% / 0.097% |
+| DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 35.8% (Metal1) | worst 36.0% (Metal1) |
+| DRC / LVS / router violations / antennas | clean | clean (sign-off) | clean (sign-off) | clean (sign-off) |
+| kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | clean (the same 667 not counted) |
+| strict antenna ratio (review run) | under 200 | 178.4 | 199.3 | 199.3 |
+| outline | square core, fixed at RTL freeze | 0.577 mm2 outline | core 3.076 mm2, die 5.886 mm2 | unchanged |
+| size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,303 logic cells; 58,190 in all levels at 6 channels | 24,075; 58,962 in all levels |
+| late change | at most 3% of other cells moved | | | 643 cells added, 99 removed, 0 moved (limit 909); 1,711 nets routed anew |
+| scan | four chains within 5% | | 3,057 to 3,058 flops, shift passes | 3,057 to 3,141 flops (2.7%), shift passes |
+| throughput | at least 116 samples per thousand core cycles | 116.91 | 116.91 | 116.91 |
+| power at the workload | release target at most 22 mW | 1.38 mW | 10.96 mW | 11.00 mW |
+| register clock pin power (`make power-breakdown`) | release target at most 12 mW | 0.43 mW a pair | 3.13 mW | 3.14 mW |
+| hold cells at the top | release target at most 729 | 114 in all three | 577 | 577 |
+| mutants caught (all / control) | 85% / 70% | 29/30, 14/20 | 26/30, 20/20 (23/30 by the bench alone) | 26/30, 20/20 (23/30 by the bench alone) |
+| coverage (lines / branches) | 90% | 100% / 100% | 99.3% / 99.0% | 99.3% / 99.0% |
 
 ## Status
 
@@ -288,8 +291,8 @@ Open, or weaker than it looks:
 - The bench runs simulate 42 s (partition), 49 s (closed chip) and 75 s (the ECO's twelve)
   together in the release 1.2 run, over the 40 s that the sign-off command asks for; the
   gate-level and mutant runs are slower for it.
-- The closed top's and the ECO's worst strict antenna ratio is 199.5 against the limit of 200,
-  on a Metal4 gate in the north-east of the core; the partition's is 194.4.
+- The closed top's and the ECO's worst strict antenna ratio is 199.3 against the limit of 200,
+  on a Metal4 gate in the north-east of the core; the partition's is 178.4.
 
 ## Building
 
