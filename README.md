@@ -25,7 +25,7 @@ extractor's region between the two deinterleaver memories on the east side
 
 Release 1.2 is a power release: the chip's registers sit behind clock gates, with the function
 unchanged, and the power at the workload falls from 45.07 mW to 10.96 mW (target at most 22 mW).
-It is **signed off at commit 8dd134c**: one `make signoff` in a fresh checkout of that commit,
+It is **signed off at commit 8dd134c**: one `make signoff` in a fresh worktree of that commit,
 with an empty `build/` and an empty `HOME`, built all three designs, gave SIGNOFF PASS on each,
 passed every project check on both chip databases and ended with its verdict step
 ([record](runs/2026-12-23-release-1.2-change-signed-off.rst)):
