@@ -691,9 +691,11 @@ def sleep_case():
 # BUMP-JUMPING ACROSS A SLEEP
 # One channel with the loop gains at zero, so its frequencies hold and only bump jumps move the
 # code, and BUMP_LIMIT 2. The signal sits on the very early tap for the epoch before a sleep and
-# the one after it, which makes an early jump, and then on the very late tap, which is one late
-# win without a jump and a second one with a late jump. The stream is held for the sleep, and
-# RATIO_CYCLES is still 0, so the wake advances every phase by exactly the 1,024 lead samples.
+# the one after it, which makes an early jump, and then on the very late tap. The service after
+# the jump counts nothing, although its dumps show a late win, because they were taken before the
+# jump took effect. Then come one late win without a jump and a second one with a late jump. The
+# stream is held for the sleep, and RATIO_CYCLES is still 0, so the wake advances every phase by
+# exactly the 1,024 lead samples.
 
 BUMP_GAIN = 0xA << 28 | 2 << 24         # the reserved bits read as written and do nothing
 BUMP_CODE_FREQ = 0xF000_0000
@@ -703,8 +705,9 @@ FIFO_LOST = 2                        # edges that release the sample-domain rese
 def bump_run(words, nco, samples, hold, fault=None):
     """The channel and its services, with a sleep while the stream is held before `hold`.
 
-    A fault ("cleared", "late_left") clears the whole first record word at the wake, or leaves a
-    late count of 1 after a jump, to show that the case tells them apart.
+    A fault ("cleared", "late_left", "counted") clears the whole first record word at the wake,
+    leaves a late count of 1 after a jump, or lets the service after a jump count its dumps, to
+    show that the case tells them apart.
     """
     model = correlator.Channel(words)
     for register, value in setup_writes(nco):
@@ -730,6 +733,10 @@ def bump_run(words, nco, samples, hold, fault=None):
         if dumps is None:
             continue
         words_out = [d & MASK32 for d in dumps]
+        if fault == "counted" and record is not None:
+            fields = loop_engine.unpack_record(record)
+            fields["jumped"] = 0
+            record = loop_engine.pack_record(fields)
         outcome = loop_engine.service(words_out, record, model.carr_freq, model.code_freq, BUMP_GAIN)
         record = outcome["record"]
         if fault == "late_left" and any(r == correlator.CODE_ADJ for r, _ in outcome["writes"]):
@@ -739,7 +746,7 @@ def bump_run(words, nco, samples, hold, fault=None):
         for register, value in outcome["writes"]:
             model.write(register, value)
         services.append({"index": index, "dumps": words_out, "writes": outcome["writes"],
-                         "record": loop_engine.unpack_record(record)})
+                         "record": loop_engine.unpack_record(record), "detail": outcome["detail"]})
     return {"services": services, "positions": positions, "phases": phases, "channel": model,
             "restart": restart}
 
@@ -774,12 +781,12 @@ def bump_case():
            "code_frac": start & MASK32}
     samples_per_epoch = (EPOCH_CHIPS << 32) // BUMP_CODE_FREQ
     hold = FIRST_EPOCH + 600
-    length = hold + FIFO_LOST + loop_engine.WAKE_LEAD + 3 * samples_per_epoch + 1000
+    length = hold + FIFO_LOST + loop_engine.WAKE_LEAD + 4 * samples_per_epoch + 1000
     noise_seed = int(rng.integers(0, 1 << 32))
 
-    # The code positions up to the third epoch do not depend on the samples, and those up to the
-    # fourth depend on the jump that the second service stages, so the signal is placed in two
-    # passes. Very early tap up to the second epoch, very late tap after it.
+    # The code positions up to the third epoch do not depend on the samples, and the later ones
+    # depend on the jump that the second service stages, so the signal is placed in two passes.
+    # Very early tap up to the second epoch, very late tap after it.
     def placed_signal(positions, restart, second):
         placed = {}
         for n in positions:
@@ -799,26 +806,31 @@ def bump_case():
                              placed_signal(first_pass["positions"], first_pass["restart"], second),
                              first_pass["phases"])
     run = bump_run(words, nco, samples, hold)
-    services = run["services"][:4]
+    services = run["services"][:5]
     assert [s["index"] for s in services[:3]] == [s["index"] for s in first_pass["services"][:3]]
     jumps = [[value for register, value in s["writes"] if register == correlator.CODE_ADJ]
              for s in services]
-    assert jumps == [[], [loop_engine.BUMP_STEP], [], [(-loop_engine.BUMP_STEP) & MASK32]], jumps
+    assert jumps == [[], [loop_engine.BUMP_STEP], [], [], [(-loop_engine.BUMP_STEP) & MASK32]], jumps
     assert services[0]["record"]["early_count"] == 1
-    assert services[2]["record"]["late_count"] == 1
-    # Records cleared at the wake, or a late count left after the jump, show in the writes
-    for fault, which in (("cleared", 1), ("late_left", 2)):
+    late = services[2]["detail"]["magnitudes"]
+    assert late[loop_engine.TAP_VL] > max(late[loop_engine.TAP_P], late[loop_engine.TAP_VE])
+    assert services[2]["record"]["late_count"] == 0
+    assert services[3]["record"]["late_count"] == 1
+    # Records cleared at the wake, a late count left after the jump, or the service after the
+    # jump counting its dumps, show in the writes
+    for fault, which in (("cleared", 1), ("late_left", 3), ("counted", 3)):
         other = bump_run(words, nco, samples, hold, fault)["services"][which]["writes"]
         assert other != services[which]["writes"], fault
 
-    stop = services[3]["index"] + 400
+    stop = services[4]["index"] + 400
     final = bump_run(words, nco, samples[:stop], hold)["channel"]
     lists = [
         ("code", words),
         ("nco", [nco[k] for k in NCO_FIELDS]),
         ("loop_gain", [BUMP_GAIN]),
         ("samples", samples[:stop + 16]),
-        ("points", [hold, services[1]["index"] + 400, services[2]["index"] + 400, stop]),
+        ("points", [hold, services[1]["index"] + 400, services[2]["index"] + 400,
+                    services[3]["index"] + 400, stop]),
     ]
     for k, service in enumerate(services):
         lists.append((f"update_{k + 1}", update_values(service["writes"])))

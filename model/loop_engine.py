@@ -82,6 +82,7 @@ def unpack_record(words):
         "late_count": (w[0] >> 14) & 0x1F,
         "phase_lock": (w[0] >> 19) & 1,
         "code_lock": (w[0] >> 20) & 1,
+        "jumped": (w[0] >> 21) & 1,
         "carrier_integrator": signed(w[1], 48),
         "carr_freq_start": wrap(w[2], 32),
         "code_freq_start": wrap(w[2] >> 32, 32),
@@ -97,7 +98,7 @@ def unpack_record(words):
 def pack_record(r):
     return [
         r["fll_valid"] | r["phase_count"] << 1 | r["code_count"] << 5 | r["early_count"] << 9
-        | r["late_count"] << 14 | r["phase_lock"] << 19 | r["code_lock"] << 20,
+        | r["late_count"] << 14 | r["phase_lock"] << 19 | r["code_lock"] << 20 | r["jumped"] << 21,
         wrap(r["carrier_integrator"], 48),
         r["carr_freq_start"] | r["code_freq_start"] << 32,
         wrap(r["prompt_i"], 21) | wrap(r["prompt_q"], 21) << 32,
@@ -110,7 +111,7 @@ def start_record(carr_freq, code_freq):
     carr_freq = wrap(carr_freq, 32)
     return {
         "fll_valid": 0, "phase_count": 0, "code_count": 0, "early_count": 0, "late_count": 0,
-        "phase_lock": 0, "code_lock": 0,
+        "phase_lock": 0, "code_lock": 0, "jumped": 0,
         "carrier_integrator": signed(carr_freq, 32) << 16,
         "carr_freq_start": carr_freq, "code_freq_start": wrap(code_freq, 32),
         "prompt_i": 0, "prompt_q": 0, "filter_i": 0, "filter_q": 0, "filter_p": 0, "filter_n": 0,
@@ -184,11 +185,14 @@ def service(dumps, record, carr_freq, code_freq, loop_gain=LOOP_GAIN_RESET):
         aiding = -aiding
     code_next = wrap(r["code_freq_start"] + aiding + ((code_error * g["dll_kd"]) >> 12), 32)
 
-    # bump-jumping
+    # bump-jumping; the dumps of the service after a jump were taken before the jump took effect,
+    # so they count for neither side
     early_wins = mag[TAP_VE] > mag[TAP_P] and mag[TAP_VE] > mag[TAP_VL]
     late_wins = mag[TAP_VL] > mag[TAP_P] and mag[TAP_VL] > mag[TAP_VE]
-    early_count = count_step(r["early_count"], early_wins, 31)
-    late_count = count_step(r["late_count"], late_wins, 31)
+    early_count, late_count = r["early_count"], r["late_count"]
+    if not r["jumped"]:
+        early_count = count_step(early_count, early_wins, 31)
+        late_count = count_step(late_count, late_wins, 31)
     code_adj = 0
     if g["bump_limit"] and early_count >= g["bump_limit"]:
         code_adj = BUMP_STEP
@@ -210,7 +214,7 @@ def service(dumps, record, carr_freq, code_freq, loop_gain=LOOP_GAIN_RESET):
     new = dict(r)
     new.update({
         "fll_valid": 1, "phase_count": phase_count, "code_count": code_count,
-        "early_count": early_count, "late_count": late_count,
+        "early_count": early_count, "late_count": late_count, "jumped": int(code_adj != 0),
         "phase_lock": phase_lock, "code_lock": code_lock,
         "carrier_integrator": integrator, "prompt_i": prompt_i, "prompt_q": prompt_q,
         "filter_i": filter_i, "filter_q": filter_q, "filter_p": filter_p, "filter_n": filter_n,

@@ -190,6 +190,7 @@ module loop_sequencer (
     logic        [3:0]  code_count;
     logic        [4:0]  early_count;
     logic        [4:0]  late_count;
+    logic               jumped;
     logic               phase_lock_bit;
     logic               code_lock_bit;
     logic signed [47:0] integrator;
@@ -455,7 +456,7 @@ module loop_sequencer (
         if (in_state[S_WRITE_BACK]) begin
             mem_addr  = {chan, item[3:0]};
             case (item[2:0])
-                3'd0: mem_wdata = {43'd0, code_lock_bit, phase_lock_bit, late_count, early_count,
+                3'd0: mem_wdata = {42'd0, jumped, code_lock_bit, phase_lock_bit, late_count, early_count,
                                    code_count, phase_count, fll_valid};
                 3'd1: mem_wdata = {16'd0, integrator};
                 3'd2: mem_wdata = read_data;
@@ -1268,19 +1269,27 @@ module loop_sequencer (
         .gclk        (lock_count_clk)
     );
 
+    // The service after a jump counts for neither side: its dumps were taken at the code phase
+    // before the jump. A jump clears both counts and sets the flag; a start clears both.
     always_ff @(posedge bump_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             early_count <= '0;
             late_count  <= '0;
+            jumped      <= 1'b0;
         end else if (in_state[S_RECORD_READ]) begin
             early_count <= read_data[13:9];
             late_count  <= read_data[18:14];
+            jumped      <= read_data[21];
         end else if (in_state[S_BUMP] && step == 4'd0) begin
-            early_count <= count_step5(early_count, early_wins);
-            late_count  <= count_step5(late_count, late_wins);
+            if (!jumped) begin
+                early_count <= count_step5(early_count, early_wins);
+                late_count  <= count_step5(late_count, late_wins);
+            end
+            jumped <= 1'b0;
         end else begin
             early_count <= '0;
             late_count  <= '0;
+            jumped      <= in_state[S_BUMP];
         end
     end
 

@@ -388,9 +388,10 @@
     endtask
 
     // BUMP JUMPS ACROSS A SLEEP
-    // Channel 0 wins early before the sleep and after it, which makes a jump, then late twice,
-    // which makes a jump back. The stream is held for the sleep and RATIO_CYCLES is still 0, so
-    // the model knows which sample the channel restarts on and where.
+    // Channel 0 wins early before the sleep and after it, which makes a jump. The next service
+    // counts nothing, since its dumps were taken before the jump took effect, although they show
+    // a late win. Then two late wins make a jump back. The stream is held for the sleep and
+    // RATIO_CYCLES is still 0, so the model knows which sample the channel restarts on and where.
     task automatic test_bump();
         logic [31:0] words [];
         logic [3:0]  samples [];
@@ -427,12 +428,14 @@
         reg_expect(REACQ, channel_mask(), "REACQ after a wake without a ratio");
         check_update(0, "update_2", "the first service after the wake");
 
-        // Two late wins after the jump
+        // Dumps from before the jump, then two late wins
         stop_stream_at(case_value("points", 2));
-        check_update(0, "update_3", "the first late win");
-        check_dumps(0, "dumps_3", "channel 0 dumps of the first late win");
+        check_update(0, "update_3", "the service after the jump");
+        check_dumps(0, "dumps_3", "channel 0 dumps taken before the jump took effect");
         stop_stream_at(case_value("points", 3));
-        check_update(0, "update_4", "the second late win");
+        check_update(0, "update_4", "the first late win");
+        stop_stream_at(case_value("points", 4));
+        check_update(0, "update_5", "the second late win");
         read_nco(0, nco);
         check_word("channel 0 final CARR_FREQ", nco.carr_freq, case_value("final", 0));
         check_word("channel 0 final CODE_FREQ", nco.code_freq, case_value("final", 1));

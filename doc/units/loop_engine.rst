@@ -149,9 +149,10 @@ Words 9 to 15 are unused, and bits not listed are written as 0.
      - bits
      - content
    * - 0
-     - [0] [4:1] [8:5] [13:9] [18:14] [19] [20]
+     - [0] [4:1] [8:5] [13:9] [18:14] [19] [20] [21]
      - FLL history valid, phase lock count, code lock count, early count, late count, phase
-       lock, code lock
+       lock, code lock, jump flag (the service wrote CODE_ADJ; cleared by the next service and
+       by a start, kept over a sleep)
    * - 1
      - [47:0]
      - carrier integrator
@@ -282,14 +283,18 @@ Bump-jumping
 
 The VE and VL taps lie 0.5 chip before and after P, on the side peaks of the BOC(1,1)
 correlation when P is on the main peak. When P is on a side peak, one of them sits on the main
-peak instead. Each service updates two 5-bit counters that saturate at 0 and 31:
+peak instead. Each service that does not follow a bump jump updates two 5-bit counters that
+saturate at 0 and 31:
 
 - the early count rises by 1 when ``|VE| > |P|`` and ``|VE| > |VL|``, and falls by 1 otherwise,
 - the late count rises by 1 when ``|VL| > |P|`` and ``|VL| > |VE|``, and falls by 1 otherwise.
 
 When ``BUMP_LIMIT`` is not 0 and the early count reaches it, the engine writes CODE_ADJ =
 0x7FFF_FFFF, which moves the replica 0.5 chip ahead. When the late count reaches it instead,
-CODE_ADJ = 0x8000_0001 moves it 0.5 chip back. Both counts then restart at 0. The steps are
+CODE_ADJ = 0x8000_0001 moves it 0.5 chip back. Both counts then restart at 0, and the record's
+jump flag is set. The service after a jump leaves both counts as they are and clears the flag:
+its dumps are those of the epoch that closed on the sample at which the jump took effect, so
+they were all correlated at the old code phase and count for neither side. The steps are
 one 2^-32 chip short of half a chip, so that they are symmetric in 32 bits. In terms of code
 delay the jump is -0.5 chip after the early count and +0.5 chip after the late count.
 
