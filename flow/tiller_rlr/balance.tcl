@@ -151,6 +151,42 @@ proc balance_clock_groups {stage} {
         }
         incr delayed
     }
-    puts [format "%s: %d clock groups, latest arrivals %.3f to %.3f ns, %d delayed by %d buffers" \
-        $stage [dict size $latest] $group_min $group_max $delayed $count]
+    set ::balance_target $group_max
+    set last [lindex [lsort -real -stride 2 -index 1 -decreasing $latest] 0]
+    puts [format "%s: %d clock groups, latest arrivals %.3f to %.3f ns (%s), %d delayed by %d buffers" \
+        $stage [dict size $latest] $group_min $group_max [[[lindex $last 0] getInst] getName] $delayed $count]
+}
+
+# A balance buffer at the far end of a long clock wire takes that wire's
+# slew, and delays its group by twice balance_step or more: on one top the
+# buffers on a leaf whose route had to go round the survivor memory put
+# three groups up to 0.13 ns after the latest group that they were balanced
+# to. Once the new buffers are routed, each group later than that target by
+# more than balance_over gives back the buffer next to its clock pin.
+set balance_over 0.02
+
+proc balance_trim {stage} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach group [balance_groups] {
+        set value [balance_latest $group]
+        if {$value eq "" || $value <= $::balance_target + $::balance_over} continue
+        set driver [[[lindex $group 0] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {[string match clock_balance_* $name]} {
+            lappend names $name
+        }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names]} {
+        foreach name $names {
+            if {[$block findInst $name] eq "NULL"} {
+                error "balance buffer $name is not in the design"
+            }
+        }
+        remove_buffers {*}$names
+    }
+    puts [format "%s: %d balance buffers taken back from groups later than %.3f ns" \
+        $stage [llength $names] [expr {$::balance_target + $::balance_over}]]
 }

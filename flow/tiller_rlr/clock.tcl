@@ -113,9 +113,18 @@ proc split_parts {terms} {
     if {[llength $terms] < 2 || [span_of $terms] <= $::split_span} {
         return [list $terms]
     }
+    # A part of fewer than split_least registers is split off only when it
+    # lies more than split_span from the rest: left on the gate of the rest,
+    # three of the loop sequencer's carrier_step registers 800 um west of the
+    # other eleven got a branch of five levels and were the latest group.
     set halves [divide $terms]
+    if {![llength [lindex $halves 0]] || ![llength [lindex $halves 1]]} {
+        return [list $terms]
+    }
+    lassign [lmap half $halves {median_place $half}] first second
+    set apart [expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / $::dbu}]
     foreach half $halves {
-        if {[llength $half] < $::split_least} {
+        if {[llength $half] < $::split_least && $apart <= $::split_span} {
             return [list $terms]
         }
     }
@@ -340,6 +349,34 @@ set tree_options [list -root_buf $clock_root_buffer -buf_list $tree_buffers \
 clock_tree_synthesis -clk_nets $branch_nets {*}[lreplace $tree_options end-2 end -apply_ndr none -no_tree_balance]
 clock_tree_synthesis -clk_nets $tap_net {*}$tree_options
 
+# GATED BRANCH ROOTS BESIDE THEIR GATES
+# The builder does not always put a gated branch's first buffer near the
+# gate: on one routed top the sample distributor's gate stood among its
+# four registers and its branch's buf_16 163 um north of them, so that the
+# gate (slgcp_1) drove 0.066 pF with 0.43 ns of slew and those registers
+# were clocked 0.2 ns after any other.
+# That group then set the target to which the global route stage delays
+# every other group. Each gate sits at the median place of its registers,
+# so a first buffer more than root_distance from its gate goes beside it.
+set root_distance [expr {40.0 * $dbu}]
+set roots_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    foreach term [$net getITerms] {
+        set root [$term getInst]
+        if {[$term isOutputSignal] || ![string match clkbuf_* [$root getName]]} continue
+        lassign [$root getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $root_distance} {
+            $root setLocation $gate_x $gate_y
+            incr roots_moved
+        }
+    }
+}
+puts "4_cts: $roots_moved gated branch roots moved beside their gates"
+
 # MEMORIES ON THE REGISTER TREE
 # Each memory's clock pin joins the leaf that clocks most of its read
 # registers, so that the read path shares the most of its clock with them.
@@ -516,10 +553,23 @@ foreach net [$block getNets] {
         }
     }
     if {!$drives_registers} {
-        lappend upper_nets [$net getName]
+        lappend upper_nets [list [$net getName] [expr {$span / $dbu}]]
     }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $upper_nets]
+# Held to the thick layers, a net whose pins lie on both sides of the
+# channel between pair 2 and the survivor memory was routed round the
+# memory: a leaf of 370 um span took 1.2 mm, 0.3 pF on a buf_8, and its
+# gates' groups were clocked 0.3 ns after the rest. Each such net is also
+# held to upper_stretch times its span plus upper_slack, which the routers
+# take first and give way last on. The global routes of that top were the
+# same with the hold; routing every net anew after the balance buffers, in
+# the global route stage, is what took the detour out.
+set upper_stretch 1.5
+set upper_slack 100.0
+foreach upper $upper_nets {
+    lassign $upper name span
+    set_net_routing -layers Metal4-Metal5 -max_length [expr {$upper_stretch * $span + $upper_slack}] [get_nets $name]
+}
 puts "4_cts: [llength $upper_nets] upper tree nets on Metal4 and Metal5"
 
 # TIMING REPAIR

@@ -149,6 +149,40 @@ foreach end [find_timing_paths -path_delay max -slack_max $long_net_slack -group
 }
 puts "5_4_fix: [dict size $long_nets] long nets on failing paths to buffer at their drivers"
 
+# LONG ROUTES
+# The sign-off command's extraction reads the resistance of the longest
+# routes 1.5 to 3.2 times this flow's: a buf_16's net of 3.8 mm round pair 2
+# read 6.9 kohm and 3.3 ns of slew at its far loads there (limit 2.5 ns),
+# 2.2 kohm and 1.1 ns here, and nets of 2.9 to 3.1 mm read 1.8 to 2.4 ns
+# there. The wire's delay grows with the square of its length, so each
+# signal net with more than long_route_length of routed wire gets a buffer
+# for its loads more than long_route_reach from the driver, at their median
+# place, which halves the longest unbuffered run.
+set long_route_length 2800.0
+set long_route_reach 800.0
+set long_route_buffer sg13g2_buf_8
+set dbu [expr {double([$block getDefUnits])}]
+set far_loads [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] / $dbu < $long_route_length} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] placed driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] placed x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $long_route_reach} {
+            lappend far $term
+        }
+    }
+    if {[llength $far]} {
+        dict set far_loads [$net getName] $far
+    }
+}
+puts "5_4_fix: [dict size $far_loads] long routes to buffer at their far loads"
+
 global_route -start_incremental -allow_congestion
 set count 0
 dict for {name term} $long_nets {
@@ -161,6 +195,25 @@ dict for {name term} $long_nets {
 set_opt_config -close_reachable 0 -area_per_period 20
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
 mend_limits $resized $buffered slew_buffer
+set count 0
+dict for {name terms} $far_loads {
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach term $terms {
+        lassign [$term getAvgXY] placed x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    insert_buffer -net $name -load_pins $pins -buffer_cell $long_route_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name long_route_$count -net_name long_route_$count
+    incr count
+}
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion

@@ -134,12 +134,54 @@ report_stage 5_1_global_before slow
 puts [format "5_1_global: worst hold slack %.3f ns before repair" [sta::worst_slack -min]]
 
 # CLOCK GROUPS BALANCED
+# The nets are routed anew after each change, not incrementally: routed
+# incrementally round the first routes, a leaf net that the new buffers
+# had changed went round the survivor memory (855 um beyond its pins' box)
+# and put its gates' groups 0.3 ns after the rest.
 source flow/tiller_rlr/balance.tcl
-global_route -start_incremental
 balance_clock_groups 5_1_global
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_global.congestion.rpt
+global_route -congestion_report_file $reports/5_1_global.congestion.rpt
 estimate_parasitics -global_routing
+balance_trim 5_1_global
+global_route -congestion_report_file $reports/5_1_global.congestion.rpt
+estimate_parasitics -global_routing
+
+# WEAK TREE BUFFERS ON LONG WIRES
+# Sizing for area after the tree leaves many single-register leaves on
+# buf_1, which serves them; one such leaf drove 57 fF across the channel
+# below the survivor memory at 0.37 ns of slew (sign-off's limit at the
+# typical corner is 150 ps, about 0.26 ns at the slow one). Each clock tree
+# buffer weaker than buf_4 whose loads see more than weak_clock_slew on the
+# global routes becomes a buf_4.
+set weak_clock_slew 0.22
+set weak_clock_cells {sg13g2_buf_1 sg13g2_buf_2}
+set weak_resized {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $weak_clock_cells} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach term [[$out getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set value [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max_rise]
+        if {[string is double -strict $value]} {
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    if {$worst > $weak_clock_slew} {
+        lappend weak_resized [$inst getName]
+    }
+}
+foreach name $weak_resized {
+    replace_cell $name sg13g2_buf_4
+}
+puts "5_1_global: [llength $weak_resized] weak clock tree buffers made buf_4"
+if {[llength $weak_resized]} {
+    detailed_placement
+    global_route -congestion_report_file $reports/5_1_global.congestion.rpt
+    estimate_parasitics -global_routing
+}
 
 # REPAIR ON GLOBAL ROUTES
 # One round. The detailed wires come out longer than the global routes:
