@@ -349,3 +349,13 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 3,076,200
      - 2026-12-23-release-1.2-change-signed-off.rst
+   * - bump-jumping repair, new closed layout (try 8)
+     - tiller_rlr
+     - sign-off subset; whole run failed levels only
+     - +0.252
+     - 0
+     - +0.050
+     - n/a
+     - clean (whole run)
+     - 3,076,235
+     - 2026-12-23-bump-jump-repair.rst

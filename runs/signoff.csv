@@ -1,19 +1,19 @@
 name,figure,value
 tiller_rlr,bench_samples_per_kcycle,116.91
-tiller_rlr,cell_area_um2,560343
+tiller_rlr,cell_area_um2,566256
 tiller_rlr,core_area_um2,3.07624e+06
 tiller_rlr,die_area_um2,5.88548e+06
 tiller_rlr,excepted_endpoints,455
 tiller_rlr,exceptions,20
-tiller_rlr,hold_slack_ns,0.058214
+tiller_rlr,hold_slack_ns,0.050373
 tiller_rlr,max_delays_ns,17.142
 tiller_rlr,multicycles,3
 tiller_rlr,period_ns,7.142
-tiller_rlr,power_mw,10.9607
-tiller_rlr,setup_slack_ns,0.360452
-tiller_rlr,synth_cells,23980
-tiller_rlr,timed_endpoints,27056
-tiller_rlr,wire_length_um,2.24333e+06
+tiller_rlr,power_mw,11.9779
+tiller_rlr,setup_slack_ns,0.252457
+tiller_rlr,synth_cells,23877
+tiller_rlr,timed_endpoints,27047
+tiller_rlr,wire_length_um,2.39064e+06
 tiller_rlr_eco,bench_samples_per_kcycle,116.91
 tiller_rlr_eco,cell_area_um2,575401
 tiller_rlr_eco,core_area_um2,3.07624e+06

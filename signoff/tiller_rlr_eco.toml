@@ -216,27 +216,24 @@ reason = "the board's 10 pF lies beyond the output pads' Liberty limit but insid
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_20020_", "_21284_", "_21285_", "_21532_", "_21535_", "_27221_", "_27231_", "_27232_",
-    "_27237_", "_27241_", "_27247_", "_29018_", "_38388_", "_38448_", "_38568_", "_38570_",
-    "_38571_", "_38572_", "_38575_", "_38578_", "_38579_", "_38580_", "_38583_", "_38584_",
-    "_38585_", "_38586_", "_38587_", "_38588_", "_38591_", "_38592_", "_38593_", "_38596_",
-    "_38597_", "_38598_", "_38606_", "_38607_", "_38610_", "_38611_", "_38612_", "_38613_",
-    "_38614_", "_38615_", "_38616_", "_38621_", "_38623_", "_38626_", "_38627_", "_38628_",
-    "_38631_", "_38632_", "_38633_", "_38637_", "_38638_", "_38646_", "_38647_", "_38648_",
-    "_38656_", "_38657_", "_38658_", "_38659_", "_38663_", "_38669_", "_38670_", "_38671_",
-    "_38673_", "_38685_", "_38686_", "_38687_", "_38705_", "_38708_", "_38714_", "_38723_",
-    "_38730_", "_38731_", "_38732_", "_38740_", "_38741_", "_38742_", "_38751_", "_38760_",
-    "_38761_", "_38784_", "_38789_", "_38791_", "_38792_", "_38794_", "_38798_", "_38800_",
-    "_38801_", "_38824_", "_38831_", "_38841_", "_38857_", "_38871_", "_39542_", "load_slew8016",
-    "load_slew9332", "rebuffer368", "remap8399",
+    "_19917_", "_21978_", "_21979_", "_22011_", "_22012_", "_22013_", "_22014_", "_38296_",
+    "_38386_", "_38392_", "_38396_", "_38398_", "_38473_", "_38474_", "_38475_", "_38478_",
+    "_38479_", "_38482_", "_38484_", "_38508_", "_38509_", "_38510_", "_38511_", "_38512_",
+    "_38516_", "_38518_", "_38519_", "_38523_", "_38525_", "_38526_", "_38533_", "_38535_",
+    "_38536_", "_38537_", "_38544_", "_38548_", "_38549_", "_38550_", "_38551_", "_38577_",
+    "_38578_", "_38584_", "_38585_", "_38586_", "_38587_", "_38600_", "_38601_", "_38633_",
+    "_38635_", "_38636_", "_38637_", "_38666_", "_38684_", "_38691_", "_38701_", "_38709_",
+    "_38724_", "_39346_", "load_slew5821", "load_slew7491", "load_slew8634", "load_slew8647",
+    "rebuffer7066", "rebuffer7878", "rebuffer7915", "rebuffer7916", "rebuffer9018", "rebuffer9206",
+    "remap6956",
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 
-# At most 3% of the closed top's 30,302 standard cells outside the changed
+# At most 3% of the closed top's 30,709 standard cells outside the changed
 # logic may move.
 [[goal]]
 figure = "cells_moved"
-max = 909
+max = 921
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the

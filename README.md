@@ -21,6 +21,33 @@ The routed closed chip (`make chip-picture LEVEL=tiller_rlr`). The ECO's new cel
 extractor's region between the two deinterleaver memories on the east side
 ([picture of that region](doc/images/tiller_rlr_eco_region.png), `make eco-picture LEVEL=tiller_rlr`).
 
+## Bump-jumping repair after release 1.2 (open)
+
+The loop engine's bump-jumping was repaired after 8dd134c (commit 55619fa): the service after a
+bump jump counts no evidence for either side, since its dumps were taken before the jump took
+effect, and a jump flag in bit 21 of record word 0 marks it ([loop engine, Bump-jumping](doc/units/loop_engine.rst)).
+The bench's bump run failed before the change and passes after it (16 of 16 runs); the top's
+coverage (99.3% / 99.0%) and mutant draw (26 of 30 with the second bench, 23 by the bench alone,
+control 20 of 20) are as before. This changed the closed chip's RTL, so the closed top was laid
+out anew and the late change laid on it again; the flow changes that the new layout needed are in
+commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
+
+**Not yet signed off.** Figures of the new layout, each from the run named:
+
+- Closed top, the sign-off command's whole run with `--record`: setup +0.252 ns, hold +0.050 ns,
+  power 11.98 mW; 29 checks passed and only `levels` failed, since the partition's whole run
+  predated the RTL change (the partition's own RTL and layout are unchanged). The partition's and
+  the top's whole runs are being repeated.
+- Closed top, project clock report on that run's parasitics: insertion 3.191 ns, skew 0.512 ns.
+- ECO on the new closed top (591 cells added, 69 removed, none moved, limit 921), the sign-off
+  command's placement, frozen, parasitics, electrical, slack and clocks checks: all pass, setup
+  +0.235 ns, hold +0.049 ns; project clock report: skew 0.515 ns, insertion **3.202 ns, 2 ps over
+  the release target of 3.2 ns** (the loop engine's read registers behind the first copy of
+  their gate, which the balance step delayed by one buffer).
+- No clean `make signoff`, extra DRC, strict antenna, power breakdown, hand-off or lock-step run has
+  been made on the new layout. The release 1.2 figures below are those of commit 8dd134c and no
+  longer describe the current layout.
+
 ## Release 1.2
 
 Release 1.2 is a power release: the chip's registers sit behind clock gates, with the function
@@ -213,6 +240,10 @@ The run records are in [runs/](runs/runs.rst).
 | coverage (lines / branches) | 90% | 100% / 100% | 99.3% / 99.0% | 99.3% / 99.0% |
 
 ## Status
+
+The current RTL (bump-jumping repair, 55619fa) and its new layout are not yet signed off; see
+[the repair's section](#bump-jumping-repair-after-release-12-open). What follows holds for
+release 1.2 at commit 8dd134c.
 
 Closed at release 1.2 (commit 8dd134c): the specification with the late change, the reference
 model, the gated RTL at six channels with its power plan and review, the testbench (eleven runs,
