@@ -82,5 +82,15 @@ loop engine's read registers behind the first copy of their gate; the closed top
 registers at 3.191 ns. On the closed top's extracted routes about 20 balanced groups end up to
 0.15 ns after the latest unbalanced group, a mend not yet tried.
 
-Not yet run on the new layout: the whole runs of the partition, top and change in one sequence, a
-clean ``make signoff``, extra DRC, strict antenna, power breakdown, hand-off and lock-step.
+Whole runs in sequence on commit 6b3e307
+----------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS track_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tiller_rlr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's run wrote the same 15 figures as the run of try 8. ``make multicycle-check``: 11 runs,
+288 magnitude loads, 146 captures, 0 failures; ``make eco-multicycle-check``: 12 runs, 0 failures.
+
+Not yet run on the new layout: a clean ``make signoff``, extra DRC, strict antenna, power breakdown, hand-off and lock-step.

@@ -34,10 +34,12 @@ commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
 
 **Not yet signed off.** Figures of the new layout, each from the run named:
 
-- Closed top, the sign-off command's whole run with `--record`: setup +0.252 ns, hold +0.050 ns,
-  power 11.98 mW; 29 checks passed and only `levels` failed, since the partition's whole run
-  predated the RTL change (the partition's own RTL and layout are unchanged). The partition's and
-  the top's whole runs are being repeated.
+- Partition (RTL and layout unchanged), the sign-off command's whole run on the new sources:
+  SIGNOFF PASS, 30 passed (the record check included); setup +0.512 ns, hold +0.073 ns, 1.38 mW.
+- Closed top, the sign-off command's whole run after it, with `--record`: **SIGNOFF PASS
+  tiller_rlr: 30 passed**; setup +0.252 ns, hold +0.050 ns, power 11.98 mW (release target at
+  most 22), 23,877 synthesized cells, cell area 566,256 um2. The two-cycle path checker passes on
+  the closed RTL (11 runs) and on the late change's copy (12 runs).
 - Closed top, project clock report on that run's parasitics: insertion 3.191 ns, skew 0.512 ns.
 - ECO on the new closed top (591 cells added, 69 removed, none moved, limit 921), the sign-off
   command's placement, frozen, parasitics, electrical, slack and clocks checks: all pass, setup
