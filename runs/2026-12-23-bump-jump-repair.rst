@@ -89,6 +89,10 @@ Whole runs in sequence on commit 6b3e307
 
    SIGNOFF PASS track_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tiller_rlr: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO's run, with ``--record``: setup +0.235 ns, hold +0.049 ns, power 12.03 mW, 24,279
+synthesized cells, cell area 580,810 um2.
 
 The top's run wrote the same 15 figures as the run of try 8. ``make multicycle-check``: 11 runs,
 288 magnitude loads, 146 captures, 0 failures; ``make eco-multicycle-check``: 12 runs, 0 failures.

@@ -15,20 +15,20 @@ tiller_rlr,synth_cells,23877
 tiller_rlr,timed_endpoints,27047
 tiller_rlr,wire_length_um,2.39064e+06
 tiller_rlr_eco,bench_samples_per_kcycle,116.91
-tiller_rlr_eco,cell_area_um2,575401
+tiller_rlr_eco,cell_area_um2,580813
 tiller_rlr_eco,core_area_um2,3.07624e+06
 tiller_rlr_eco,die_area_um2,5.88548e+06
 tiller_rlr_eco,excepted_endpoints,455
 tiller_rlr_eco,exceptions,20
-tiller_rlr_eco,hold_slack_ns,0.053282
+tiller_rlr_eco,hold_slack_ns,0.048566
 tiller_rlr_eco,max_delays_ns,17.142
 tiller_rlr_eco,multicycles,3
 tiller_rlr_eco,period_ns,7.142
-tiller_rlr_eco,power_mw,11.0052
-tiller_rlr_eco,setup_slack_ns,0.288447
-tiller_rlr_eco,synth_cells,24826
-tiller_rlr_eco,timed_endpoints,28043
-tiller_rlr_eco,wire_length_um,2.34834e+06
+tiller_rlr_eco,power_mw,12.0311
+tiller_rlr_eco,setup_slack_ns,0.234734
+tiller_rlr_eco,synth_cells,24279
+tiller_rlr_eco,timed_endpoints,28034
+tiller_rlr_eco,wire_length_um,2.47419e+06
 track_pair,bench_samples_per_kcycle,116.91
 track_pair,cell_area_um2,285193
 track_pair,core_area_um2,557959

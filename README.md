@@ -32,7 +32,8 @@ control 20 of 20) are as before. This changed the closed chip's RTL, so the clos
 out anew and the late change laid on it again; the flow changes that the new layout needed are in
 commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
 
-**Not yet signed off.** Figures of the new layout, each from the run named:
+**Signed off by whole runs, not yet by a clean `make signoff`.** Figures of the new layout
+(commit 6b3e307 and after), each from the run named:
 
 - Partition (RTL and layout unchanged), the sign-off command's whole run on the new sources:
   SIGNOFF PASS, 30 passed (the record check included); setup +0.512 ns, hold +0.073 ns, 1.38 mW.
@@ -42,10 +43,11 @@ commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
   the closed RTL (11 runs) and on the late change's copy (12 runs).
 - Closed top, project clock report on that run's parasitics: insertion 3.191 ns, skew 0.512 ns.
 - ECO on the new closed top (591 cells added, 69 removed, none moved, limit 921), the sign-off
-  command's placement, frozen, parasitics, electrical, slack and clocks checks: all pass, setup
-  +0.235 ns, hold +0.049 ns; project clock report: skew 0.515 ns, insertion **3.202 ns, 2 ps over
-  the release target of 3.2 ns** (the loop engine's read registers behind the first copy of
-  their gate, which the balance step delayed by one buffer).
+  command's whole run after the top's, with `--record`: **SIGNOFF PASS tiller_rlr_eco: 31
+  passed**; setup +0.235 ns, hold +0.049 ns, power 12.03 mW. Project clock report on its
+  parasitics: skew 0.515 ns, insertion **3.202 ns, 2 ps over the release target of 3.2 ns** (the
+  loop engine's read registers behind the first copy of their gate, which the balance step
+  delayed by one buffer), listed in `signoff/pending`.
 - No clean `make signoff`, extra DRC, strict antenna, power breakdown, hand-off or lock-step run has
   been made on the new layout. The release 1.2 figures below are those of commit 8dd134c and no
   longer describe the current layout.
@@ -243,7 +245,8 @@ The run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-The current RTL (bump-jumping repair, 55619fa) and its new layout are not yet signed off; see
+The current RTL (bump-jumping repair, 55619fa) and its new layout pass the sign-off command's
+whole runs on all three designs but have no clean `make signoff` or review runs yet; see
 [the repair's section](#bump-jumping-repair-after-release-12-open). What follows holds for
 release 1.2 at commit 8dd134c.
 
