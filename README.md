@@ -32,7 +32,11 @@ control 20 of 20) are as before. This changed the closed chip's RTL, so the clos
 out anew and the late change laid on it again; the flow changes that the new layout needed are in
 commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
 
-**Signed off by whole runs, not yet by a clean `make signoff`.** Figures of the new layout
+**Signed off at commit 503d2d2**: one `make signoff` in a fresh worktree with an empty `build/`
+and `HOME` gave SIGNOFF PASS on track_pair (29), tiller_rlr (30) and tiller_rlr_eco (31), both
+two-cycle path checks and every project check, and ended "SIGN-OFF OF ALL THREE DESIGNS AND
+CHECKS: PASS"; its layouts were those of the runs below. The targets table further down still
+holds 8dd134c's figures. Figures of the new layout
 (commit 6b3e307 and after), each from the run named:
 
 - Partition (RTL and layout unchanged), the sign-off command's whole run on the new sources:
