@@ -1006,6 +1006,12 @@ against its 1.15 ns budget, since each gate adds its own delay and a root buffer
   release, 242 groups lay between 2.57 and 2.89 ns, and 159 of them got a buffer each. Moving the late gates up the tree instead found no
   net with room under the fanout limit but the tap's root. On the placement's wire estimates the
   same groups lay within 0.24 ns of each other, so the balance is not made at the tree stage.
+  The detailed wires move the groups again: on the extracted routes of the closed top, balanced
+  groups ended up to 0.14 ns after the latest group without a balance buffer, and the latest of
+  them set the insertion. The routed repair stage therefore gives back the buffer next to the
+  clock pin of each balanced group that ends more than 0.03 ns after the latest group without
+  one, before it repairs setup, and routes the merged nets again (28 of 221 buffers on the
+  layout of the bump-jumping repair).
 - **Enable timing.** A gate's enable is captured at its latch when the gate's clock rises, and
   the gate's clock arrives early by its branch's latency L, 0.5 to 0.8 ns for most gates and
   about 1.0 ns for the metric gate's 640 registers. With the enable launched at the median
@@ -2017,6 +2023,16 @@ and the change step handles each:
   cell starts at that cell's place. A new gate belongs to the register bank's read path, and
   joins the extractor's region, only when every register that it reaches is the bank's or the
   extractor's; the rebuilt reset logic reaches every unit and is placed by its pins.
+
+After the change step come the closed layout's two routed repairs, each in a session of its own
+with the closed cells locked: setup on the extracted wires at the slow corner alone
+(``5_2_repair``), then hold at the fast corner alone (``5_3_hold``), on the flow's constraints,
+which leave ``scan_en`` free so that the shift paths are repaired too. Only the nets that a repair
+changes are routed again. The flow's extraction reads the clock tree's long wires early: on the
+scan enable's path into the new tail registers the capture clock arrived 0.114 ns later at the
+sign-off command's fast corner than in the flow, while the data path from the pad read the same.
+A path from a chip input shares none of its capture clock's path, so the hold stage repairs with
+``scan_en`` and ``scan_in`` 0.12 ns earlier than the tester drives them.
 
 The frozen design's RTL, model, testbench and scripts stay as they are, so ``make`` rebuilds the
 closed database. The ECO's RTL, model and testbench changes are patches in ``eco/``, which

@@ -190,3 +190,45 @@ proc balance_trim {stage} {
     puts [format "%s: %d balance buffers taken back from groups later than %.3f ns" \
         $stage [llength $names] [expr {$::balance_target + $::balance_over}]]
 }
+
+# BALANCE ON THE EXTRACTED ROUTES
+# The balance and its trim are judged on the global routes. On the
+# extracted detailed routes of one closed top about twenty balanced groups
+# ended 0.03 to 0.15 ns after the latest group that has no balance buffer,
+# and the latest of them set the flat insertion. The routed repair stage
+# gives back the buffer next to the clock pin of each balanced group that
+# ends more than balance_over_routed after the latest group without one.
+set balance_over_routed 0.03
+
+# The balance buffers to give back, on the parasitics loaded
+proc balance_routed_overshoot {stage} {
+    set balanced [dict create]
+    set free_max ""
+    set free_name ""
+    foreach group [balance_groups] {
+        set value [balance_latest $group]
+        if {$value eq ""} continue
+        set driver [[[lindex $group 0] getNet] getFirstOutput]
+        set name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+        if {[string match clock_balance_* $name]} {
+            dict set balanced $name $value
+        } elseif {$free_max eq "" || $value > $free_max} {
+            set free_max $value
+            set free_name [[[lindex $group 0] getInst] getName]
+        }
+    }
+    if {$free_max eq ""} {
+        error "$stage: no clock group without a balance buffer"
+    }
+    set names {}
+    set worst $free_max
+    dict for {name value} $balanced {
+        set worst [expr {max($worst, $value)}]
+        if {$value > $free_max + $::balance_over_routed} {
+            lappend names $name
+        }
+    }
+    puts [format "%s: latest group without a balance buffer %.3f ns (%s), latest balanced %.3f ns; %d of %d balance buffers given back" \
+        $stage $free_max $free_name $worst [llength $names] [dict size $balanced]]
+    return [lsort $names]
+}

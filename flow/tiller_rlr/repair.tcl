@@ -25,9 +25,14 @@ set before_setup [sta::worst_slack -max]
 puts [format "5_2_repair: before, func worst setup slack %.3f ns" $before_setup]
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $reports/5_2_repair.before.txt
 
+# Balanced clock groups that end late on the extracted routes give back a
+# balance buffer (balance.tcl), ahead of the repair, which then times them.
+source flow/tiller_rlr/balance.tcl
+set given_back [balance_routed_overshoot 5_2_repair]
+
 set routed_setup_margin 0.1
 set changed 0
-if {$before_setup < $routed_setup_margin} {
+if {[llength $given_back] || $before_setup < $routed_setup_margin} {
     set cells_before [llength [$block getInsts]]
     set masters_before [dict create]
     foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
@@ -37,10 +42,35 @@ if {$before_setup < $routed_setup_margin} {
     # and the detailed router closes them; without -allow_congestion the
     # incremental update after repair stopped there (GRT-0232).
     global_route -start_incremental -allow_congestion
+    if {[llength $given_back]} {
+        # The surviving net of each buffer is routed anew from its pins.
+        set touched {}
+        foreach name $given_back {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "balance buffer $name is not in the design"
+            }
+            lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        }
+        remove_buffers {*}$given_back
+        foreach name $given_back {
+            if {[$block findInst $name] ne "NULL"} {
+                error "balance buffer $name was not removed"
+            }
+        }
+        foreach name $touched {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     # The global route stage's setting does not carry over: on routed wires,
     # repair that went on past the worst end ended worse than it began.
     set_opt_config -close_reachable 0 -area_per_period 20
-    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+    if {$before_setup < $routed_setup_margin || [sta::worst_slack -max] < $routed_setup_margin} {
+        repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+    }
     detailed_placement
     check_placement
     global_route -end_incremental -allow_congestion

@@ -17,7 +17,7 @@ ifneq ($(abspath $(RESULTS_DIR)),$(abspath $(ECO_RESULTS)))
 
 ECO_ENV = LEVEL=tiller_rlr DESIGN=tiller_rlr RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	LOGS_DIR=$(ECO_LOGS) SDC_FILE=constraints/tiller_rlr.sdc ECO_START=$(ECO_START) ECO_HOOKS=$(ECO_HOOKS) \
-	FINAL_INPUT=5_2_repair
+	FINAL_INPUT=5_3_hold
 ECO_SETTINGS = THREADS=$(THREADS) NUM_CHANNELS=$(NUM_CHANNELS)
 ECO_COMMON_INPUTS = constraints/tiller_rlr.sdc $(KIT_FILES) $(BLOCK_VIEWS_tiller_rlr) tools/tools.mk
 
@@ -67,11 +67,20 @@ $(ECO_RESULTS)/5_2_repair.stamp: $(ECO_RESULTS)/5_route.odb $(ECO_START)/6_final
 $(ECO_RESULTS)/5_2_repair.odb: $(ECO_RESULTS)/5_2_repair.stamp
 	$(ECO_ENV) $(call LAYOUT,flow/tiller_rlr_eco/repair.tcl,$(ECO_LOGS)/5_2_repair.log)
 
+# ROUTED HOLD AT THE FAST CORNER
+ECO_HOLD_SCRIPTS := $(call sourced_scripts,flow/tiller_rlr_eco/hold.tcl)
+
+$(ECO_RESULTS)/5_3_hold.stamp: $(ECO_RESULTS)/5_2_repair.odb $(ECO_START)/6_final.def FORCE
+	$(call eco_stamp,$(filter-out FORCE,$^) $(ECO_HOLD_SCRIPTS) $(ECO_COMMON_INPUTS),$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/5_3_hold.odb: $(ECO_RESULTS)/5_3_hold.stamp
+	$(ECO_ENV) $(call LAYOUT,flow/tiller_rlr_eco/hold.tcl,$(ECO_LOGS)/5_3_hold.log)
+
 # FINAL
 # The closed layout's final stage: fill, hand-off views and parasitics.
 ECO_FINAL_SCRIPTS := $(call sourced_scripts,flow/tiller_rlr/final.tcl)
 
-$(ECO_RESULTS)/6_final.stamp: $(ECO_RESULTS)/5_2_repair.odb FORCE
+$(ECO_RESULTS)/6_final.stamp: $(ECO_RESULTS)/5_3_hold.odb FORCE
 	$(call eco_stamp,$(filter-out FORCE,$^) $(ECO_FINAL_SCRIPTS) $(ECO_COMMON_INPUTS),$(ECO_SETTINGS))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.stamp
@@ -134,8 +143,8 @@ eco-clock-report: $(ECO_RESULTS)/6_final.odb
 # FROZEN LIST
 # The closed cells that the ECO removed, and the moved-cell goal, are written
 # into the ECO's configuration from the change report; commit the result.
-eco-frozen: $(ECO_RESULTS)/5_2_repair.odb
-	python3 scripts/eco_frozen.py $(ECO_REPORTS)/5_2_repair.changes.txt $(ECO_START)/6_final.def signoff/tiller_rlr_eco.toml
+eco-frozen: $(ECO_RESULTS)/5_3_hold.odb
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/5_3_hold.changes.txt $(ECO_START)/6_final.def signoff/tiller_rlr_eco.toml
 
 endif
 
