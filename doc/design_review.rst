@@ -399,8 +399,9 @@ patched RTL only, not on its netlists.
        the budget gives the median and the latest register each and derives the spread that the
        requirements' limit and the target leave.
      - ``make clock-report`` on the routed top, flat across both levels.
-     - fixed for the requirements' 0.6 ns (0.541 ns, ECO 0.543 ns, in the release 1.1 run); open
-       against the target of 0.45 ns
+     - fixed for the requirements' 0.6 ns (0.541 ns, ECO 0.543 ns, in the release 1.1 run);
+       fixed against the target of 0.45 ns in the clean run of the bump-jumping repair (0.395 ns,
+       ECO 0.418 ns)
    * - DR-31
      - serious
      - The memories' lead was left out of the skew. Counted as the requirements count clock pins,

@@ -359,3 +359,23 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - clean (whole run)
      - 3,076,235
      - 2026-12-23-bump-jump-repair.rst
+   * - bump-jumping repair, clock balance mended on the extracted routes; late change with a fast-corner hold stage
+     - top
+     - sign-off whole runs, SIGNOFF PASS
+     - +0.381 (ECO +0.163)
+     - 0
+     - +0.050 (ECO +0.047)
+     - n/a
+     - 0
+     - 3,076,235
+     - 2026-12-23-bump-jump-repair.rst
+   * - bump-jumping repair, clean make signoff, commit 66b4e6b
+     - all
+     - SIGNOFF PASS on all three, verdict PASS
+     - +0.381 (ECO +0.163, pair +0.512)
+     - 0
+     - +0.050 (ECO +0.047, pair +0.073)
+     - n/a
+     - 0
+     - 3,076,235
+     - 2026-12-23-bump-jump-repair.rst

@@ -21,40 +21,48 @@ The routed closed chip (`make chip-picture LEVEL=tiller_rlr`). The ECO's new cel
 extractor's region between the two deinterleaver memories on the east side
 ([picture of that region](doc/images/tiller_rlr_eco_region.png), `make eco-picture LEVEL=tiller_rlr`).
 
-## Bump-jumping repair after release 1.2 (open)
+## Bump-jumping repair
 
-The loop engine's bump-jumping was repaired after 8dd134c (commit 55619fa): the service after a
-bump jump counts no evidence for either side, since its dumps were taken before the jump took
-effect, and a jump flag in bit 21 of record word 0 marks it ([loop engine, Bump-jumping](doc/units/loop_engine.rst)).
-The bench's bump run failed before the change and passes after it (16 of 16 runs); the top's
-coverage (99.3% / 99.0%) and mutant draw (26 of 30 with the second bench, 23 by the bench alone,
-control 20 of 20) are as before. This changed the closed chip's RTL, so the closed top was laid
-out anew and the late change laid on it again; the flow changes that the new layout needed are in
-commit f7335af ([record](runs/2026-12-23-bump-jump-repair.rst)).
+The loop engine's bump-jumping was repaired after release 1.2 (commit 55619fa): the service
+after a bump jump counts no evidence for either side, since its dumps were taken before the jump
+took effect, and a jump flag in bit 21 of record word 0 marks it
+([loop engine, Bump-jumping](doc/units/loop_engine.rst)). The bench's bump run failed before the
+change and passes after it. This changed the closed chip's RTL, so the closed top was laid out
+anew and the late change laid on it again. The flow changes that the new layout needed are in
+commits f7335af and 669dccd ([record](runs/2026-12-23-bump-jump-repair.rst)); the second gives
+back, on the extracted routes, the balance buffers of clock groups that overshot the latest
+unbalanced group (insertion 3.191 to 3.063 ns, skew 0.512 to 0.395 ns), and gives the late change
+a routed hold stage at the fast corner alone.
 
-**Signed off at commit 503d2d2**: one `make signoff` in a fresh worktree with an empty `build/`
-and `HOME` gave SIGNOFF PASS on track_pair (29), tiller_rlr (30) and tiller_rlr_eco (31), both
-two-cycle path checks and every project check, and ended "SIGN-OFF OF ALL THREE DESIGNS AND
-CHECKS: PASS"; its layouts were those of the runs below. The targets table further down still
-holds 8dd134c's figures. Figures of the new layout
-(commit 6b3e307 and after), each from the run named:
+It is **signed off at commit 66b4e6b**: one `make signoff` in a fresh worktree of that commit,
+with an empty `build/` and an empty `HOME`, built all three designs, gave SIGNOFF PASS on each,
+passed every project check on both chip databases and ended with its verdict step:
 
-- Partition (RTL and layout unchanged), the sign-off command's whole run on the new sources:
-  SIGNOFF PASS, 30 passed (the record check included); setup +0.512 ns, hold +0.073 ns, 1.38 mW.
-- Closed top, the sign-off command's whole run after it, with `--record`: **SIGNOFF PASS
-  tiller_rlr: 30 passed**; setup +0.252 ns, hold +0.050 ns, power 11.98 mW (release target at
-  most 22), 23,877 synthesized cells, cell area 566,256 um2. The two-cycle path checker passes on
-  the closed RTL (11 runs) and on the late change's copy (12 runs).
-- Closed top, project clock report on that run's parasitics: insertion 3.191 ns, skew 0.512 ns.
-- ECO on the new closed top (591 cells added, 69 removed, none moved, limit 921), the sign-off
-  command's whole run after the top's, with `--record`: **SIGNOFF PASS tiller_rlr_eco: 31
-  passed**; setup +0.235 ns, hold +0.049 ns, power 12.03 mW. Project clock report on its
-  parasitics: skew 0.515 ns, insertion **3.202 ns, 2 ps over the release target of 3.2 ns** (the
-  loop engine's read registers behind the first copy of their gate, which the balance step
-  delayed by one buffer), listed in `signoff/pending`.
-- No clean `make signoff`, extra DRC, strict antenna, power breakdown, hand-off or lock-step run has
-  been made on the new layout. The release 1.2 figures below are those of commit 8dd134c and no
-  longer describe the current layout.
+    track_pair: SIGNOFF PASS track_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    tiller_rlr: SIGNOFF PASS tiller_rlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
+
+The lock check has nothing to compare in a bare worktree. The targets table below comes from that
+run. `make power-breakdown`, `make strict-antenna`, `make extra-drc` and `make handoff-views` ran
+on the build of the whole runs with `--record` on the same commit's flow, whose layouts the clean
+run reproduced byte for byte; `make lockstep` ran on the current sources. Since release 1.2:
+
+- **Function.** The bump run passes (16 of 16 runs at the top); coverage 99.3% / 99.0% and the
+  mutant draw (26 of 30 with the second bench, 23 by the bench alone, control 20 of 20) are as at
+  release 1.2. The lock-step comparison with release 1.1 (`make lockstep`) now ends LOCKSTEP FAIL:
+  all 53 differences lie in the bump run, the case written for the fault that release 1.1 still
+  has, first in the state memory at cycle 134,078 of that run; every other run is equal in every
+  cycle. Which service writes that first word was not traced.
+- **Chip.** Setup +0.381 ns (release 1.2: +0.360), hold +0.050 ns (+0.058), flat insertion
+  3.063 ns (3.044), flat skew 0.395 ns (0.519), which also meets release 1.1's 0.45 ns; power
+  11.81 mW (10.96).
+- **Late change.** 571 cells added, 69 removed, none moved (limit 920); setup +0.163 ns, hold
+  +0.047 ns, insertion 3.092 ns, skew 0.418 ns, power 11.85 mW.
+- **Missed.** 744 hold cells at the top against release 1.2's target of at most 729 (577 at
+  release 1.2), listed in `signoff/pending`; a trial that kept 0.05 ns instead of 0.08 ns in the
+  hold stage's give-back left about 702, but the late change on that layout then failed setup by
+  2.2 ns, and it was dropped ([record](runs/2026-12-23-bump-jump-repair.rst)).
 
 ## Release 1.2
 
@@ -73,8 +81,8 @@ passed every project check on both chip databases and ended with its verdict ste
 The lock check has nothing to compare in a bare checkout. The verdict step lists sixteen project
 checks, the two-cycle path checker on the closed RTL and on the late change's copy among them.
 `make power-breakdown`, `make strict-antenna`, `make extra-drc`, `make handoff` and `make
-lockstep` ran on the same build or sources; their results are in the record and below. The
-commits after 8dd134c change documents, records and the pending list only.
+lockstep` ran on the same build or sources; their results are in the record and below. Release
+1.2 stays buildable from commit 8dd134c; the bump-jumping repair above changed its RTL and layout.
 
 - **Plan and review.** The plan's Power section gives every unit's gated groups, their enables
   and the expected power, and its clock tree section the gated branches. An independent review
@@ -217,68 +225,64 @@ verdict step and repeated its recorded insertion, skew, slack and memory figures
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-the one `make signoff` in a clean checkout of commit 8dd134c (release 1.2,
-[its record](runs/2026-12-23-release-1.2-change-signed-off.rst)), and the review rows from the
-review runs on the same build. Release 1.1's figures are in [its record](runs/2026-12-21-release-1.1.rst).
-The run records are in [runs/](runs/runs.rst).
+the one `make signoff` in a clean worktree of commit 66b4e6b (the bump-jumping repair,
+[its record](runs/2026-12-23-bump-jump-repair.rst)), and the review rows from the review runs on
+a build whose layouts that run reproduced byte for byte. Release 1.2's figures are in
+[its record](runs/2026-12-23-release-1.2-change-signed-off.rst) and release 1.1's in
+[its record](runs/2026-12-21-release-1.1.rst). The run records are in [runs/](runs/runs.rst).
 
 | target | requirement | `track_pair` | closed chip `tiller_rlr` | ECO `tiller_rlr_eco` |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 (release target +0.10 ns) | +0.512 ns | func +0.360 ns, shift +1.262 ns | func +0.288 ns, shift +1.270 ns |
-| setup, typical / fast corner | slack >= 0 | +1.429 / +1.856 ns | func +2.002 / +2.429 ns | func +1.983 / +2.410 ns |
-| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.073 ns | +0.058 ns | +0.053 ns |
-| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.261 ns, hold +0.058 ns | setup +0.251 ns, hold +0.053 ns |
-| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (release target 3.2 ns) | 1.010 to 1.208 ns inside | 3.044 ns | 3.047 ns |
-| clock skew (own script, flat) | at most 0.6 ns (release target 0.55 ns) | | 0.519 ns | 0.521 ns |
-| static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.135%, VSS 0.071%; levels added 0.164% / 0.096% | VDD 0.136%, VSS 0.072%; added 0.164% / 0.097% |
-| DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 35.8% (Metal1) | worst 36.0% (Metal1) |
+| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 (release target +0.10 ns) | +0.512 ns | func +0.381 ns, shift +1.092 ns | func +0.163 ns, shift +1.136 ns |
+| setup, typical / fast corner | slack >= 0 | +0.767 / +0.914 ns | func +1.879 / +2.312 ns | func +1.881 / +2.314 ns |
+| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.073 ns | +0.050 ns | +0.047 ns |
+| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.381 ns, hold +0.051 ns | setup +0.140 ns, hold +0.048 ns |
+| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (release target 3.2 ns) | 1.010 to 1.208 ns inside | 3.063 ns | 3.092 ns |
+| clock skew (own script, flat) | at most 0.6 ns (release target 0.55 ns) | | 0.395 ns | 0.418 ns |
+| static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.157%, VSS 0.104%; levels added 0.185% / 0.129% | VDD 0.157%, VSS 0.105%; added 0.186% / 0.131% |
+| DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 20.7% (Metal1 cell pin) | worst 20.7% (Metal1 cell pin) |
 | DRC / LVS / router violations / antennas | clean | clean (sign-off) | clean (sign-off) | clean (sign-off) |
 | kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | clean (the same 667 not counted) |
-| strict antenna ratio (review run) | under 200 | 178.4 | 199.3 | 199.3 |
+| strict antenna ratio (review run) | under 200 | 178.4 | 199.9 | 199.9 |
 | outline | square core, fixed at RTL freeze | 0.577 mm2 outline | core 3.076 mm2, die 5.886 mm2 | unchanged |
-| size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,303 logic cells; 58,190 in all levels at 6 channels | 24,075; 58,962 in all levels |
-| late change | at most 3% of other cells moved | | | 643 cells added, 99 removed, 0 moved (limit 909); 1,711 nets routed anew |
+| size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,252 logic cells; 58,139 in all levels at 6 channels | 23,622; 58,509 in all levels |
+| late change | at most 3% of other cells moved | | | 571 cells added, 69 removed, 0 moved (limit 920); 1,067 nets routed anew by the change step |
 | scan | four chains within 5% | | 3,057 to 3,058 flops, shift passes | 3,057 to 3,141 flops (2.7%), shift passes |
 | throughput | at least 116 samples per thousand core cycles | 116.91 | 116.91 | 116.91 |
-| power at the workload | release target at most 22 mW | 1.38 mW | 10.96 mW | 11.00 mW |
+| power at the workload | release target at most 22 mW | 1.38 mW | 11.81 mW | 11.85 mW |
 | register clock pin power (`make power-breakdown`) | release target at most 12 mW | 0.43 mW a pair | 3.13 mW | 3.14 mW |
-| hold cells at the top | release target at most 729 | 114 in all three | 577 | 577 |
+| hold cells at the top | release target at most 729 | 114 in all three | **744, target missed** | 744, target missed |
 | mutants caught (all / control) | 85% / 70% | 29/30, 14/20 | 26/30, 20/20 (23/30 by the bench alone) | 26/30, 20/20 (23/30 by the bench alone) |
 | coverage (lines / branches) | 90% | 100% / 100% | 99.3% / 99.0% | 99.3% / 99.0% |
 
 ## Status
 
-The current RTL (bump-jumping repair, 55619fa) and its new layout pass the sign-off command's
-whole runs on all three designs but have no clean `make signoff` or review runs yet; see
-[the repair's section](#bump-jumping-repair-after-release-12-open). What follows holds for
-release 1.2 at commit 8dd134c.
-
-Closed at release 1.2 (commit 8dd134c): the specification with the late change, the reference
-model, the gated RTL at six channels with its power plan and review, the testbench (eleven runs,
-and a twelfth for the long message on the ECO revision), the constraints of both modes, the
-partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from one clean `make
-signoff`, and the project's own checks on both chip databases, the two-cycle path checker
-included. Every release 1.2 target is met: power 10.96 mW (at most 22), register clock pin power
-3.13 mW (at most 12), flat skew 0.519 ns (at most 0.55), insertion 3.044 ns (at most 3.2), setup
-at least +0.10 ns and hold met in every mode and corner, flat included, 577 hold cells at the top
-(at most 729), throughput 116.91. The main figures of all three designs are recorded in
-`runs/signoff.csv`. `signoff/pending` holds rows of the project's own only: the clock and hold
-targets of release 1.1 that the layout still misses, the partition's density rule that only the
-top can meet, and the top's mutant draw. Every row of the review table is passed or fixed but
-DR-29 and DR-32, and DR-30 against the 0.45 ns target.
+Closed at commit 66b4e6b (the bump-jumping repair on release 1.2): the specification with the late
+change, the reference model, the gated RTL at six channels with its power plan and review, the
+testbench (eleven runs, and a twelfth for the long message on the ECO revision), the constraints
+of both modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from
+one clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
+checker included. Met: power 11.81 mW (at most 22), register clock pin power 3.13 mW (at most 12),
+flat skew 0.395 ns (release 1.2's 0.55 ns and release 1.1's 0.45 ns), insertion 3.063 ns (ECO
+3.092 ns; at most 3.2), setup at least +0.10 ns and hold met in every mode and corner, flat
+included, throughput 116.91. Missed: 744 hold cells at the top against release 1.2's target of at
+most 729. The main figures of all three designs are recorded in `runs/signoff.csv`.
+`signoff/pending` holds rows of the project's own only: the hold cell and memory hold targets that
+the layout misses, the partition's density rule that only the top can meet, and the top's mutant
+draw. Every row of the review table is passed or fixed but DR-29 and DR-32.
 
 The power grid as built: Metal1 rails reach vertical TopMetal1 straps through via stacks,
 TopMetal2 straps cross them, a ring on both top metals joins the core supply pads, and Metal5
 straps run only over the SRAMs, where they cross the macros' Metal4 supply pins. The plan's
 Metal5 straps across the core were not added: with the grid as built the worst drop of both
-levels added is 0.164% and every layer but Metal1 stays under 5% of its DC limit, and Metal5
+levels added is 0.185% and every layer but Metal1 stays under 5% of its DC limit, and Metal5
 stays free for signals ([plan, power grid](doc/plan.rst)).
 
-The late change was laid on the closed routed database: 643 cells added and 99 removed in the
+The late change was laid on the closed routed database: 571 cells added and 69 removed in the
 extractor's region, on the register bank's read path and in the reset logic that the netlist
-update rebuilt, no closed cell moved, 1,711 nets routed anew, with the outline, pad ring, macro
-placement and pins unchanged (sign-off's frozen check).
+update rebuilt, no closed cell moved, 1,067 nets routed anew by the change step, with the
+outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
 - Release 1.2: the flat clock report reads the pairs' latency at the top as 1.010 to 1.208 ns at
@@ -300,23 +304,32 @@ Open, or weaker than it looks:
   gate's test pin stuck at 1), and one shows only when a ratio window's last sample lands in the
   first cycle of a sleep freeze, which the specification does not decide.
 - Release 1.2: a broken term in a channel window gate's enable passes the bench's eleven runs;
-  only the lock-step comparison with release 1.1 sees it.
-- Release 1.1's clock and hold targets that the layout still misses, each in `signoff/pending`
-  with its figure: the flat skew is 0.519 ns (ECO 0.521) against 0.45 ns (release 1.2's 0.55 ns
-  is met); the top has 577 hold cells against 200 (release 1.2's 729 is met); and every input of
-  the top's memories carries hold delay, up to 0.651 ns on the survivor memory at release 1.1
-  (not measured again at 1.2), against 0.15 ns, because their clock pins sit on their read
-  registers' leaf. Clocking them ahead broke the requirements' skew (DR-32).
+  only the lock-step comparison with release 1.1 sees it. Since the bump-jumping repair that
+  comparison differs in the bump run by design (release 1.1 keeps the fault), so it now vouches
+  only for the other ten runs, and `make lockstep` ends LOCKSTEP FAIL.
+- Hold targets that the layout misses, each in `signoff/pending` with its figure: the top has
+  744 hold cells against release 1.1's 200 and release 1.2's 729; and every input of the top's
+  memories carries hold delay, up to 0.651 ns on the survivor memory at release 1.1 (not
+  measured again since), against 0.15 ns, because their clock pins sit on their read registers'
+  leaf. Clocking them ahead broke the requirements' skew (DR-32). Release 1.1's skew target of
+  0.45 ns is met since the bump-jumping repair (0.395 ns, ECO 0.418 ns).
+- The late change's hold stage repairs with `scan_en` and `scan_in` 0.12 ns early, because the
+  flow's extraction puts the capture clock early; the 0.12 ns rests on one path (0.114 ns apart
+  from the sign-off command). The late change is also sensitive to the closed layout under it:
+  on a trial top that differed only in its hold cells, the limit repair strung over 25 buffers on
+  the rebuilt reset logic's net and setup failed by 2.2 ns.
 - The worst setup path of 1.0.1 and 1.1, from the loop sequencer's `state[3]`, is gone with the
-  state decode of 1.2; the top's worst path now runs from pair 1's `bus_ack` to the arbiter
-  (+0.360 ns), the ECO's from the sequencer's `in_state[15]` to `mul_b[1]` (+0.288 ns).
+  state decode of 1.2; the top's worst path now runs within the loop engine's sleep window count
+  (`window_ticks[0]` to `window_ticks[20]`, +0.381 ns), the ECO's from the core reset's
+  synchronizer through the rebuilt reset logic to pair 0's `rst_n` (+0.163 ns; flat +0.140 ns
+  into the pair).
 - DR-29: a whole page lost while the symbol stream stops (loops disabled for exactly 500 epochs)
   is not reported; the specification leaves it to software to clear page sync after such a stop,
   in both the closed design and the ECO.
 - The partition's own sign-off run checks no density, the command's default: with density on,
   only TM2.c fails, since the partition has no TopMetal2 and the top owns that layer over it.
   The chips' density runs count the partitions' shapes and pass.
-- The ECO's frozen table lists its 99 removed cells by gate name, written by `make eco-frozen`
+- The ECO's frozen table lists its 69 removed cells by gate name, written by `make eco-frozen`
   from the ECO's change list; a rebuild of the closed top repeats them exactly at a fixed thread
   count, and any changed closed layout needs the list written anew.
 - The ECO's netlist update rebuilt a few cells of the reset and gate enable logic in an equal form
@@ -328,11 +341,11 @@ Open, or weaker than it looks:
   difference ([record](runs/2026-12-21-mutant-survivors.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The bench runs simulate 42 s (partition), 49 s (closed chip) and 75 s (the ECO's twelve)
-  together in the release 1.2 run, over the 40 s that the sign-off command asks for; the
+- The bench runs simulate 48 s (partition), 47 s (closed chip) and 67 s (the ECO's twelve)
+  together in the clean run of 66b4e6b, over the 40 s that the sign-off command asks for; the
   gate-level and mutant runs are slower for it.
-- The closed top's and the ECO's worst strict antenna ratio is 199.3 against the limit of 200,
-  on a Metal4 gate in the north-east of the core; the partition's is 178.4.
+- The closed top's and the ECO's worst strict antenna ratio is 199.9 against the limit of 200,
+  on a Metal4 gate at (1559, 1333) um; the partition's is 178.4.
 
 ## Building
 
@@ -371,7 +384,8 @@ check failing on a copy whose discriminator loads behind the magnitudes, and on 
 channel), and the mutant and gate-enable proofs in `tools/`. The
 top's routed stages after the detailed route are the setup repair (`5_2_repair`), the hold
 repair at the fast corner (`5_3_hold`) and the last fixes of setup, load and slew ends
-(`5_4_fix`); in `make signoff` the top and the late change are laid out at 7 threads
+(`5_4_fix`), and the late change's are its setup repair at the slow corner (`5_2_repair`) and
+its hold repair at the fast corner (`5_3_hold`); in `make signoff` the top and the late change are laid out at 7 threads
 (`SIGNOFF_TOP_THREADS`), the partition at 8, and each repeats exactly at its count. After
 a change to the closed layout, `make LEVEL=tiller_rlr eco-layout` and then `make eco-frozen`
 write the ECO's list of removed cells and its moved-cell goal anew, `make chip-fill-bad`
