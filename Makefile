@@ -340,6 +340,7 @@ ci:
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) eco-function
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) multicycle-check
 	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) eco-multicycle-check
+	$(MAKE) BUILD_ROOT=$(CI_ROOT) THREADS=$(CI_THREADS) bench-faults
 
 ci-function:
 	signoff run signoff/track_pair.toml -j $(CI_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/track_pair.function

@@ -153,14 +153,48 @@ lockstep-bad: $(LOCKSTEP_MODELS)
 	@grep -E '^FAIL: .*bench' $(LOCKSTEP_BAD_DIR)/report.txt || echo "every bench run passed on the broken copy"
 	@tail -n 1 $(LOCKSTEP_BAD_DIR)/report.txt
 
+# BENCH FAULTS
+# One-line faults of the RTL that once passed every run of the bench, each
+# listed in tests/cases/bench_faults.txt with the run and the check that now
+# catch it. Each runs on a copy of the RTL with its line replaced, and the
+# check fails unless every named run fails with its named check. CI runs it.
+# The bad input: the same fault under a run that reads no channel register
+# after a reset, which the check must report as surviving.
+.PHONY: bench-faults bench-faults-bad
+BENCH_FAULTS_DIR := $(BUILD_ROOT)/bench_faults
+BENCH_FAULTS_CASES ?= tests/cases/bench_faults.txt
+BENCH_FAULTS_BAD_CASES := tests/cases/bench_faults_bad.txt
+
+# $(1) the case file, $(2) the run's folder
+define bench_faults_run
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/bench_faults.py prepare --cases $(1) --design design.json --out $(2) \
+		--bench $$(python3 scripts/multicycle_check.py bench design.json) --models $(SIM_MODELS)
+	@xargs -P $(THREADS) -L 1 sh -c '$(call BENCH_RUN,$(2)/$$0/files.f,$$* $(MULTICYCLE_PERIOD),$(2)/$$0.log)' \
+		< $(2)/runs.txt || true
+endef
+
+bench-faults:
+	$(call bench_faults_run,$(BENCH_FAULTS_CASES),$(BENCH_FAULTS_DIR)/listed)
+	python3 scripts/bench_faults.py verdict --cases $(BENCH_FAULTS_CASES) --out $(BENCH_FAULTS_DIR)/listed
+
+bench-faults-bad:
+	$(call bench_faults_run,$(BENCH_FAULTS_BAD_CASES),$(BENCH_FAULTS_DIR)/bad)
+	@if python3 scripts/bench_faults.py verdict --cases $(BENCH_FAULTS_BAD_CASES) --out $(BENCH_FAULTS_DIR)/bad; then \
+		echo "the check passed a fault under a run that cannot see it"; exit 1; fi
+	@echo "bench-faults-bad: the check failed on a fault that survives its run, as it must"
+
 # MULTICYCLE PATHS
 # The constraints time the paths from the loop sequencer's tap magnitudes to
 # the discriminator and the bump counts over two cycles. A checker bound
 # into the loop sequencer runs with every run of a design's bench, the
 # closed design's (design.json) or the late change's patched copy, and the
 # check fails on a capture in the cycle after a magnitude load, on a run
-# that fails or lacks the checker's line, and on runs that count no
-# magnitude load or no capture at all. CI and make signoff run it on both.
+# that exits other than 0 or lacks the checker's line, and on runs that
+# count no magnitude load or no capture at all. The simulator exits 0 after
+# BENCH FAIL, so a bench check that fails in a run is not seen here: the
+# restart run ends BENCH FAIL under it, on a channel's CODE_FREQ_NEXT read
+# as unknown, and this check still passes. CI and make signoff run it on both.
 # The bad inputs: a copy whose discriminator also loads in the dump state,
 # right behind the loads, and the verdict over runs that serve no channel.
 .PHONY: multicycle-check multicycle-check-bad eco-multicycle-check
