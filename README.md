@@ -64,6 +64,30 @@ run reproduced byte for byte; `make lockstep` ran on the current sources. Since 
   hold stage's give-back left about 702, but the late change on that layout then failed setup by
   2.2 ns, and it was dropped ([record](runs/2026-12-23-bump-jump-repair.rst)).
 
+## Channel registers at reset
+
+A channel's CODE_FRAC leaving reset at all ones instead of 0 (a one-line fault of the code
+fraction's reset in `rtl/track_channel.sv`) passed every run of the bench, because software writes
+CODE_FRAC before it starts a channel and no run read a channel register before writing it. The
+bench's core_resets run now reads every window register and dump of every channel after `rst_n`,
+and every window register after the soft reset in mid-traffic, against the interface
+specification's channel window table (commit c1bc027; the RTL is unchanged). With the fault the
+sign-off command's bench check fails core_resets with 12 errors, the first "channel 0 CODE_FRAC
+after rst_n is 0xffffffff, expected 0x0"; without it, 16 of 16 items pass. `make bench-faults`,
+run by CI, holds the bench to the one-line faults listed in `tests/cases/bench_faults.txt`, each
+on a copy of the RTL, and `make bench-faults-bad` shows it failing on the same fault under a run
+that reads no channel register after a reset
+([record](runs/2026-12-24-channel-reset-values.rst)).
+
+The chip is **signed off again at commit c1bc027**: one `make signoff` in a fresh worktree with an
+empty `build/` and an empty `HOME` (10:05 to 11:34 UTC) ended with SIGNOFF PASS on track_pair
+(29 passed), tiller_rlr (30) and tiller_rlr_eco (31), every project check passing, and "SIGN-OFF
+OF ALL THREE DESIGNS AND CHECKS: PASS". Its timing, clock, power, IR and EM figures equal those of
+66b4e6b in the targets table below. Mutants: partition 29 of 30 (control 14 of 20), top 26 of 30
+(control 20 of 20), the late change 26 of 30 (control 19 of 20): the control survivor there,
+the loop sequencer's `staged_slot` without its reset, is proved equivalent in the top's draw of
+the same run and was left undecided in the late change's.
+
 ## Release 1.2
 
 Release 1.2 is a power release: the chip's registers sit behind clock gates, with the function
@@ -258,7 +282,8 @@ a build whose layouts that run reproduced byte for byte. Release 1.2's figures a
 
 ## Status
 
-Closed at commit 66b4e6b (the bump-jumping repair on release 1.2): the specification with the late
+Closed at commit 66b4e6b (the bump-jumping repair on release 1.2), and signed off again with the
+bench's reset-value reads at c1bc027: the specification with the late
 change, the reference model, the gated RTL at six channels with its power plan and review, the
 testbench (eleven runs, and a twelfth for the long message on the ECO revision), the constraints
 of both modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from
@@ -339,11 +364,24 @@ Open, or weaker than it looks:
   gives, the first cycle of a reset, or unused memory reads can show, none of them proved; in a
   draw from the ECO's extractor alone, an odd SYM_SHIFT that no run uses and a reset-cycle
   difference ([record](runs/2026-12-21-mutant-survivors.rst)).
+- The restart run ends BENCH FAIL under the project's simulator, on the RTL as it is: channel
+  5's staged CODE_FREQ_NEXT reads as unknown in its four-state arithmetic ("channel 5 old
+  CODE_FREQ_NEXT 0xxxxxxxxx equal to the new CODE_FREQ"); the sign-off command's two-state bench
+  passes it. The two-cycle path check, which runs every bench run under that simulator, judges a
+  run by its exit status, 0 after BENCH FAIL, so it passes with restart failing and vouches only
+  for its own checker's lines. Where the unknown value comes from was not traced
+  ([record](runs/2026-12-24-channel-reset-values.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The bench runs simulate 48 s (partition), 47 s (closed chip) and 67 s (the ECO's twelve)
-  together in the clean run of 66b4e6b, over the 40 s that the sign-off command asks for; the
-  gate-level and mutant runs are slower for it.
+- The bench runs simulate 101 s (partition), 96 s (closed chip) and 122 s (the ECO's twelve)
+  together in the clean run of c1bc027 (48, 47 and 67 s in that of 66b4e6b), over the 40 s that
+  the sign-off command asks for; the gate-level and mutant runs are slower for it. That clean run
+  took 89 minutes against 50 for 66b4e6b's. Side by side at 6 threads each, the closed chip's
+  runs took 93 s before the reset-value reads and 97 s after them, so most of the rise is not
+  theirs; its cause was not traced.
+- In the clean run of c1bc027 the late change's control mutants are 19 of 20: the proof of the
+  loop sequencer's `staged_slot` without its reset, equivalent in the closed top's draw, was not
+  decided on the late change's copy, and the mutant counts as a survivor.
 - The closed top's and the ECO's worst strict antenna ratio is 199.9 against the limit of 200,
   on a Metal4 gate at (1559, 1333) um; the partition's is 178.4.
 
@@ -358,10 +396,15 @@ levels, the four-state simulation, the partition's flow through placement with i
 equal to the RTL, the top's placement, the floorplan and scan checks and the early constraint
 checks of both levels, the ECO revision's function checks on its patched copy, and the checker
 of the loop sequencer's two-cycle paths over every run of the bench on the closed RTL and on the
-patched copy. CI builds
+patched copy, and `make bench-faults` (each listed one-line fault of the RTL caught by its named
+run and check). CI builds
 under `build/ci`, but for the ECO revision's patched copy and its function checks, which go to
-`build/eco` and `build/signoff`. The continuous integration's last run before the two-cycle path checker joined took 1,542 s, over
-the aim of 20 minutes; the checker's two sets of runs add about 45 s on 4 threads.
+`build/eco` and `build/signoff`. `.ci/run` on commit c1bc027, in a fresh worktree with an empty
+`HOME` on this machine, passed in about 43 minutes (09:18 to 10:01 UTC, with other bench runs
+beside it for a few minutes), the two mutant checks taking 1,112 s and 1,119 s;
+the continuous integration's run of 02159d1, before the reset-value reads, took 1,536 s. Both are over the aim of 20 minutes. The
+reset-value reads lengthen the core_resets run from 508 us to 1,722 us simulated; how much of the
+longer CI run they cause was not measured apart.
 
 `make signoff` rebuilds everything from a clean checkout: the partition to GDS and its views, the
 closed chip and the ECO on it to chip GDS, the sign-off command's whole run on each of the three
@@ -381,7 +424,8 @@ memories and the hold cells, from the whole sign-off runs; `BUILD_ROOT` names an
 `make lockstep` (releases 1.1 and 1.2 side by side on the bench's runs; `make lockstep-bad` shows
 it failing on a copy with a broken gate enable), `make multicycle-check-bad` (the two-cycle path
 check failing on a copy whose discriminator loads behind the magnitudes, and on runs that serve no
-channel), and the mutant and gate-enable proofs in `tools/`. The
+channel), `make bench-faults-bad` (the fault check failing on a fault under a run that cannot
+see it), and the mutant and gate-enable proofs in `tools/`. The
 top's routed stages after the detailed route are the setup repair (`5_2_repair`), the hold
 repair at the fast corner (`5_3_hold`) and the last fixes of setup, load and slew ends
 (`5_4_fix`), and the late change's are its setup repair at the slow corner (`5_2_repair`) and
