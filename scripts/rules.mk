@@ -154,9 +154,8 @@ lockstep-bad: $(LOCKSTEP_MODELS)
 	@tail -n 1 $(LOCKSTEP_BAD_DIR)/report.txt
 
 # BENCH FAULTS
-# One-line faults of the RTL that once passed every run of the bench, each
-# listed in tests/cases/bench_faults.txt with the run and the check that now
-# catch it. Each runs on a copy of the RTL with its line replaced, and the
+# One-line faults of the RTL that the bench must catch, each listed in
+# tests/cases/bench_faults.txt with the run and the check that catch it. Each runs on a copy of the RTL with its line replaced, and the
 # check fails unless every named run fails with its named check. CI runs it.
 # The bad input: the same fault under a run that reads no channel register
 # after a reset, which the check must report as surviving.

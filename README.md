@@ -66,17 +66,16 @@ run reproduced byte for byte; `make lockstep` ran on the current sources. Since 
 
 ## Channel registers at reset
 
-A channel's CODE_FRAC leaving reset at all ones instead of 0 (a one-line fault of the code
-fraction's reset in `rtl/track_channel.sv`) passed every run of the bench, because software writes
-CODE_FRAC before it starts a channel and no run read a channel register before writing it. The
-bench's core_resets run now reads every window register and dump of every channel after `rst_n`,
+The bench's core_resets run reads every window register and dump of every channel after `rst_n`,
 and every window register after the soft reset in mid-traffic, against the interface
-specification's channel window table (commit c1bc027; the RTL is unchanged). With the fault the
-sign-off command's bench check fails core_resets with 12 errors, the first "channel 0 CODE_FRAC
-after rst_n is 0xffffffff, expected 0x0"; without it, 16 of 16 items pass. `make bench-faults`,
-run by CI, holds the bench to the one-line faults listed in `tests/cases/bench_faults.txt`, each
-on a copy of the RTL, and `make bench-faults-bad` shows it failing on the same fault under a run
-that reads no channel register after a reset
+specification's channel window table (since commit c1bc027; the RTL is as at 66b4e6b). `make
+bench-faults`, run by CI, holds the bench to the one-line faults of the RTL listed in
+`tests/cases/bench_faults.txt`, each run on a copy of the RTL and each to be caught by its named
+run and check. The one listed, a channel's CODE_FRAC leaving reset at all ones instead of 0, is
+caught by core_resets with 12 errors, the first "channel 0 CODE_FRAC after rst_n is 0xffffffff,
+expected 0x0"; the sign-off command's bench check fails that run on the faulty copy and passes 16
+of 16 items on the RTL. `make bench-faults-bad` shows the check failing on the same fault under a
+run that reads no channel register after a reset
 ([record](runs/2026-12-24-channel-reset-values.rst)).
 
 The chip is **signed off again at commit c1bc027**: one `make signoff` in a fresh worktree with an
