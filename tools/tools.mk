@@ -78,7 +78,8 @@ endef
 # timing and the memories' models in their functional form. $(1) is the file
 # list, $(2) the bench's top module, $(3) the log.
 SIMULATION = poppy sim -nospecify +define+FUNCTIONAL --threads $(THREADS) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
-# One run of the bench: $(1) file list, $(2) plusargs, $(3) the log. The
-# bench's include folder is tb, or the patched copy's for the late change.
+# One run of a bench: $(1) file list, $(2) plusargs, $(3) the log, $(4) the
+# bench's top module (tiller_tb when not given). The include folders are tb,
+# or the patched copy's for the late change, and any the caller adds.
 BENCH_INC ?= tb
-BENCH_RUN = poppy sim -nospecify +define+FUNCTIONAL --threads 1 --seed 1 -I $(BENCH_INC) -f $(1) --top tiller_tb $(2) > $(3) 2>&1
+BENCH_RUN = poppy sim -nospecify +define+FUNCTIONAL --threads 1 --seed 1 $(addprefix -I ,$(BENCH_INC)) -f $(1) --top $(or $(4),tiller_tb) $(2) > $(3) 2>&1
