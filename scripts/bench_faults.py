@@ -7,11 +7,14 @@ A case file lists faults, each a block of lines:
     file PATH          a file of the design description
     old LINE           the line as the RTL has it, once in the file
     new LINE           the faulty line
+    bench TOP FILE     the bench that runs it: its top module and file
     run RUN            the bench run that must catch it
     expect TEXT        text of the failing check that must report it
 
 'prepare' writes, for each fault, a copy of the file with the line replaced
-and a file list with that copy in its place, and lists the runs to make.
+and a file list with that copy in its place and the fault's bench last, and
+lists the runs to make, each as the fault's name, the bench's top module and
+the run's plusarg.
 'verdict' reads each run's log: a fault is caught when its run ends BENCH
 FAIL with errors counted and an ERROR line holding the expected text. A
 missing log, a run that passes, a run that fails for another reason or an
@@ -23,7 +26,7 @@ import os
 import re
 import sys
 
-KEYS = ("fault", "file", "old", "new", "run", "expect")
+KEYS = ("fault", "file", "old", "new", "bench", "run", "expect")
 
 
 def read_cases(path):
@@ -48,6 +51,8 @@ def read_cases(path):
         missing = [key for key in KEYS if key not in fault]
         if missing:
             raise ValueError(f"{path}: fault {fault['fault']} lacks {', '.join(missing)}")
+        if len(fault["bench"].split()) != 2:
+            raise ValueError(f"{path}: fault {fault['fault']}: bench wants a top module and a file")
         if fault["old"] == fault["new"]:
             raise ValueError(f"{path}: fault {fault['fault']} changes nothing")
     names = [fault["fault"] for fault in faults]
@@ -64,6 +69,10 @@ def prepare(arguments):
         if fault["file"] not in files:
             print(f"FAIL: {fault['file']} is not in {arguments.design}")
             return 1
+        top, bench = fault["bench"].split()
+        if not os.path.isfile(bench):
+            print(f"FAIL: no bench file {bench}")
+            return 1
         folder = os.path.join(arguments.out, fault["fault"])
         os.makedirs(folder, exist_ok=True)
         lines = open(fault["file"]).read().split("\n")
@@ -77,10 +86,10 @@ def prepare(arguments):
         open(copy, "w").write("\n".join(lines))
         listed = [copy if path == fault["file"] else path for path in files]
         with open(os.path.join(folder, "files.f"), "w") as out:
-            for path in arguments.models + listed + [arguments.bench]:
+            for path in arguments.models + listed + [bench]:
                 out.write(os.path.abspath(path) + "\n")
-        print(f"{fault['fault']}: {fault['file']} line {hits[0] + 1} now reads '{fault['new']}', run {fault['run']}")
-        runs.append(f"{fault['fault']} +test={fault['run']}")
+        print(f"{fault['fault']}: {fault['file']} line {hits[0] + 1} now reads '{fault['new']}', run {fault['run']} of {top}")
+        runs.append(f"{fault['fault']} {top} +test={fault['run']}")
     open(os.path.join(arguments.out, "runs.txt"), "w").write("\n".join(runs) + "\n")
     return 0
 
@@ -122,7 +131,6 @@ def main():
     first = commands.add_parser("prepare")
     first.add_argument("--cases", required=True)
     first.add_argument("--design", required=True)
-    first.add_argument("--bench", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--models", nargs="*", default=[])
     first.set_defaults(action=prepare)

@@ -154,8 +154,9 @@ lockstep-bad: $(LOCKSTEP_MODELS)
 	@tail -n 1 $(LOCKSTEP_BAD_DIR)/report.txt
 
 # BENCH FAULTS
-# One-line faults of the RTL that the bench must catch, each listed in
-# tests/cases/bench_faults.txt with the run and the check that catch it. Each runs on a copy of the RTL with its line replaced, and the
+# One-line faults of the RTL that the benches must catch, each listed in
+# tests/cases/bench_faults.txt with the bench, the run and the check that
+# catch it. Each runs on a copy of the RTL with its line replaced, and the
 # check fails unless every named run fails with its named check. CI runs it.
 # The bad input: the same fault under a run that reads no channel register
 # after a reset, which the check must report as surviving.
@@ -167,11 +168,12 @@ BENCH_FAULTS_BAD_CASES := tests/cases/bench_faults_bad.txt
 # $(1) the case file, $(2) the run's folder
 define bench_faults_run
 	@rm -rf $(2) && mkdir -p $(2)
-	python3 scripts/bench_faults.py prepare --cases $(1) --design design.json --out $(2) \
-		--bench $$(python3 scripts/multicycle_check.py bench design.json) --models $(SIM_MODELS)
-	@xargs -P $(THREADS) -L 1 sh -c '$(call BENCH_RUN,$(2)/$$0/files.f,$$* $(MULTICYCLE_PERIOD),$(2)/$$0.log)' \
+	python3 scripts/bench_faults.py prepare --cases $(1) --design design.json --out $(2) --models $(SIM_MODELS)
+	@xargs -P $(THREADS) -L 1 sh -c '$(call BENCH_RUN,$(2)/$$0/files.f,$$2 $(MULTICYCLE_PERIOD),$(2)/$$0.log,$$1)' \
 		< $(2)/runs.txt || true
 endef
+
+bench-faults bench-faults-bad: BENCH_INC := tb tests/benches
 
 bench-faults:
 	$(call bench_faults_run,$(BENCH_FAULTS_CASES),$(BENCH_FAULTS_DIR)/listed)

@@ -25,7 +25,7 @@ gds = "$results/6_chip.gds"         # with seal ring and fill
 top = "edge_cases_tb"
 files = ["tests/benches/edge_cases_tb.sv"]
 inc = ["tb", "tests/benches"]
-plusargs = ["+test=weak_pages", "+test=test_mode", "+test=freeze"]
+plusargs = ["+test=weak_pages", "+test=test_mode", "+test=freeze", "+test=reset_values"]
 
 # CORNERS
 [[corner]]

@@ -150,29 +150,3 @@
         reg_write(MSG_INDEX, 3);
         reg_expect(MSG_DATA, accepted, "message count");
     endtask
-
-    // CHANNEL REGISTERS AT THEIR RESET VALUES
-    // Every register of every channel window reads the reset value of the interface table,
-    // taken while the receiver is awake: STATUS then shows a clear sleeping flag and an epoch
-    // count of 0. With CARR_FREQ and CODE_FREQ at 0 the phases stand still while samples run, and
-    // no channel is enabled, so the values hold until software writes them. The dumps are read
-    // only when with_dumps is set, which keeps the run short where the same reset is seen again.
-    task automatic channel_reset_values(string when, bit with_dumps);
-        logic [31:0] data;
-        string       names [11] = '{"CTRL", "CARR_FREQ", "CODE_FREQ", "CARR_PHASE", "CODE_CHIP",
-                                    "CODE_FRAC", "CARR_FREQ_NEXT", "CODE_FREQ_NEXT", "CODE_ADJ",
-                                    "NEXT_VALID", "STATUS"};
-
-        reg_read(STATUS, data);
-        check_word($sformatf("STATUS.AWAKE for the channel reads %s", when), (data & AWAKE) != 0, 1'b1);
-        for (int c = 0; c < num_channels; c++) begin
-            for (int r = CTRL; r <= CHAN_STATUS; r++) begin
-                chan_read(c, 6'(r), data);
-                check_word($sformatf("channel %0d %s %s", c, names[r], when), data, 0);
-            end
-            for (int w = 0; w < (with_dumps ? DUMP_WORDS : 0); w++) begin
-                chan_read(c, DUMP + 6'(w), data);
-                check_word($sformatf("channel %0d %s %s", c, tap_name(w), when), data, 0);
-            end
-        end
-    endtask

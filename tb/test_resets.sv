@@ -153,12 +153,10 @@
         check_code(0, words, 0, 8);
         check_true("fe_gain gave its pulse", slow_rises[5] > 0);
         wait_front_end(30.0);
-        channel_reset_values("after the soft reset", 1'b0);
     endtask
 
     task automatic test_core_resets();
         bring_up(1'b1);
-        channel_reset_values("after rst_n", 1'b1);
         start_traffic();
 
         // rst_n against write and read frames

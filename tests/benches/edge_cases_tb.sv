@@ -223,6 +223,63 @@ module edge_cases_tb;
         end
     endtask
 
+    // CHANNEL REGISTERS AT THEIR RESET VALUES
+    // Every register of every channel window reads the reset value of the interface
+    // specification's channel window table, taken while the receiver is awake: STATUS then shows
+    // a clear sleeping flag and an epoch count of 0. With CARR_FREQ and CODE_FREQ at 0 the phases
+    // stand still while samples run, and no channel is enabled, so the values hold until software
+    // writes them. The dumps are read only when with_dumps is set.
+    task automatic channel_reset_values(string when, bit with_dumps);
+        logic [31:0] data;
+        string       names [11] = '{"CTRL", "CARR_FREQ", "CODE_FREQ", "CARR_PHASE", "CODE_CHIP",
+                                    "CODE_FRAC", "CARR_FREQ_NEXT", "CODE_FREQ_NEXT", "CODE_ADJ",
+                                    "NEXT_VALID", "STATUS"};
+
+        reg_read(STATUS, data);
+        check_word($sformatf("STATUS.AWAKE for the channel reads %s", when), (data & AWAKE) != 0, 1'b1);
+        for (int c = 0; c < num_channels; c++) begin
+            for (int r = CTRL; r <= CHAN_STATUS; r++) begin
+                chan_read(c, 6'(r), data);
+                check_word($sformatf("channel %0d %s %s", c, names[r], when), data, 0);
+            end
+            for (int w = 0; w < (with_dumps ? DUMP_WORDS : 0); w++) begin
+                chan_read(c, DUMP + 6'(w), data);
+                check_word($sformatf("channel %0d %s %s", c, tap_name(w), when), data, 0);
+            end
+        end
+    endtask
+
+    // RESET VALUES AFTER rst_n AND AFTER A SOFT RESET
+    // Every channel register and dump after rst_n; then every channel runs from written phases
+    // and rates, with samples flowing, until a soft reset, after which every window register must
+    // read its reset value again.
+    task automatic test_reset_values();
+        logic [31:0] data;
+        nco_t        nco;
+
+        bring_up(1'b1);
+        detect_channels();
+        channel_reset_values("after rst_n", 1'b1);
+
+        for (int c = 0; c < num_channels; c++) begin
+            nco.carr_freq  = random_word() | 32'h0100_0000;
+            nco.code_freq  = 32'h2000_0000 + 32'(c);
+            nco.carr_phase = random_word() | 32'h1;
+            nco.code_chip  = 32'(100 + 37 * c);
+            nco.code_frac  = random_word() | 32'h1;
+            write_nco(c, nco);
+            chan_write(c, CTRL, ENABLE);
+        end
+        #(100 * smp_period);
+        chan_read(num_channels - 1, CODE_FRAC, data);
+        check_true("the last channel's code fraction moves before the soft reset", data != nco.code_frac);
+        reg_write(CONTROL, SOFT_RESET);
+        forget_channel_select();
+        reg_expect(CONTROL, 0, "CONTROL after soft reset");
+        wait_front_end(30.0);
+        channel_reset_values("after the soft reset", 1'b0);
+    endtask
+
     // TEST SELECTION
     initial begin
         string name;
@@ -236,6 +293,7 @@ module edge_cases_tb;
             "weak_pages":  test_weak_pages();
             "test_mode":   test_mode_frame();
             "freeze":      test_freeze_window();
+            "reset_values": test_reset_values();
             default:       fail($sformatf("unknown test %s", name));
         endcase
 
