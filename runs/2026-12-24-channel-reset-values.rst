@@ -4,6 +4,11 @@ Channel registers at their reset values: a bench check for a surviving one-line 
 Runs of 2026-12-24 on commit c1bc027, whose RTL, constraints and flow are those of 66b4e6b; only
 the bench, the project's scripts and the test cases changed.
 
+The reads below changed two files of the main bench, which is locked for release 1.2; the
+continuous integration's lock check failed on them, and the clean run below did not compare the
+lock. The same reads now stand in the second bench, from commit d3cf28b on
+(`record <2026-12-24-reset-values-second-bench.rst>`_).
+
 The fault
 ---------
 

@@ -381,7 +381,7 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 2026-12-23-bump-jump-repair.rst
    * - bench reads every channel register at reset; clean make signoff, commit c1bc027
      - all
-     - SIGNOFF PASS on all three, verdict PASS
+     - SIGNOFF PASS on all three with the lock not compared, verdict PASS; CI's lock check failed (main bench changed)
      - +0.381 (ECO +0.163, pair +0.512)
      - 0
      - +0.050 (ECO +0.047, pair +0.073)
@@ -389,3 +389,13 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 3,076,235
      - 2026-12-24-channel-reset-values.rst
+   * - reset-value reads in the second bench, main bench as locked; clean make signoff, commit d3cf28b
+     - all
+     - SIGNOFF PASS on all three (lock passed at the top and ECO), verdict PASS
+     - +0.381 (ECO +0.163, pair +0.512)
+     - 0
+     - +0.050 (ECO +0.047, pair +0.073)
+     - n/a
+     - 0
+     - 3,076,235
+     - 2026-12-24-reset-values-second-bench.rst

@@ -66,26 +66,34 @@ run reproduced byte for byte; `make lockstep` ran on the current sources. Since 
 
 ## Channel registers at reset
 
-The bench's core_resets run reads every window register and dump of every channel after `rst_n`,
-and every window register after the soft reset in mid-traffic, against the interface
-specification's channel window table (since commit c1bc027; the RTL is as at 66b4e6b). `make
-bench-faults`, run by CI, holds the bench to the one-line faults of the RTL listed in
-`tests/cases/bench_faults.txt`, each run on a copy of the RTL and each to be caught by its named
-run and check. The one listed, a channel's CODE_FRAC leaving reset at all ones instead of 0, is
-caught by core_resets with 12 errors, the first "channel 0 CODE_FRAC after rst_n is 0xffffffff,
-expected 0x0"; the sign-off command's bench check fails that run on the faulty copy and passes 16
-of 16 items on the RTL. `make bench-faults-bad` shows the check failing on the same fault under a
-run that reads no channel register after a reset
-([record](runs/2026-12-24-channel-reset-values.rst)).
+The second bench's run reset_values (`tests/benches/edge_cases_tb.sv`) reads every window
+register and dump of every channel after `rst_n`, then runs every channel from written phases and
+rates with samples flowing, takes a soft reset, and reads every window register again, each
+against the interface specification's channel window table. The main bench (`tb/`) is locked for
+release 1.2 and stays as locked; the sign-off command's bench check runs the main bench alone,
+and the second bench's runs count in its coverage and mutant checks, each of which fails when a
+run fails on the RTL as it is. `make bench-faults`, run by CI, holds the benches to the one-line
+faults of the RTL listed in `tests/cases/bench_faults.txt`, each run on a copy of the RTL and
+each to be caught by its named bench, run and check. The one listed, a channel's CODE_FRAC
+leaving reset at all ones instead of 0, is caught by reset_values with 12 errors, the first
+"channel 0 CODE_FRAC after rst_n is 0xffffffff, expected 0x0"; on a copy with the fault the
+sign-off command's coverage check of the top fails on that run. On the RTL as it is, reset_values
+passes 476 checks in 1,454 us simulated. `make bench-faults-bad` shows the check failing on the
+same fault under a run that reads no channel register after a reset
+([record](runs/2026-12-24-reset-values-second-bench.rst)).
 
-The chip is **signed off again at commit c1bc027**: one `make signoff` in a fresh worktree with an
-empty `build/` and an empty `HOME` (10:05 to 11:34 UTC) ended with SIGNOFF PASS on track_pair
-(29 passed), tiller_rlr (30) and tiller_rlr_eco (31), every project check passing, and "SIGN-OFF
-OF ALL THREE DESIGNS AND CHECKS: PASS". Its timing, clock, power, IR and EM figures equal those of
+The chip is **signed off again at commit d3cf28b**, with the main bench as locked and the reads
+in the second bench: one `make signoff` in a fresh worktree with an empty `build/` and an empty
+`HOME`, with the lock beside it (15:04 to 16:42 UTC, the continuous integration's run of the same
+commit beside it until 15:55), ended with SIGNOFF PASS on track_pair (29 passed), tiller_rlr (31)
+and tiller_rlr_eco (32), every project check passing, and "SIGN-OFF OF ALL THREE DESIGNS AND
+CHECKS: PASS". The top's and the late change's lock checks passed; the partition's whole run had
+started before the lock was placed beside the worktree and reads lock not applicable, and
+`signoff lock` on the commit passes. Its timing, clock, power, IR and EM figures equal those of
 66b4e6b in the targets table below. Mutants: partition 29 of 30 (control 14 of 20), top 26 of 30
-(control 20 of 20), the late change 26 of 30 (control 19 of 20): the control survivor there,
-the loop sequencer's `staged_slot` without its reset, is proved equivalent in the top's draw of
-the same run and was left undecided in the late change's.
+(control 20 of 20), the late change 26 of 30 (control 20 of 20). The earlier clean run of c1bc027,
+whose reads sat in the locked main bench, ran without the lock beside it and is not a sign-off
+([record](runs/2026-12-24-reset-values-second-bench.rst)).
 
 ## Release 1.2
 
@@ -282,9 +290,10 @@ a build whose layouts that run reproduced byte for byte. Release 1.2's figures a
 ## Status
 
 Closed at commit 66b4e6b (the bump-jumping repair on release 1.2), and signed off again with the
-bench's reset-value reads at c1bc027: the specification with the late
+second bench's reset-value reads at d3cf28b: the specification with the late
 change, the reference model, the gated RTL at six channels with its power plan and review, the
-testbench (eleven runs, and a twelfth for the long message on the ECO revision), the constraints
+testbench (eleven runs, and a twelfth for the long message on the ECO revision) with a second
+bench of four runs, the constraints
 of both modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from
 one clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
 checker included. Met: power 11.81 mW (at most 22), register clock pin power 3.13 mW (at most 12),
@@ -372,15 +381,16 @@ Open, or weaker than it looks:
   ([record](runs/2026-12-24-channel-reset-values.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The bench runs simulate 101 s (partition), 96 s (closed chip) and 122 s (the ECO's twelve)
-  together in the clean run of c1bc027 (48, 47 and 67 s in that of 66b4e6b), over the 40 s that
-  the sign-off command asks for; the gate-level and mutant runs are slower for it. That clean run
-  took 89 minutes against 50 for 66b4e6b's. Side by side at 6 threads each, the closed chip's
-  runs took 93 s before the reset-value reads and 97 s after them, so most of the rise is not
-  theirs; its cause was not traced.
-- In the clean run of c1bc027 the late change's control mutants are 19 of 20: the proof of the
-  loop sequencer's `staged_slot` without its reset, equivalent in the closed top's draw, was not
-  decided on the late change's copy, and the mutant counts as a survivor.
+- The bench runs simulate 100 s (partition), 99 s (closed chip) and 139 s (the ECO's twelve)
+  together in the clean run of d3cf28b, which shared the machine with a CI run for its first 51
+  minutes (48, 47 and 67 s in the clean run of 66b4e6b), over the 40 s that the sign-off command
+  asks for; the gate-level and mutant runs are slower for it. That clean run took 98 minutes
+  against 50 for 66b4e6b's. The main bench is as at 66b4e6b, so the rise is not the bench's; its
+  cause was not traced.
+- The late change's control mutant of the loop sequencer's `staged_slot` without its reset,
+  proved equivalent in the closed top's draws, was left undecided on the late change's copy in
+  the clean run of c1bc027 (control 19 of 20) and decided in that of d3cf28b (20 of 20): the
+  proof sits near the sign-off command's time limit for it.
 - The closed top's and the ECO's worst strict antenna ratio is 199.9 against the limit of 200,
   on a Metal4 gate at (1559, 1333) um; the partition's is 178.4.
 
@@ -396,14 +406,13 @@ equal to the RTL, the top's placement, the floorplan and scan checks and the ear
 checks of both levels, the ECO revision's function checks on its patched copy, and the checker
 of the loop sequencer's two-cycle paths over every run of the bench on the closed RTL and on the
 patched copy, and `make bench-faults` (each listed one-line fault of the RTL caught by its named
-run and check). CI builds
+bench, run and check). CI builds
 under `build/ci`, but for the ECO revision's patched copy and its function checks, which go to
-`build/eco` and `build/signoff`. `.ci/run` on commit c1bc027, in a fresh worktree with an empty
-`HOME` on this machine, passed in about 43 minutes (09:18 to 10:01 UTC, with other bench runs
-beside it for a few minutes), the two mutant checks taking 1,112 s and 1,119 s;
-the continuous integration's run of 02159d1, before the reset-value reads, took 1,536 s. Both are over the aim of 20 minutes. The
-reset-value reads lengthen the core_resets run from 508 us to 1,722 us simulated; how much of the
-longer CI run they cause was not measured apart.
+`build/eco` and `build/signoff`. `.ci/run` on commit d3cf28b, in a fresh worktree with an empty
+`HOME` on this machine, passed in 51 minutes (15:04 to 15:55 UTC, beside a clean `make signoff`
+of the same commit), the two mutant checks taking 1,286 s and 1,278 s; the continuous
+integration's run of 02159d1 took 1,536 s. Both are over the aim of 20 minutes. The second
+bench's reset_values run adds 9 s of simulation to every pass of the top's benches.
 
 `make signoff` rebuilds everything from a clean checkout: the partition to GDS and its views, the
 closed chip and the ECO on it to chip GDS, the sign-off command's whole run on each of the three
