@@ -922,6 +922,31 @@ report_stage 5_eco_global_before slow
 global_route -start_incremental
 hold_closed 1
 repair_timing -setup -setup_margin $routed_setup_margin
+
+# BUFFER STRINGS ON FAILING PATHS
+# The limit repair buffers the nets ahead of reset pins every 50 to 100 um
+# against coupling from switching neighbours. On the rebuilt reset logic's
+# route from the core reset's synchronizer to the decoder's reset tree it
+# strung 15 to 17 buffers, and the setup repair after it left that path
+# 0.83 ns short on one closed layout and met it on another. The new buffers
+# on paths that still fail come out, and setup is repaired again from the
+# unbuffered nets.
+set strung {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $closed $name] || $name in $strung} continue
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend strung $name
+        }
+    }
+}
+puts "eco: [llength $strung] new buffers on failing paths taken out"
+if {[llength $strung]} {
+    remove_buffers {*}$strung
+    repair_timing -setup -setup_margin $routed_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 hold_closed 0
 legalize_new
