@@ -229,11 +229,11 @@ except = [
 ]
 reason = "the long return-link message replaces the extractor's logic and the read path's OR terms; the netlist update also rebuilt ten reset cells in an equal form"
 
-# At most 3% of the closed top's 30,697 standard cells outside the changed
+# At most 3% of the closed top's 30,547 standard cells outside the changed
 # logic may move.
 [[goal]]
 figure = "cells_moved"
-max = 920
+max = 916
 
 # DECKS
 # Over 10,000 cells, as at a release, the extra rules stay out of the
