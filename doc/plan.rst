@@ -1054,6 +1054,13 @@ Where hold is met
 - What is left, by hold repair on the global routes (margin 0.05 ns) and after the detailed
   route (margin 0.08 ns). No hold repair runs at the tree stage, where the estimated wires put the
   clock arrivals 0.1 to 0.3 ns away from the routed ones.
+- On the extracted routes, the hold stage gives back what that repair added beyond need: each
+  chain of hold cells gives back its cells of least delay while the worst hold through it keeps
+  0.08 ns at the fast corner, with the inputs that the tester drives at the clock edge read
+  0.12 ns early, since the flow's extraction reads their capture clocks that much early. A removed
+  cell leaves a merged net that keeps the extracted wires of one part only, so chains give cells
+  back in rounds: in a round only chains that share no path with one already shortened, and each
+  round starts from the merged nets routed and extracted again.
 
 ``test_mode`` is held by case analysis in both signed-off modes, so the flow's own constraints,
 which leave it free, take it out of hold repair. Padded for hold, its reset paths took 1 ns of
@@ -1976,11 +1983,11 @@ goal allows at most 3% of the standard cells outside the changed logic to move.
 The base of that goal is the closed routed top's standard cells outside the changed logic. Fill is
 left out, because the ECO lays it anew, and so are the pads, memories and pairs. The changed logic
 in the closed layout is the extractor's own cells and the cells that the change takes out. Flat
-synthesis names the extractor's gates by number, not by unit, so the 99 cells taken out are listed
+synthesis names the extractor's gates by number, not by unit, so the 69 cells taken out are listed
 by name under [frozen] (``make eco-frozen`` writes the list from the change's own report): the
 extractor's logic with the repair buffers on its paths, the read path behind ``rd_data``, and a few
 cells of the reset and enable logic, which the netlist update rebuilt from the new synthesis in an
-equal form. With the gated closed top of release 1.2 routed for closure (``make final``):
+equal form. With the closed top as it is laid out now (``make final``):
 
 .. list-table::
    :header-rows: 1
@@ -1989,15 +1996,15 @@ equal form. With the gated closed top of release 1.2 routed for closure (``make 
    * - standard cells
      - count
    * - closed routed top, fill left out
-     - 30,578
+     - 30,793
    * - the extractor's registers and clock gates
      - 177
    * - other closed cells taken out by the change
-     - 99
+     - 69
    * - base, outside the changed logic
-     - 30,302
+     - 30,547
    * - moved cells allowed, 3% of the base
-     - 909
+     - 916
 
 New cells are not counted, wherever they stand. A rebuild of the closed top renumbers its gates,
 so the list under [frozen] has to follow it.
@@ -2033,6 +2040,12 @@ scan enable's path into the new tail registers the capture clock arrived 0.114 n
 sign-off command's fast corner than in the flow, while the data path from the pad read the same.
 A path from a chip input shares none of its capture clock's path, so the hold stage repairs with
 ``scan_en`` and ``scan_in`` 0.12 ns earlier than the tester drives them.
+
+The limit repair of the change step buffers the nets ahead of reset pins every 50 to 100 um
+against coupling from switching neighbours, and along the rebuilt reset logic's route from the
+core reset's synchronizer to the decoder's reset tree such a string of new buffers can cost a
+recovery path most of a nanosecond. After the setup repair on the global routes, the new buffers
+on paths that still fail come out, and setup is repaired again from the unbuffered nets.
 
 The frozen design's RTL, model, testbench and scripts stay as they are, so ``make`` rebuilds the
 closed database. The ECO's RTL, model and testbench changes are patches in ``eco/``, which
