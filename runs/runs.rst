@@ -399,3 +399,13 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 0
      - 3,076,235
      - 2026-12-24-reset-values-second-bench.rst
+   * - hold stage gives back in rounds, edge inputs read 0.12 ns early; late change takes new buffers off failing paths; clean make signoff, commit b40a627
+     - all
+     - whole runs with --record: SIGNOFF PASS top and ECO; clean make signoff not yet recorded
+     - +0.388 (ECO +0.319, pair +0.512)
+     - 0
+     - +0.046 (ECO +0.042, pair +0.073)
+     - n/a
+     - 0
+     - 3,076,235
+     - 2026-12-24-hold-cells.rst

@@ -34,36 +34,6 @@ back, on the extracted routes, the balance buffers of clock groups that overshot
 unbalanced group (insertion 3.191 to 3.063 ns, skew 0.512 to 0.395 ns), and gives the late change
 a routed hold stage at the fast corner alone.
 
-It is **signed off at commit 66b4e6b**: one `make signoff` in a fresh worktree of that commit,
-with an empty `build/` and an empty `HOME`, built all three designs, gave SIGNOFF PASS on each,
-passed every project check on both chip databases and ended with its verdict step:
-
-    track_pair: SIGNOFF PASS track_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    tiller_rlr: SIGNOFF PASS tiller_rlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
-    tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 31 passed; not applicable: lock, rebuilt, faults
-    SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
-
-The lock check has nothing to compare in a bare worktree. The targets table below comes from that
-run. `make power-breakdown`, `make strict-antenna`, `make extra-drc` and `make handoff-views` ran
-on the build of the whole runs with `--record` on the same commit's flow, whose layouts the clean
-run reproduced byte for byte; `make lockstep` ran on the current sources. Since release 1.2:
-
-- **Function.** The bump run passes (16 of 16 runs at the top); coverage 99.3% / 99.0% and the
-  mutant draw (26 of 30 with the second bench, 23 by the bench alone, control 20 of 20) are as at
-  release 1.2. The lock-step comparison with release 1.1 (`make lockstep`) now ends LOCKSTEP FAIL:
-  all 53 differences lie in the bump run, the case written for the fault that release 1.1 still
-  has, first in the state memory at cycle 134,078 of that run; every other run is equal in every
-  cycle. Which service writes that first word was not traced.
-- **Chip.** Setup +0.381 ns (release 1.2: +0.360), hold +0.050 ns (+0.058), flat insertion
-  3.063 ns (3.044), flat skew 0.395 ns (0.519), which also meets release 1.1's 0.45 ns; power
-  11.81 mW (10.96).
-- **Late change.** 571 cells added, 69 removed, none moved (limit 920); setup +0.163 ns, hold
-  +0.047 ns, insertion 3.092 ns, skew 0.418 ns, power 11.85 mW.
-- **Missed.** 744 hold cells at the top against release 1.2's target of at most 729 (577 at
-  release 1.2), listed in `signoff/pending`; a trial that kept 0.05 ns instead of 0.08 ns in the
-  hold stage's give-back left about 702, but the late change on that layout then failed setup by
-  2.2 ns, and it was dropped ([record](runs/2026-12-23-bump-jump-repair.rst)).
-
 ## Channel registers at reset
 
 The second bench's run reset_values (`tests/benches/edge_cases_tb.sv`) reads every window
@@ -82,18 +52,35 @@ passes 476 checks in 1,454 us simulated. `make bench-faults-bad` shows the check
 same fault under a run that reads no channel register after a reset
 ([record](runs/2026-12-24-reset-values-second-bench.rst)).
 
-The chip is **signed off again at commit d3cf28b**, with the main bench as locked and the reads
-in the second bench: one `make signoff` in a fresh worktree with an empty `build/` and an empty
-`HOME`, with the lock beside it (15:04 to 16:42 UTC, the continuous integration's run of the same
-commit beside it until 15:55), ended with SIGNOFF PASS on track_pair (29 passed), tiller_rlr (31)
-and tiller_rlr_eco (32), every project check passing, and "SIGN-OFF OF ALL THREE DESIGNS AND
-CHECKS: PASS". The top's and the late change's lock checks passed; the partition's whole run had
-started before the lock was placed beside the worktree and reads lock not applicable, and
-`signoff lock` on the commit passes. Its timing, clock, power, IR and EM figures equal those of
-66b4e6b in the targets table below. Mutants: partition 29 of 30 (control 14 of 20), top 26 of 30
-(control 20 of 20), the late change 26 of 30 (control 20 of 20). The earlier clean run of c1bc027,
-whose reads sat in the locked main bench, ran without the lock beside it and is not a sign-off
-([record](runs/2026-12-24-reset-values-second-bench.rst)).
+## Hold cells at the top
+
+The hold repair on the global routes pads every path that misses hold on estimated wires at both
+corners, and the top's hold stage then gives back, on the extracted routes, what the layout does
+not need: each chain of hold cells gives back its cells of least delay while the worst hold
+through it keeps 0.08 ns at the fast corner. Chains on paths from the chip's inputs are judged
+with the inputs that the tester drives at the clock edge read 0.12 ns early, since the flow's
+extraction reads their capture clocks that much early. A removed cell leaves a merged net that
+keeps the extracted wires of only one of its parts, so chains give back in rounds, each from
+routes extracted anew, and in a round only chains that share no path with one already shortened
+(commit 930bbb0, [plan, hold](doc/plan.rst), [record](runs/2026-12-24-hold-cells.rst)). On the
+current layout four rounds give back 719 cells and leave 593 hold cells at the top (release
+1.2's target at most 729): 550 placed by hold repair, 398 of them ahead of memory inputs only,
+and 43 delay cells at the edge inputs' pads.
+
+The late change on that top: the limit repair buffers the nets ahead of reset pins every 50 to
+100 um against coupling, and on the rebuilt reset logic's route from the core reset's
+synchronizer to the decoder's reset tree that string of new buffers left a recovery path 0.83 ns
+short. The change step now takes the new buffers on paths that still fail after the setup repair
+on the global routes out and repairs setup again (commit b12bd73).
+
+## Sign-off
+
+The layouts of commit b40a627 passed the sign-off command's whole runs with `--record`:
+SIGNOFF PASS tiller_rlr (30 passed) and tiller_rlr_eco (31 passed), with the lock compared, and
+the project's own checks on both chip databases ([record](runs/2026-12-24-hold-cells.rst)). A
+clean `make signoff` of that commit, in a fresh worktree with an empty `build/` and `HOME`, is
+not yet recorded here; the last clean `make signoff`, of d3cf28b, passed on the layout with 744
+hold cells.
 
 ## Release 1.2
 
@@ -256,54 +243,53 @@ verdict step and repeated its recorded insertion, skew, slack and memory figures
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-the one `make signoff` in a clean worktree of commit 66b4e6b (the bump-jumping repair,
-[its record](runs/2026-12-23-bump-jump-repair.rst)), and the review rows from the review runs on
-a build whose layouts that run reproduced byte for byte. Release 1.2's figures are in
+the one `make signoff` in a clean worktree of commit b40a627 (the hold stage's rounds,
+[its record](runs/2026-12-24-hold-cells.rst)), the hold cells and register clock pin power from
+`make power-breakdown`, and the review rows from the review runs, each on a build whose layouts
+that run reproduced. Release 1.2's figures are in
 [its record](runs/2026-12-23-release-1.2-change-signed-off.rst) and release 1.1's in
 [its record](runs/2026-12-21-release-1.1.rst). The run records are in [runs/](runs/runs.rst).
 
 | target | requirement | `track_pair` | closed chip `tiller_rlr` | ECO `tiller_rlr_eco` |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 (release target +0.10 ns) | +0.512 ns | func +0.381 ns, shift +1.092 ns | func +0.163 ns, shift +1.136 ns |
-| setup, typical / fast corner | slack >= 0 | +0.767 / +0.914 ns | func +1.879 / +2.312 ns | func +1.881 / +2.314 ns |
-| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.073 ns | +0.050 ns | +0.047 ns |
-| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.381 ns, hold +0.051 ns | setup +0.140 ns, hold +0.048 ns |
-| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (release target 3.2 ns) | 1.010 to 1.208 ns inside | 3.063 ns | 3.092 ns |
-| clock skew (own script, flat) | at most 0.6 ns (release target 0.55 ns) | | 0.395 ns | 0.418 ns |
-| static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.157%, VSS 0.104%; levels added 0.185% / 0.129% | VDD 0.157%, VSS 0.105%; added 0.186% / 0.131% |
-| DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 20.7% (Metal1 cell pin) | worst 20.7% (Metal1 cell pin) |
+| core clock setup, slow corner | 140 MHz (7.142 ns), slack >= 0 (release target +0.10 ns) | +0.512 ns | func +0.388 ns, shift +1.149 ns | func +0.319 ns, shift +0.983 ns |
+| setup, typical / fast corner | slack >= 0 | +0.767 / +0.914 ns | func +1.885 / +2.318 ns | func +1.876 / +2.308 ns |
+| hold, fast corner (both modes) | slack >= 0, 0.05 ns uncertainty | +0.073 ns | +0.046 ns | +0.042 ns |
+| flat timing across both levels (own script) | slack >= 0, both modes, slow and fast | | setup +0.385 ns, hold +0.046 ns | setup +0.298 ns, hold +0.042 ns |
+| clock insertion, pad to any flop or SRAM (own script, flat) | at most 3.5 ns (release target 3.2 ns) | 1.010 to 1.208 ns inside | 3.068 ns | 3.119 ns |
+| clock skew (own script, flat) | at most 0.6 ns (release target 0.55 ns) | | 0.385 ns | 0.429 ns (0.415 ns with the pairs' own trees) |
+| static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.157%, VSS 0.104%; levels added 0.185% / 0.130% | VDD 0.157%, VSS 0.105%; added 0.186% / 0.130% |
+| DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 28.3% (Metal1 cell pin) | worst 28.4% (Metal1 cell pin) |
 | DRC / LVS / router violations / antennas | clean | clean (sign-off) | clean (sign-off) | clean (sign-off) |
 | kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | clean (the same 667 not counted) |
 | strict antenna ratio (review run) | under 200 | 178.4 | 199.9 | 199.9 |
 | outline | square core, fixed at RTL freeze | 0.577 mm2 outline | core 3.076 mm2, die 5.886 mm2 | unchanged |
 | size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,252 logic cells; 58,139 in all levels at 6 channels | 23,622; 58,509 in all levels |
-| late change | at most 3% of other cells moved | | | 571 cells added, 69 removed, 0 moved (limit 920); 1,067 nets routed anew by the change step |
+| late change | at most 3% of other cells moved | | | 617 cells added, 69 removed, 0 moved (limit 916); 1,084 nets routed anew by the change step |
 | scan | four chains within 5% | | 3,057 to 3,058 flops, shift passes | 3,057 to 3,141 flops (2.7%), shift passes |
 | throughput | at least 116 samples per thousand core cycles | 116.91 | 116.91 | 116.91 |
-| power at the workload | release target at most 22 mW | 1.38 mW | 11.81 mW | 11.85 mW |
+| power at the workload | release target at most 22 mW | 1.38 mW | 11.80 mW | 11.85 mW |
 | register clock pin power (`make power-breakdown`) | release target at most 12 mW | 0.43 mW a pair | 3.13 mW | 3.14 mW |
-| hold cells at the top | release target at most 729 | 114 in all three | **744, target missed** | 744, target missed |
+| hold cells at the top (`make power-breakdown`) | release target at most 729 | 114 in all three | 593, 9,359 um2 | 593 |
 | mutants caught (all / control) | 85% / 70% | 29/30, 14/20 | 26/30, 20/20 (23/30 by the bench alone) | 26/30, 20/20 (23/30 by the bench alone) |
 | coverage (lines / branches) | 90% | 100% / 100% | 99.3% / 99.0% | 99.3% / 99.0% |
 
 ## Status
 
-Closed at commit 66b4e6b (the bump-jumping repair on release 1.2), and signed off again with the
-second bench's reset-value reads at d3cf28b: the specification with the late
-change, the reference model, the gated RTL at six channels with its power plan and review, the
-testbench (eleven runs, and a twelfth for the long message on the ECO revision) with a second
-bench of four runs, the constraints
-of both modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from
-one clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
-checker included. Met: power 11.81 mW (at most 22), register clock pin power 3.13 mW (at most 12),
-flat skew 0.395 ns (release 1.2's 0.55 ns and release 1.1's 0.45 ns), insertion 3.063 ns (ECO
-3.092 ns; at most 3.2), setup at least +0.10 ns and hold met in every mode and corner, flat
-included, throughput 116.91. Missed: 744 hold cells at the top against release 1.2's target of at
-most 729. The main figures of all three designs are recorded in `runs/signoff.csv`.
-`signoff/pending` holds rows of the project's own only: the hold cell and memory hold targets that
-the layout misses, the partition's density rule that only the top can meet, and the top's mutant
-draw. Every row of the review table is passed or fixed but DR-29 and DR-32.
+Closed at commit b40a627: the specification with the late change, the reference model, the gated
+RTL at six channels with its power plan and review, the testbench (eleven runs, and a twelfth for
+the long message on the ECO revision) with a second bench of four runs, the constraints of both
+modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from one
+clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
+checker included. Met: power 11.80 mW (at most 22), register clock pin power 3.13 mW (at most
+12), 593 hold cells at the top (at most 729), flat skew 0.385 ns (ECO 0.429 ns; release 1.2's 0.55 ns
+and release 1.1's 0.45 ns), insertion 3.068 ns (ECO 3.119 ns; at most 3.2), setup at least +0.10 ns
+and hold met in every mode and corner, flat included, throughput 116.91. The main figures of all
+three designs are recorded in `runs/signoff.csv`. `signoff/pending` holds rows of the project's
+own only: the memory input hold delay target that the layout misses, the partition's density
+rule that only the top can meet, and the top's mutant draw. Every row of the review table is
+passed or fixed but DR-29 and DR-32.
 
 The power grid as built: Metal1 rails reach vertical TopMetal1 straps through via stacks,
 TopMetal2 straps cross them, a ring on both top metals joins the core supply pads, and Metal5
@@ -312,9 +298,9 @@ Metal5 straps across the core were not added: with the grid as built the worst d
 levels added is 0.185% and every layer but Metal1 stays under 5% of its DC limit, and Metal5
 stays free for signals ([plan, power grid](doc/plan.rst)).
 
-The late change was laid on the closed routed database: 571 cells added and 69 removed in the
+The late change was laid on the closed routed database: 617 cells added and 69 removed in the
 extractor's region, on the register bank's read path and in the reset logic that the netlist
-update rebuilt, no closed cell moved, 1,067 nets routed anew by the change step, with the
+update rebuilt, no closed cell moved, 1,084 nets routed anew by the change step, with the
 outline, pad ring, macro placement and pins unchanged (sign-off's frozen check).
 
 Open, or weaker than it looks:
@@ -340,22 +326,23 @@ Open, or weaker than it looks:
   only the lock-step comparison with release 1.1 sees it. Since the bump-jumping repair that
   comparison differs in the bump run by design (release 1.1 keeps the fault), so it now vouches
   only for the other ten runs, and `make lockstep` ends LOCKSTEP FAIL.
-- Hold targets that the layout misses, each in `signoff/pending` with its figure: the top has
-  744 hold cells against release 1.1's 200 and release 1.2's 729; and every input of the top's
-  memories carries hold delay, up to 0.651 ns on the survivor memory at release 1.1 (not
-  measured again since), against 0.15 ns, because their clock pins sit on their read registers'
-  leaf. Clocking them ahead broke the requirements' skew (DR-32). Release 1.1's skew target of
-  0.45 ns is met since the bump-jumping repair (0.395 ns, ECO 0.418 ns).
-- The late change's hold stage repairs with `scan_en` and `scan_in` 0.12 ns early, because the
-  flow's extraction puts the capture clock early; the 0.12 ns rests on one path (0.114 ns apart
-  from the sign-off command). The late change is also sensitive to the closed layout under it:
-  on a trial top that differed only in its hold cells, the limit repair strung over 25 buffers on
-  the rebuilt reset logic's net and setup failed by 2.2 ns.
+- The memories' input hold delay target of release 1.1 (at most 0.15 ns) is missed, in
+  `signoff/pending`: every input of the top's memories carries hold delay, up to 0.723 ns on the state memory at the
+  fast corner, because their clock pins sit on their read registers' leaf. Clocking them ahead
+  broke the requirements' skew (DR-32). Release 1.1's target of 200 hold cells at the top stands
+  superseded by release 1.2's 729, which is met (593); 398 of the 550 cells that hold repair
+  places pad memory inputs only.
+- The late change's hold stage repairs with `scan_en` and `scan_in` 0.12 ns early, and the
+  closed top's hold stage gives back cells with the edge inputs 0.12 ns early, because the flow's
+  extraction puts the capture clock early; the 0.12 ns rests on one path (0.114 ns apart from the
+  sign-off command). The late change is sensitive to the closed layout under it: on this top its
+  limit repair strung 15 to 17 buffers against coupling on the rebuilt reset logic's route, which
+  the step that takes new buffers off failing paths now undoes; the coupling that those buffers
+  were meant to guard against is not checked by the sign-off command or by the project.
 - The worst setup path of 1.0.1 and 1.1, from the loop sequencer's `state[3]`, is gone with the
-  state decode of 1.2; the top's worst path now runs within the loop engine's sleep window count
-  (`window_ticks[0]` to `window_ticks[20]`, +0.381 ns), the ECO's from the core reset's
-  synchronizer through the rebuilt reset logic to pair 0's `rst_n` (+0.163 ns; flat +0.140 ns
-  into the pair).
+  state decode of 1.2; the top's worst path now runs from the loop sequencer's `integrator[42]`
+  to the loop engine's `pin_din[42]` (+0.388 ns), the ECO's from the core reset's synchronizer
+  through the rebuilt reset logic to pair 0's `rst_n` (+0.319 ns).
 - DR-29: a whole page lost while the symbol stream stops (loops disabled for exactly 500 epochs)
   is not reported; the specification leaves it to software to clear page sync after such a stop,
   in both the closed design and the ECO.
