@@ -243,7 +243,8 @@ verdict step and repeated its recorded insertion, skew, slack and memory figures
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-the one `make signoff` in a clean worktree of commit b40a627 (the hold stage's rounds,
+the sign-off command's whole runs and the project's checks on the layouts of commit b40a627
+(the hold stage's rounds,
 [its record](runs/2026-12-24-hold-cells.rst)), the hold cells and register clock pin power from
 `make power-breakdown`, and the review rows from the review runs, each on a build whose layouts
 that run reproduced. Release 1.2's figures are in
@@ -280,9 +281,9 @@ that run reproduced. Release 1.2's figures are in
 Closed at commit b40a627: the specification with the late change, the reference model, the gated
 RTL at six channels with its power plan and review, the testbench (eleven runs, and a twelfth for
 the long message on the ECO revision) with a second bench of four runs, the constraints of both
-modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from one
-clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
-checker included. Met: power 11.80 mW (at most 22), register clock pin power 3.13 mW (at most
+modes, the partition, the closed chip and the ECO, each with SIGNOFF PASS from the sign-off
+command's whole run, and the project's own checks on both chip databases; the clean `make
+signoff` of that commit is not yet recorded. Met: power 11.80 mW (at most 22), register clock pin power 3.13 mW (at most
 12), 593 hold cells at the top (at most 729), flat skew 0.385 ns (ECO 0.429 ns; release 1.2's 0.55 ns
 and release 1.1's 0.45 ns), insertion 3.068 ns (ECO 3.119 ns; at most 3.2), setup at least +0.10 ns
 and hold met in every mode and corner, flat included, throughput 116.91. The main figures of all
