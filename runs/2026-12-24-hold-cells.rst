@@ -138,4 +138,43 @@ deinterleavers 0.524 / 0.538 ns, survivor 0.510 ns, each pair's code memory 0.25
 Clean make signoff
 ------------------
 
-Not yet recorded.
+``make signoff`` in a fresh worktree of commit b40a627, with an empty ``build/`` and an empty
+``HOME`` and the lock beside the worktree before the run started, from 21:13 to 22:47 UTC, while
+the review runs below shared the machine:
+
+.. code-block:: text
+
+   track_pair: SIGNOFF PASS track_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tiller_rlr: SIGNOFF PASS tiller_rlr: 31 passed; not applicable: frozen, rebuilt, faults
+   tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 32 passed; not applicable: rebuilt, faults
+   flat-timing: pass ... eco-multicycle-check: pass (16 project checks)
+   SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
+
+The lock and record checks passed on all three. Its top and late-change DEFs and the chip GDS have
+the same digests as those of the whole runs' build, and its figures are those above: setup
++0.388 / +0.319 / +0.512 ns, hold +0.046 / +0.042 / +0.073 ns, power 11.80 / 11.85 / 1.38 mW,
+flat insertion 3.068 / 3.119 ns, skew 0.385 / 0.429 ns, IR drop of both levels 0.185% / 0.130%
+(late change 0.186% / 0.130%), EM worst 28.3% / 28.4%. Mutants: top 26 of 30 (control 20 of
+20), late change 26 of 30 (control 19 of 20: the control mutant of ``staged_slot`` without its
+reset was left undecided, as in the clean run of c1bc027), partition 29 of 30 (control 14 of
+20). The two-cycle path checks: 11 and 12 runs, 0 failures. Bench runs took 92, 97 and 133 s.
+
+``make power-breakdown`` on that build: 593 hold cells at the top (9,358.7 um2) on the closed
+chip and 593 under the late change; register clock pins 3.131 / 3.143 mW; totals 11.802 /
+11.852 mW.
+
+Review runs
+-----------
+
+On the build of the whole runs, whose layouts the clean run reproduced:
+
+- ``make strict-antenna``: every gate under the ratio of 200; worst 178.4 in the partition and
+  199.9 on both chips (Metal4, a gate at 1558.99 1333.01 um), as before.
+- ``make extra-drc``: the closed chip passes with the kit's extra rules (2,392 s), the 667
+  markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted.
+  The late change's run had not ended when this was recorded.
+
+Not run on this layout: ``make handoff-views`` and ``make lockstep`` (the RTL is unchanged since
+the last lock-step run, which ended LOCKSTEP FAIL in the bump run by design). Nothing in the
+scope of ``.ci/run`` changed (the flow's routed stages and the late change's layout scripts are
+not part of it); it was not run on these commits here.

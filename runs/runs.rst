@@ -401,7 +401,7 @@ Slack is setup at the slow corner, hold at the fast corner. Area is the core
      - 2026-12-24-reset-values-second-bench.rst
    * - hold stage gives back in rounds, edge inputs read 0.12 ns early; late change takes new buffers off failing paths; clean make signoff, commit b40a627
      - all
-     - whole runs with --record: SIGNOFF PASS top and ECO; clean make signoff not yet recorded
+     - SIGNOFF PASS on all three (lock passed on each), verdict PASS; 593 hold cells at the top
      - +0.388 (ECO +0.319, pair +0.512)
      - 0
      - +0.046 (ECO +0.042, pair +0.073)

@@ -75,12 +75,21 @@ on the global routes out and repairs setup again (commit b12bd73).
 
 ## Sign-off
 
-The layouts of commit b40a627 passed the sign-off command's whole runs with `--record`:
-SIGNOFF PASS tiller_rlr (30 passed) and tiller_rlr_eco (31 passed), with the lock compared, and
-the project's own checks on both chip databases ([record](runs/2026-12-24-hold-cells.rst)). A
-clean `make signoff` of that commit, in a fresh worktree with an empty `build/` and `HOME`, is
-not yet recorded here; the last clean `make signoff`, of d3cf28b, passed on the layout with 744
-hold cells.
+The chip is **signed off at commit b40a627**: one `make signoff` in a fresh worktree of that
+commit, with an empty `build/` and an empty `HOME` and the lock beside it (21:13 to 22:47 UTC),
+built all three designs, gave SIGNOFF PASS on each with the lock compared, passed every project
+check on both chip databases, the two-cycle path checks included, and ended with its verdict step
+([record](runs/2026-12-24-hold-cells.rst)):
+
+    track_pair: SIGNOFF PASS track_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    tiller_rlr: SIGNOFF PASS tiller_rlr: 31 passed; not applicable: frozen, rebuilt, faults
+    tiller_rlr_eco: SIGNOFF PASS tiller_rlr_eco: 32 passed; not applicable: rebuilt, faults
+    SIGN-OFF OF ALL THREE DESIGNS AND CHECKS: PASS
+
+`make power-breakdown` on that build counts 593 hold cells at the top of the closed chip and 593
+under the late change. Its layouts have the same digests as those of the whole runs with
+`--record` on the same flow, on whose build `make strict-antenna` and `make extra-drc` ran. The
+commits after b40a627 change documents, pictures and the reason text of a pending row only.
 
 ## Release 1.2
 
@@ -243,8 +252,7 @@ verdict step and repeated its recorded insertion, skew, slack and memory figures
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless said otherwise,
 from the sign-off command or, where marked, the project's own scripts. Every figure comes from
-the sign-off command's whole runs and the project's checks on the layouts of commit b40a627
-(the hold stage's rounds,
+the one `make signoff` in a clean worktree of commit b40a627 (the hold stage's rounds,
 [its record](runs/2026-12-24-hold-cells.rst)), the hold cells and register clock pin power from
 `make power-breakdown`, and the review rows from the review runs, each on a build whose layouts
 that run reproduced. Release 1.2's figures are in
@@ -263,7 +271,7 @@ that run reproduced. Release 1.2's figures are in
 | static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.157%, VSS 0.104%; levels added 0.185% / 0.130% | VDD 0.157%, VSS 0.105%; added 0.186% / 0.130% |
 | DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 28.3% (Metal1 cell pin) | worst 28.4% (Metal1 cell pin) |
 | DRC / LVS / router violations / antennas | clean | clean (sign-off) | clean (sign-off) | clean (sign-off) |
-| kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | clean (the same 667 not counted) |
+| kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | not run on this layout (clean on the layout of d3cf28b) |
 | strict antenna ratio (review run) | under 200 | 178.4 | 199.9 | 199.9 |
 | outline | square core, fixed at RTL freeze | 0.577 mm2 outline | core 3.076 mm2, die 5.886 mm2 | unchanged |
 | size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,252 logic cells; 58,139 in all levels at 6 channels | 23,622; 58,509 in all levels |
@@ -273,7 +281,7 @@ that run reproduced. Release 1.2's figures are in
 | power at the workload | release target at most 22 mW | 1.38 mW | 11.80 mW | 11.85 mW |
 | register clock pin power (`make power-breakdown`) | release target at most 12 mW | 0.43 mW a pair | 3.13 mW | 3.14 mW |
 | hold cells at the top (`make power-breakdown`) | release target at most 729 | 114 in all three | 593, 9,359 um2 | 593 |
-| mutants caught (all / control) | 85% / 70% | 29/30, 14/20 | 26/30, 20/20 (23/30 by the bench alone) | 26/30, 20/20 (23/30 by the bench alone) |
+| mutants caught (all / control) | 85% / 70% | 29/30, 14/20 | 26/30, 20/20 (23/30 by the bench alone) | 26/30, 19/20 (23/30 by the bench alone) |
 | coverage (lines / branches) | 90% | 100% / 100% | 99.3% / 99.0% | 99.3% / 99.0% |
 
 ## Status
@@ -281,9 +289,9 @@ that run reproduced. Release 1.2's figures are in
 Closed at commit b40a627: the specification with the late change, the reference model, the gated
 RTL at six channels with its power plan and review, the testbench (eleven runs, and a twelfth for
 the long message on the ECO revision) with a second bench of four runs, the constraints of both
-modes, the partition, the closed chip and the ECO, each with SIGNOFF PASS from the sign-off
-command's whole run, and the project's own checks on both chip databases; the clean `make
-signoff` of that commit is not yet recorded. Met: power 11.80 mW (at most 22), register clock pin power 3.13 mW (at most
+modes, the partition, the closed chip and the ECO, each signed off with SIGNOFF PASS from one
+clean `make signoff`, and the project's own checks on both chip databases, the two-cycle path
+checker included. Met: power 11.80 mW (at most 22), register clock pin power 3.13 mW (at most
 12), 593 hold cells at the top (at most 729), flat skew 0.385 ns (ECO 0.429 ns; release 1.2's 0.55 ns
 and release 1.1's 0.45 ns), insertion 3.068 ns (ECO 3.119 ns; at most 3.2), setup at least +0.10 ns
 and hold met in every mode and corner, flat included, throughput 116.91. The main figures of all
@@ -369,16 +377,16 @@ Open, or weaker than it looks:
   ([record](runs/2026-12-24-channel-reset-values.rst)).
 - Two of the new directed checks drive inputs beyond normal operation: the core clock stopped
   while samples arrive, and test-feed symbols at 125 Msps.
-- The bench runs simulate 100 s (partition), 99 s (closed chip) and 139 s (the ECO's twelve)
-  together in the clean run of d3cf28b, which shared the machine with a CI run for its first 51
-  minutes (48, 47 and 67 s in the clean run of 66b4e6b), over the 40 s that the sign-off command
-  asks for; the gate-level and mutant runs are slower for it. That clean run took 98 minutes
-  against 50 for 66b4e6b's. The main bench is as at 66b4e6b, so the rise is not the bench's; its
-  cause was not traced.
+- The bench runs simulate 92 s (partition), 97 s (closed chip) and 133 s (the ECO's twelve)
+  together in the clean run of b40a627, which shared the machine with review runs (48, 47 and
+  67 s in the clean run of 66b4e6b), over the 40 s that the sign-off command asks for; the
+  gate-level and mutant runs are slower for it, and the clean run took 94 minutes against 50 for
+  66b4e6b's. The main bench is as at 66b4e6b, so the rise is not the bench's; its cause was not
+  traced.
 - The late change's control mutant of the loop sequencer's `staged_slot` without its reset,
-  proved equivalent in the closed top's draws, was left undecided on the late change's copy in
-  the clean run of c1bc027 (control 19 of 20) and decided in that of d3cf28b (20 of 20): the
-  proof sits near the sign-off command's time limit for it.
+  proved equivalent in the closed top's draws, is left undecided on the late change's copy in
+  some clean runs and decided in others (control 19 of 20 in the clean run of b40a627, 20 of 20
+  in that of d3cf28b): the proof sits near the sign-off command's time limit for it.
 - The closed top's and the ECO's worst strict antenna ratio is 199.9 against the limit of 200,
   on a Metal4 gate at (1559, 1333) um; the partition's is 178.4.
 
