@@ -172,7 +172,7 @@ On the build of the whole runs, whose layouts the clean run reproduced:
   199.9 on both chips (Metal4, a gate at 1558.99 1333.01 um), as before.
 - ``make extra-drc``: the closed chip passes with the kit's extra rules (2,392 s), the 667
   markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted.
-  The late change's run had not ended when this was recorded.
+  The late change passes too (2,799 s), with the same 667 markers not counted.
 
 Not run on this layout: ``make handoff-views`` and ``make lockstep`` (the RTL is unchanged since
 the last lock-step run, which ended LOCKSTEP FAIL in the bump run by design). Nothing in the

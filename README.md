@@ -271,7 +271,7 @@ that run reproduced. Release 1.2's figures are in
 | static IR drop | 3% per rail: 1% partition + 2% top | VDD 0.029%, VSS 0.026% | VDD 0.157%, VSS 0.104%; levels added 0.185% / 0.130% | VDD 0.157%, VSS 0.105%; added 0.186% / 0.130% |
 | DC electromigration (own script, whole grid) | within the kit's DC limits | worst 7.1% (Metal1 cell pin) | worst 28.3% (Metal1 cell pin) | worst 28.4% (Metal1 cell pin) |
 | DRC / LVS / router violations / antennas | clean | clean (sign-off) | clean (sign-off) | clean (sign-off) |
-| kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | not run on this layout (clean on the layout of d3cf28b) |
+| kit's extra DRC rules (review run) | clean | clean (in every whole run) | clean (667 Pad.fR markers inside the kit's pad cells not counted) | clean (the same 667 not counted) |
 | strict antenna ratio (review run) | under 200 | 178.4 | 199.9 | 199.9 |
 | outline | square core, fixed at RTL freeze | 0.577 mm2 outline | core 3.076 mm2, die 5.886 mm2 | unchanged |
 | size | about 31,000 cells, `NUM_CHANNELS` 6 to 10 | 11,629 logic cells | 23,252 logic cells; 58,139 in all levels at 6 channels | 23,622; 58,509 in all levels |
